@@ -1,0 +1,699 @@
+=========================
+Dessau-HARQ Specification
+=========================
+
+:Level:       ``harq`` with four ``harq_lane`` partitions
+:Process:     IHP SG13G2
+:Core clock:  122.88 MHz (8.138 ns)
+:Status:      RTL freeze not yet declared. Sizes and rates are estimates until
+              the first synthesis and the first placed and routed run.
+
+
+1 Design
+========
+
+Dessau-HARQ is the turbo symbol dematcher and HARQ soft combiner of the
+1xEV-DO/cdma2000 modem. It takes four 6-bit LLRs per cycle from the demapper,
+works out where each one belongs in the deinterleaved rate-1/5 mother codeword,
+and adds it with saturation into a soft buffer of 32,768 8-bit sums. The turbo
+decoder reads the buffer in 128-bit words of 16 sums. A done strobe per
+subpacket tells the decoder when every LLR of that subpacket has been added.
+
+The channel interleaver is inverted here (subblock split, pairwise interlacing
+of V0/V0' and V1/V1', bit-reversed row order, pruning, repetition and
+puncturing). The turbo code's internal interleaver stays in the decoder.
+
+The block has two levels. The top level ``harq`` holds the top logic and places
+the hardened partition ``harq_lane`` four times (``u_lane0`` to ``u_lane3``).
+Each lane holds four two-port SRAMs (RM_IHPSG13_2P_512x32_c2_bm_bist), so the
+block has 16 macros. The ports, registers and every visible rule are given in
+the Interface document. This document covers the structure, floorplan, clocks,
+power, test and budgets.
+
+The planned sizes are given in the following table. Every figure is an
+estimate that the first synthesis corrects.
+
+=================  ==========  =================  =========
+Level              Own cells   Macros             Instances
+=================  ==========  =================  =========
+``harq`` top       15,000      none               1
+``harq_lane``      14,000      4 of 512 x 32      4
+Unique (top+lane)  29,000      4
+Block as placed    71,000      16
+=================  ==========  =================  =========
+
+
+2 Soft-Buffer Mapping
+=====================
+
+An LLR address ``a`` has 15 bits. For symbol ``i`` of subblock ``sub``
+(0 U, 1 V0, 2 V0', 3 V1, 4 V1') of a descriptor with packet size ``N`` and
+base ``B`` (in 16-LLR words), ``a = 16B + sub*N + A(i)``, where ``A`` is the
+pruned subblock interleaver sequence. The decoder therefore reads each
+subblock in natural order. The exact formulas are in the Interface,
+section 4.
+
+The address is split so that the 16 sums of one read word lie in four lanes,
+in one SRAM word per lane. The fields are given in the following table.
+
+==========  ==============  ==========================================
+Field       Bits            Use
+==========  ==============  ==========================================
+word w      a[14:4]         decoder word address (``rd_req_addr``)
+group g     a[3:2]          four sums of the word held by one lane
+byte b      a[1:0]          byte of the SRAM word, bits [8b+7:8b]
+macro m     w[1:0]          macro within the lane
+row r       w[10:2]         SRAM row
+lane p      g XOR H(w)      lane that holds group g of word w
+==========  ==============  ==========================================
+
+H(w) is the XOR of the 2-bit fields of w, with w[10] as the low bit of the
+sixth field. It is needed because consecutive symbols of one subblock lie
+2^m LLRs apart (m is at least 5). That distance is a multiple of 16, so they
+share g and b, and without H every LLR of a beat would go to the same lane.
+One lane takes one LLR per cycle, which would hold the block to about
+1.1 LLRs per cycle. With H the address bits above bit 4 select the lane too.
+For example, at N = 128 and B = 0 the first beat of U goes to addresses 0, 32,
+64 and 96, which are words 0, 2, 4 and 6 with H = 0, 2, 1 and 3, so the four
+LLRs land in four different lanes.
+
+
+3 Top Logic
+===========
+
+The top units are listed in the following table.
+
+===================  ==========================================================
+Unit                 Function and main state
+===================  ==========================================================
+``harq_ring_ctrl``   ring controller and stop 0, STATUS, crossings to the core
+``harq_desc_table``  16 descriptors in flops (N, s, B, first, valid) and the
+                     start state of each, computed within 160 cycles of commit
+``harq_addr_gen``    demapper pin registers, subpacket sequencing, illegal
+                     sequences, four-way deinterleave address generation
+``harq_xbar``        four output FIFOs (one per lane), each taking up to four
+                     entries per cycle in stream order, credit link per lane
+``harq_done``        in-flight count per tag, fence tracking, done strobe,
+                     clear queue and clear link
+``harq_readout``     two-entry request buffer, issue rule, issue registers,
+                     group steering by H(w), pin registers
+===================  ==========================================================
+
+The address generator derives ``m = floor(log2 N) - 2`` and
+``J = ceil(N / 2^m)`` from N. Over the legal range m is 5 to 10 and J is 4 to 8
+(N = 3,864 gives J = 8), so a 3-bit field holds J - 1. Only column J - 1 of the
+interleaver can hold pruned positions. From the stored start state the
+generator gives four addresses every cycle across pruned positions and region
+boundaries, so a subpacket starts at full rate.
+
+3.1 Crossbar FIFO Depth
+-----------------------
+
+A beat leaves the generator only when every crossbar FIFO has room for its
+entries, and each FIFO drains one entry per cycle into its lane. The depth
+therefore sets how long a run of unevenly spread beats can be absorbed, and it
+is the parameter that moves the size most. One entry holds 20 bits (row 9,
+macro 2, byte 2, LLR 6, fence 1). With its write steering it costs about
+80 cells per FIFO, or about 320 cells per entry of depth over the four FIFOs
+(estimate). The range of 8 to 32 entries therefore spans about -2,600 to
++5,100 cells around the plan.
+
+``XBAR_FIFO_DEPTH`` is planned at 16 entries, within the accepted range of 8
+to 32. At 16 the planned unique size is 15,000 + 14,000 = 29,000 cells. The
+first synthesis confirms this value.
+
+3.2 Link Credits
+----------------
+
+The top starts with 8 credits per lane, one per entry of the lane's link input
+buffer. The credit round trip is about 5 cycles, as counted below, with edge 0
+the edge at which the top launches an entry.
+
+========  ==================================================================
+Edge      Event
+========  ==================================================================
+0         top output register drives ``xb_valid`` and the entry
+1         lane input register
+2         entry written into the link input buffer
+3         dispatcher removes it, ``xb_credit`` register in the lane
+4         top input register of ``xb_credit``
+5         credit counter updated, credit usable for the launch at edge 5
+========  ==================================================================
+
+One entry per cycle needs 5 credits. Eight leave 3 entries of slack for
+cycles in which the dispatcher cannot move an entry (a full macro FIFO).
+
+
+4 Lane
+======
+
+The lane units are listed in the following table.
+
+======================  =======================================================
+Unit                    Function and main state
+======================  =======================================================
+link input buffer       8 entries, credit returned per entry removed
+dispatcher              one entry per cycle to the macro FIFO of ``xb_macro``,
+                        fence markers into all four macro FIFOs
+macro FIFO (4)          depth 4, one per macro
+RMW pipeline (4)        S1 to S4 and the W1/W2 history, section 5
+clear engine (4)        zero words on port A in cycles without an RMW write
+fence tracking          ``xb_fence_done`` when all four pipelines have written
+                        every operation ahead of the fence
+readout select          DOUT select of macro ``rq_macro``, output register
+``harq_ring_stop``      ring stop and the ``LANE_SAT`` counter
+======================  =======================================================
+
+The lane link carries no ``xb_set`` signal. The first review removed the SET
+operations that zero-filled a first transmission (Design Review, item 1), and
+the clear engines zero whole words instead.
+
+Sums are 8-bit two's complement, clamped to -127 to +127. LLRs are 6-bit two's
+complement and sign-extended before the add.
+
+
+5 RMW Pipeline
+==============
+
+Each macro has its own pipeline. Port B reads and port A writes. The stages
+are given in the following table, with X the operation in the stage.
+
+=====  =========================================================================
+Stage  Action
+=====  =========================================================================
+S1     X drives B_ADDR and B_REN, and the SRAM samples at the end of S1
+S2     SRAM access, 6.6 to 6.9 ns at the slow corner, into DOUT_B or DOUT_A
+S3     old byte from the bypass or the DOUT register, new = clamp(old + llr)
+S4     write register drives A_ADDR, A_DIN and A_BM for one byte (A_REN high),
+       and the byte is written at the end of S4
+W1     history of the newest write (row, byte, value), for the bypass only
+W2     history of the write before it, for the bypass only
+=====  =========================================================================
+
+These are the only stalls and bypasses:
+
+* The old byte in S3 is the newest match on row and byte among S4, W1 and W2,
+  else the DOUT register that S3's own read filled.
+* S1 holds in a cycle in which the readout takes port B of that macro.
+* No stage after S1 ever holds, because an SRAM access in flight cannot be held
+  and each DOUT register has one owner per cycle.
+* Write-through rule: port A writes every word, from S4 or from the clear
+  engine, as a write-through (A_REN high), so A_DOUT returns the merged word.
+  A reader of the written row at the same edge (the readout's R2 or S1) leaves
+  port B alone and takes that word into DOUT_A. Port B stays idle if only
+  redirected readers want it, and S1 does not hold when the readout is
+  redirected.
+
+The macro leaves a read and a write of one row at the same edge undefined,
+which is why the write-through rule covers every writer and every reader.
+With it, an operation Y can follow an operation X on the same word in any
+cycle. The following table shows where Y takes X's result, counted from X's
+S1 cycle to Y's S1 cycle.
+
+==========  ===============================================================
+Distance    Source of X's result in Y's S3
+==========  ===============================================================
+1           S4 bypass
+2           W1 bypass
+3           DOUT_A (Y's read meets X's write at one edge), and W2 if the
+            byte is the same
+4 or more   SRAM through DOUT_B
+==========  ===============================================================
+
+The clear engine writes are not in the W history. A clear write and an RMW
+operation meet on one word only where two tags' regions overlap, which the
+Interface declares an error with free order. This pipeline and its tables are
+model-checked (Protocol Models, RMW pipeline model).
+
+The RMW latency is four cycles from S1 to the write. An operation reaches S1
+through the lane input register, the link input buffer and its macro FIFO.
+
+
+6 Readout Pipeline
+==================
+
+A read word is fetched through the stages in the following table. Edge ``e``
+is the edge at which the request is accepted and issued at once.
+
+=====  ======  ================================================================
+Stage  Edge    Action
+=====  ======  ================================================================
+R0     e       per-lane issue registers (``rq_valid``, ``rq_row``,
+               ``rq_macro``) loaded in the top
+R1     e+1     lane input register
+R2     e+2     lane drives port B of macro w[1:0] (or port A as write-through)
+               and the SRAM samples
+R3     e+3     DOUT register
+R4     e+4     lane output register (``rs_valid``, ``rs_data``)
+R5     e+5     top steers lane p's word to group p XOR H(w), pin register
+=====  ======  ================================================================
+
+``rd_resp_valid`` is high in the cycle after edge e+5. The latency is
+5 cycles, against the specification's limit of 7, and the two spare cycles
+are margin. The gather of 128 bits from the four lanes onto the pin-ordered
+edge happens in R5, within one cycle (section 13.4).
+
+``rd_req_ready`` is a register, and a two-entry request buffer sits behind it.
+A request may issue in cycle c only if no request issued in cycles c-1 to c-3
+used the same macro index w[1:0], and requests issue in arrival order. A
+request that waits, or that is queued behind one that waits, is contended and
+its latency is 5 cycles plus the wait. The rule keeps the readout to at most
+one port-B cycle in four on any macro, so combining keeps at least three in
+four. The exact rules are in the Interface, section 7.
+
+
+7 Clear and Fence Flow
+======================
+
+A descriptor committed with its first-transmission bit set queues a clear of
+its region, words B to B + ceil(5N/16) - 1. The clear is sent to all four
+lanes once the tag has no subpacket in flight, one clear at a time, lowest
+pending tag first. Each lane writes the word's SRAM word in macro w[1:0],
+row w[10:2], as zero, with ``cl_last_mask`` selecting whether its part of the
+partial last word is written. The four clear engines of a lane write one word
+each per cycle in which their macro has no S4 write, so the block clears
+64 LLRs per cycle when idle. The largest region (N = 5,120, 25,600 LLRs) takes
+25,600 / 64 = 400 cycles.
+
+While another tag combines at full rate, S4 takes port A of a macro up to one
+cycle in four, and the clear gets 48 LLRs per cycle. The first beat of the
+cleared tag waits for ``cl_done`` from all four lanes. A first-transmission
+descriptor therefore costs no throughput when it is committed at least
+5N/48 + 128 cycles before its first beat, counted from its commit or from the
+end of any earlier clear, whichever is later. The 128 cycles cover the clear
+link, the ``cl_done`` return and bursts in which one macro's port A is taken
+more than one cycle in four. Any descriptor also needs 160 cycles for its
+start state.
+
+After the last beat of a subpacket the generator spends one cycle pushing a
+fence into all four crossbar FIFOs. Each lane's dispatcher passes the fence to
+its four macro FIFOs, and the lane pulses ``xb_fence_done`` when all four
+pipelines have written every operation ahead of it. ``harq_done`` raises
+``done_valid`` when all four lanes have reported. Fences keep stream order,
+so done strobes come in subpacket order.
+
+
+8 Clocks, Resets and Modes
+==========================
+
+The clocks are given in the following table.
+
+============  ============  =========================  ======================
+Clock         Port          Period                     Domain
+============  ============  =========================  ======================
+``clk``       ``clk``       8.138 ns (122.88 MHz)      datapath, descriptors
+``ring_clk``  ``ring_clk``  32.552 ns, asynchronous    register ring, stops
+shift         both          40 ns (25 MHz)             scan shift
+============  ============  =========================  ======================
+
+The modes are ``func`` and ``shift``. Setup uncertainty is 0.25 ns and hold
+uncertainty 0.05 ns on every clock. Register accesses cross between the ring
+and the core by a four-phase request and acknowledge on ``harq_sync``
+two-flop synchronizers, with the data held until the acknowledge.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously through every stage at once and released through
+``harq_reset_sync`` in the top (two stages), one pipeline register that drives
+the lanes' reset ports, and one more stage in each lane and in the top logic.
+Every core flop of the block therefore leaves reset on the same edge, the
+fourth ``clk`` edge after ``rst_n`` rises (fifth if the first stage goes
+metastable). The ring domain counts the same on ``ring_clk``. The pipeline
+registers sit inside the reset wrappers, which pass the reset pin straight
+through in ``scan_mode``.
+
+8.1 Minimum Reset Length
+------------------------
+
+Each reset must last at least 4 ring cycles (130.2 ns). The binding case is a
+core reset alone that meets a ring access in its handshake. The count is
+shown in the following table, with time 0 the assertion of ``rst_n``.
+
+===================  ==========================================================
+Ring edge after 0    Event
+===================  ==========================================================
+at once              the core's alive flag falls (asynchronous reset)
+1 (2 if metastable)  first ``harq_sync`` stage in the ring stop samples it low
+2 (3)                second stage, the stop sees the core in reset
+3 (4)                the stop drops its request and marks the frame's error
+===================  ==========================================================
+
+The core's request synchronizer is held in reset until the core's release
+edge. If ``rst_n`` rose before the request had fallen, the core could take the
+stale request as a new one and apply a write that the ring has already
+reported as failed. Four ring edges (4 x 32.552 = 130.2 ns) cover the worst
+case above.
+
+A ring reset alone drops the ring's request at once. The core's two-flop
+synchronizer sees it fall within 3 core edges and drops its acknowledge on the
+next, within 4 x 8.138 = 32.6 ns, which is less than one ring cycle. The ring's
+acknowledge synchronizer stays in reset until the ring release edge, four ring
+edges after ``ring_rst_n`` rises, so it cannot see a stale acknowledge. The
+held write data has no reset, so a write that the core does see is applied with
+its own data. The same 4-cycle length is used for ``ring_rst_n`` so that one
+rule serves both resets. The lane stops use the same handshake and count.
+
+
+9 Floorplan
+===========
+
+9.1 Block
+---------
+
+The block is 3,440 x 2,300 um (1.50:1, 7.91 mm2). The four lanes stand in one
+row along the north side in lane order from west to east, at
+x = 20 + 860p and y = 210, all in R0, so that every lane's pins face the top
+band in the same order. The channels between lanes are 40 um and the margins
+20 um. The top logic fills the band of 210 um along the south edge, against
+the decoder. The widths add up as 4 x 820 + 3 x 40 + 2 x 20 = 3,440 um and the
+heights as 210 + 2,070 + 20 = 2,300 um.
+
+The block area is used as shown in the following table (cell areas at an
+estimated 20 um2 per cell, scan flops included).
+
+====================  ===============  ================  ===========
+Item                  Area (um2)       Share of block    Utilization
+====================  ===============  ================  ===========
+four lanes            4 x 1,697,400    85.8%             52% each
+top band              3,440 x 210      9.1%              41.5%
+channels and margins  about 400,000    5.1%
+block                 7,912,000        100%              48.4%
+====================  ===============  ================  ===========
+
+The top band holds 15,000 x 20 = 300,000 um2 of cells in 722,400 um2. In the
+band the ring controller, descriptor table and address generator sit at the
+west end next to the demapper pins, each crossbar FIFO and each issue register
+sits under its lane, ``harq_done`` sits near the middle, and the readout pin
+registers sit at their pins.
+
+9.2 Lane
+--------
+
+The lane is 820 x 2,070 um (1,697,400 um2). The four macros stand in one column
+flush with the lane's west edge, and a routing strip of 820 - 685.49 = 134.5 um
+east of them carries the vertical routes. Every macro has its pins on its south
+edge in R0, so the orientations alternate and each pin edge faces a channel
+for its RMW pipeline. The column is given in the following table (lane
+coordinates, origin at the south-west corner).
+
+=====  ======  ==================  ============================================
+Macro  Orient  y (um)              Pin edge faces
+=====  ======  ==================  ============================================
+M0     R0      300.0 to 519.8      port band, y = 0 to 300 (shared with the
+                                   link buffer, dispatcher and readout)
+M1     MX      530.0 to 749.8      shared channel, y = 749.8 to 1,330
+M2     R0      1,330.0 to 1,549.8  shared channel
+M3     MX      1,560.0 to 1,779.8  north channel, y = 1,779.8 to 2,070
+=====  ======  ==================  ============================================
+
+Each RMW pipeline sits at its macro's pin edge, with its DOUT registers beside
+the DOUT pins. The utilization at the planned size is derived as follows
+(estimates, corrected at the first synthesis):
+
+* SRAMs: 4 x 685.49 x 219.77 = 4 x 150,650 = 602,600 um2.
+* Cells: 14,000 x 20 um2 = 280,000 um2.
+* Utilization: (602,600 + 280,000) / 1,697,400 = 52%.
+
+The cells take 280,000 / 1,094,800 = 26% of the area outside the macros,
+because the channels are sized by the macros' pin edges, not by cell area.
+
+9.3 Lane Outline Deviation
+--------------------------
+
+The specification asks for a lane of about 1:1.2. The lane is 820 x 2,070 um,
+about 1:2.5, and this deviation is listed as open. A 1.5:1 block with four lanes
+in one row leaves each lane about 1:2.5. Lanes of 1:1.2 in one row would need
+a block of about 3:1, or a top band as large as the four lanes together. A 2x2
+arrangement would put two lanes between the top logic and the decoder edge,
+which the read path's fixed 5-cycle latency cannot absorb. The block outline is
+kept.
+
+9.4 Pins
+--------
+
+The decoder sits against the south edge, so all wide interfaces are there.
+The block pins are placed as given in the following table.
+
+=========================================================  ======  ============================
+Pins                                                       Edge    Place
+=========================================================  ======  ============================
+``dm_*``                                                   south   west end, x = 20 to 300
+``rd_resp_data``                                           south   LLR 0 westmost, 4 LLRs
+                                                                   (32 bits) per group,
+                                                                   group p under lane p
+``clk``                                                    south   middle, x = 1,720,
+                                                                   TopMetal1
+``rst_n``, ``rd_req_*``, ``rd_resp_valid``, ``done_*``     south   beside ``clk``
+``ring_*``, ``scan_*``                                     west    south end
+=========================================================  ======  ============================
+
+The south edge carries 181 signal pins on 3,440 um (19 um average pitch) on
+Metal2 and Metal4. The west-edge pins are on Metal3.
+
+Each lane has every signal pin on its south edge, in the port order of the
+Interface, section 13.1, west to east, identical in every placement. That is
+123 pins on 820 um (6.7 um average pitch) on Metal2 and Metal4. The lane's
+``clk`` pin is on TopMetal1 at the lane centre, (410, 1,035) in lane
+coordinates, in the shared channel, where the H-tree reaches it.
+
+
+10 Clock Tree
+=============
+
+The H-tree is scripted and equal-length. A root buffer at the clock pin drives
+a TopMetal1 trunk north in the channel between lanes 1 and 2 to the lanes'
+mid-height, y = 1,245. TopMetal2 branches run from there to x = 860 and
+x = 2,580 in the outer channels, and on to the lane centres at x = 430, 1,290,
+2,150 and 3,010. Buffers sit at the root, the trunk top and the two branch
+points, all in channels. Every lane leaf is 1,245 + 860 + 430 = 2,535 um long
+and drives one lane ``clk`` pin, so a lane's own tree spans about 1,000 um
+rather than 2,000. A fifth leaf leaves the trunk top, returns south beside the
+trunk, and with a buffer at the same depth and a jog that makes it 2,535 um
+long, ends at the top logic's tap in the band. Each lane builds its own tree
+from its pin, and the top's tree below its tap is balanced to the lanes'
+latency from their timing views.
+
+In the lane, each SRAM's two clock pins and its 64 DOUT flops (DOUT_B and
+DOUT_A) form one skew group of 66 sinks under a local subtree of at most eight
+loads per buffer, with at most 0.1 ns slew at the SRAM. ``ring_clk`` has an
+ordinary tree of its own at both levels.
+
+The clock budgets are given in the following table. Plan figures are
+estimates until the clock tree is built.
+
+======================================  =======  ==============================
+Item                                    Limit    Plan
+======================================  =======  ==============================
+spread at the lane taps, each corner    80 ps    under 30 ps (same length,
+                                                 buffers and load per leaf)
+insertion, pin to register              5.1 ns   H-tree 0.9 ns + lane 1.3 ns
+                                                 = 2.2 ns
+skew through the hierarchy, 5% OCV      0.7 ns   0.25 + 0.20 = 0.45 ns
+======================================  =======  ==============================
+
+Skew is budgeted as the raw spread of arrivals plus 10% of the clock latency
+that two registers do not share, because a 5% late derate on one path and a 5%
+early derate on the other add up. Two registers in different lanes, or a lane
+and a top register, share only the root and trunk (about 0.2 ns of 2.2 ns), so
+10% of the unshared 2.0 ns gives 0.20 ns. The raw spread of 0.25 ns is the tap
+spread plus the lane tree's and the top tree's own spread.
+
+
+11 Power and Routing
+====================
+
+The layers are used as given in the following table.
+
+===========  ======================  =========================================
+Level        Signals                 Grid
+===========  ======================  =========================================
+lane         Metal1 to Metal5        Metal1 rails, Metal5 straps across the
+                                     SRAMs' Metal4 pins, TopMetal1 straps
+                                     (the lane's supply pins)
+top          Metal1 to TopMetal1     Metal1 rails and TopMetal1 in the band,
+                                     TopMetal2 straps joining the lanes'
+                                     TopMetal1 pins
+===========  ======================  =========================================
+
+TopMetal2 carries only the H-tree and the grid. TopMetal1 is vertical and
+TopMetal2 horizontal, so the H-tree branches run parallel to the TopMetal2
+straps, in gaps left in the grid at y = 1,245. Where a TopMetal2 line wider than
+5 um runs side by side with another for over 50 um, they keep 5 um apart
+(the kit's TM2.bR), in straps and rings as in the H-tree.
+
+Static IR drop is shared out between the levels, because their drops add. The
+lane gets 2% and the top 1% of the 3% per rail, which at 1.08 V is 21.6 mV in
+the lane and 10.8 mV in the top.
+
+
+12 Test
+=======
+
+Every flop is a scan flop, and every register bank written under an enable has
+a clock gate whose test enable is ``scan_en``. The block has eight chains, as
+given in the following table.
+
+=======  ============  ========================================================
+Chain    Clock         Contents
+=======  ============  ========================================================
+0 to 3   ``clk``       lane p's core chain (lane chain 0), then top core flops
+4        ``ring_clk``  ring-domain flops of the top, then of lanes 0 to 3
+                       (lane chain 1)
+5 to 7   ``clk``       the other top core flops
+=======  ============  ========================================================
+
+Each lane has two chains, 0 for its core flops and 1 for its ring flops. No
+chain mixes clocks, and no chain ends on a synchronizer's first stage. In
+``scan_mode`` every reset wrapper passes its reset pin straight through, so
+shifting never resets a chain. SRAMs, clock gates, synchronizers and reset
+synchronizers sit behind the wrappers ``harq_sram``, ``harq_clock_gate``,
+``harq_sync`` and ``harq_reset_sync``. ``harq_sram`` ties the BIST inputs off
+and A_DLY and B_DLY high.
+
+
+13 Timing Budgets
+=================
+
+13.1 SRAM Read Path
+-------------------
+
+The SRAM bounds the lane. The margin from the clock to the DOUT register is
+derived below at the slow corner.
+
+========================================  ===========
+Item                                      ns
+========================================  ===========
+period                                    8.138
+setup uncertainty                         -0.250
+clock to DOUT, 6.86 x 1.05 derate         -7.203
+scan flop setup, about                    -0.300
+margin before wire and skew group error   0.385
+========================================  ===========
+
+About 0.1 ns of wire and skew within the skew group leaves about 0.3 ns, so
+DOUT goes straight into a flop beside the pins with nothing but the flop's own
+scan mux in between.
+
+13.2 SRAM Input Hold
+--------------------
+
+The macro's input hold is up to 1.38 ns at the slow corner. A launching flop
+gives about 0.4 ns of clock to output, so about 1.0 ns is added with two delay
+cells (sg13g2_dlygate4sd3_1, 16.3 um2, about 0.7 ns each). A macro has at most
+57 input nets (port A 47, port B 10), 228 per lane, so the cost is
+228 x 2 x 16.3 = 7,450 um2, 2.7% of the lane's 280,000 um2 of cells. With about
+0.6% for the lane inputs (section 13.5) the hold buffers stay near 3.3%,
+under the 10% limit. These figures are estimates.
+
+13.3 Block Ports
+----------------
+
+Every block input is registered at its pin and every output comes straight
+from a flop. The budgets are given in the following table, with the time
+left inside the block after the 0.25 ns uncertainty. The core outputs are
+``dm_ready``, ``rd_req_ready``, ``rd_resp_*`` and ``done_*``.
+
+=========================  ================  ==========  ===============
+Ports                      Delay             Inside      Path
+=========================  ================  ==========  ===============
+``dm_*`` inputs            3.7 ns            4.19 ns     pin to register
+``rd_req_*`` inputs        3.3 ns            4.59 ns     pin to register
+core outputs               4.1 ns            3.79 ns     register to pin
+``ring_*``                 40% of 32.552 ns  19.28 ns    either
+                           = 13.02 ns
+every port in ``shift``    40% of 40 ns      23.75 ns    either
+                           = 16 ns
+=========================  ================  ==========  ===============
+
+The port delays are measured from the mean clock arrival at the block's
+registers, so the insertion delay cancels and each port register only adds its
+own offset from that mean. An output then needs about 0.5 ns of clock to
+output, 0.4 ns of pin buffer and wire and up to 0.25 ns of offset, 1.15 ns of
+the 3.79 ns. An input needs about 0.4 ns of wire and buffer and 0.3 ns of
+setup. With a minimum delay of 0 ns, an input register whose clock comes after
+the mean needs that offset plus 0.05 ns as delay on its input path, at most one
+delay cell (estimate).
+
+A ready that depended on the same cycle's request could not be built:
+8.138 - 3.3 - 4.1 - 0.25 = 0.49 ns is left for the logic from ``rd_req_*`` to
+``rd_req_ready`` (Design Review, item 11). Both ready outputs are registers.
+
+13.4 Lane Ports
+---------------
+
+Every lane boundary signal is registered on both sides, except ``scan_en``,
+``scan_mode`` and the resets, which are timed as they are. The lane budget
+therefore follows from the flight across the top. The lane's port delays are
+4.0 ns on each side, about half the period, measured from the mean clock
+arrival at the lane's registers. They are derived in the following table, in
+which the skew term is the 0.45 ns skew plan of section 10.
+
+================  ===============================================  ========  ========
+Direction         Outside the lane (estimate)                      Budget    Inside
+================  ===============================================  ========  ========
+into the lane     clock to output 0.5 + wire 0.45 (1,700 um)       4.0 ns    3.89 ns
+                  + skew 0.45 = 1.4 ns
+out of the lane   wire 0.85 (3,400 um) + steering 0.3 + setup 0.3  4.0 ns    3.89 ns
+                  + skew 0.45 = 1.9 ns
+================  ===============================================  ========  ========
+
+Inside the lane, an input needs about 0.6 ns (pin buffer, wire and setup of a
+flop beside its pin), and an output about 0.6 ns (clock to output and wire),
+so both sides keep more than 2 ns in hand. Wire delay is estimated at
+0.25 ns/mm with repeaters at the slow corner. The longest flight is ``rs_data``
+from one lane to the pin registers of the group furthest away. The minimum
+input and output delays are 0 ns, so each level repairs its own hold, and the
+flat timing checks the crossings between H-tree branches against 5% OCV. The
+ring ports of the lane take 40% of the ring period and all lane ports take 40%
+of the shift period, as at the block. These budgets are rebudgeted once from
+flat timing (to be run).
+
+13.5 Hold Across the Boundary
+-----------------------------
+
+A lane input whose register clock comes after the lane's mean arrival needs
+that offset plus 0.05 ns of hold uncertainty as delay, at most one delay cell.
+About 100 lane inputs x 16.3 um2 is about 1,600 um2, 0.6% of the lane's cells,
+as an upper bound (estimate).
+
+
+14 Throughput and Latency
+=========================
+
+The specification asks for at least 3 LLRs per cycle averaged over any
+subpacket, 4 at peak, and a 25,600-LLR subpacket within 8,700 cycles from the
+first beat to the done strobe. At the peak rate the subpacket takes
+25,600 / 4 = 6,400 cycles. At an estimated sustained 3.3 LLRs per cycle with
+a full-rate readout it takes about 7,800 cycles, and about 8,200 when its clear
+cannot run ahead (400 more cycles). The fence, the last writes and the done
+strobe add about 30 cycles. These figures are estimates from the address hash
+and the port-B share. The throughput model gives them for every supported size
+and offset, and the testbench's workload run measures them.
+
+The latencies are given in the following table.
+
+=============================  ===========  ============
+Path                           Cycles       Limit
+=============================  ===========  ============
+uncontended read               5            7
+same-word accumulate repeat    1            1
+RMW, S1 to write               4            none
+credit round trip              5            8 credits
+=============================  ===========  ============
+
+
+15 Open Items
+=============
+
+The open items are listed in the following table.
+
+===============================  ==============================================
+Item                             State
+===============================  ==============================================
+lane outline 1:2.5, not 1:1.2    deviation, section 9.3
+RTL freeze                       not yet declared
+cell counts, FIFO depth          estimates until the first synthesis
+throughput figures               estimates until the throughput model and the
+                                 workload run
+clock and port budgets           estimates until placed and routed timing and
+                                 the flat timing
+===============================  ==============================================
