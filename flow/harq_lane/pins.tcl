@@ -1,0 +1,25 @@
+# ============================================================================
+# pins.tcl : lane pins, south edge in port order
+# ============================================================================
+source $::env(HARQ_ROOT)/flow/lib/pins.tcl
+
+# ----------------------------------------------------------------------------
+# South edge
+# ----------------------------------------------------------------------------
+# Every lane is placed at R0, so this order holds along the top's band in
+# every copy.
+set south {
+  rst_n ring_clk ring_rst_n scan_en scan_mode scan_in scan_out
+  ring_in_valid ring_in_data ring_out_valid ring_out_data
+  cl_valid cl_base cl_words cl_last_mask cl_done
+  xb_valid xb_row xb_macro xb_byte xb_llr xb_fence xb_credit xb_fence_done
+  rq_valid rq_row rq_macro rs_valid rs_data
+}
+place_south_row [port_bits $south] Metal2 30.0 790.0
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+# The top's H-tree lands on TopMetal1 at the lane's centre, in the shared
+# channel between M1 and M2, so the lane's own tree spans half its height.
+place_pin -pin_name clk -layer TopMetal1 -location {409.58 916.65} -pin_size {1.64 1.64}

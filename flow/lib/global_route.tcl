@@ -1,0 +1,8 @@
+# ============================================================================
+# global_route.tcl : layer capacity for global routing
+# ============================================================================
+
+# Crowded Metal2 slows detailed routing most, so it gives up the largest share.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
