@@ -56,10 +56,24 @@
       "tb/harq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=vectors",
+      "+test=rmw_hazards",
+      "+test=readout",
+      "+test=illegal",
+      "+test=resets",
+      "+test=ring",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2",
+      "+test=rmw_hazards +seed=2",
+      "+test=readout +seed=3",
+      "+test=resets +seed=4"
+    ],
+    "seconds": 10
   },
   "spec": "doc/plan.rst",
   "model": "model/harq_model.py",

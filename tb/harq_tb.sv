@@ -1,0 +1,2190 @@
+// ============================================================================
+// harq_tb.sv : self-checking testbench of the soft combiner
+// ============================================================================
+`timescale 1ns/1ps
+
+module harq_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam real RING_PERIOD_NS  = 32.552;
+  localparam real RESET_LENGTH_NS = 4.0 * RING_PERIOD_NS;
+  localparam int  BUFFER_LLRS     = 32768;
+  localparam int  BUFFER_WORDS    = 2048;
+  localparam int  TAGS            = 16;
+  localparam int  MAX_SUBPACKETS  = 8192;
+  localparam int  READ_SLOTS      = 64;
+  localparam int  PERM_SLOTS      = 32;
+  localparam int  MAX_BEATS       = 4096;
+  localparam int  RING_TIMEOUT    = 400;
+  localparam int  RING_LIVE_EDGES = 4;
+
+  localparam int  VALUES_RANDOM   = 0;
+  localparam int  VALUES_CONSTANT = 1;
+  localparam int  VALUES_SMALL    = 2;
+
+  localparam int  STATUS_ADDRESS      = 'h40;
+  localparam int  DESC_VALID_ADDRESS  = 'h41;
+  localparam int  RING_STATUS_ADDRESS = 'h80;
+  localparam int  LANE_SAT_ADDRESS    = 'h00;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         dm_valid;
+  logic         dm_ready;
+  logic [23:0]  dm_llr;
+  logic [3:0]   dm_tag;
+  logic         dm_first;
+  logic         dm_last;
+  logic         rd_req_valid;
+  logic         rd_req_ready;
+  logic [10:0]  rd_req_addr;
+  logic         rd_resp_valid;
+  logic [127:0] rd_resp_data;
+  logic         done_valid;
+  logic [3:0]   done_tag;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+
+  harq dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .dm_valid       (dm_valid),
+    .dm_ready       (dm_ready),
+    .dm_llr         (dm_llr),
+    .dm_tag         (dm_tag),
+    .dm_first       (dm_first),
+    .dm_last        (dm_last),
+    .rd_req_valid   (rd_req_valid),
+    .rd_req_ready   (rd_req_ready),
+    .rd_req_addr    (rd_req_addr),
+    .rd_resp_valid  (rd_resp_valid),
+    .rd_resp_data   (rd_resp_data),
+    .done_valid     (done_valid),
+    .done_tag       (done_tag),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string       test_name;
+  int unsigned seed;
+  real         clk_period;
+  real         ring_phase;
+  real         watchdog_ns;
+  int          cycle;
+  int          ring_cycle;
+  bit          failed;
+  bit          core_checked;
+  bit          ring_checked;
+  bit          drivers_on;
+  logic [63:0] random_state;
+
+  always @(posedge clk) cycle <= cycle + 1;
+  always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
+
+  // Resets assert asynchronously, so outputs are judged 0.5 ns after the pin.
+  logic core_in_reset;
+  logic ring_in_reset;
+
+  always @(rst_n) core_in_reset <= #0.5 (rst_n !== 1'b1);
+  always @(ring_rst_n) ring_in_reset <= #0.5 (ring_rst_n !== 1'b1);
+
+  // The core leaves reset at the fourth clk edge after rst_n rises, and the
+  // handshakes may rise one edge later.
+  int core_release_edges;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) core_release_edges <= 0;
+    else if (core_release_edges < 1000) core_release_edges <= core_release_edges + 1;
+  end
+
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test_name, reason, cycle, $time);
+    end
+    $finish;
+  endfunction
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    logic [31:0] value;
+    value = random32();
+    return low + int'(value % 32'(high - low + 1));
+  endfunction
+
+  // ==========================================================================
+  // Reference model: soft buffer
+  // ==========================================================================
+
+  // Every sum keeps the values it took since its last settled one, so that a
+  // read racing the combiner can be checked against any prefix of its adds.
+  logic [7:0] sum_value [BUFFER_LLRS];
+  logic [7:0] sum_base  [BUFFER_LLRS];
+  bit         sum_known [BUFFER_LLRS];
+  logic [7:0] history_value [BUFFER_LLRS][$];
+  int         history_seq   [BUFFER_LLRS][$];
+
+  int         lane_saturations       [4];
+  bit         lane_saturations_known [4];
+
+  // interleaver sequences by packet size
+  int perm_size  [PERM_SLOTS];
+  int perm_used;
+  int perm_table [PERM_SLOTS][5120];
+
+  function automatic int bit_reverse(input int value, input int width);
+    int result;
+    result = 0;
+    for (int index = 0; index < width; index++) begin
+      result = (result << 1) | ((value >> index) & 1);
+    end
+    return result;
+  endfunction
+
+  function automatic int perm_slot(input int n);
+    int log2;
+    int m;
+    int columns;
+    int index;
+    int value;
+    for (int slot = 0; slot < perm_used; slot++) begin
+      if (perm_size[slot] == n) return slot;
+    end
+    if (perm_used == PERM_SLOTS) begin
+      fail("bench: too many packet sizes");
+      return 0;
+    end
+    log2 = 0;
+    while ((1 << (log2 + 1)) <= n) log2++;
+    m       = log2 - 2;
+    columns = (n + (1 << m) - 1) >> m;
+    index   = 0;
+    for (int t = 0; index < n; t++) begin
+      value = ((t % columns) << m) + bit_reverse(t / columns, m);
+      if (value < n) begin
+        perm_table[perm_used][index] = value;
+        index++;
+      end
+    end
+    perm_size[perm_used] = n;
+    perm_used++;
+    return perm_used - 1;
+  endfunction
+
+  function automatic int llr_address(input int n, input int s, input int b, input int slot, input int k);
+    int position;
+    int sub;
+    int index;
+    int q;
+    position = (s + k) % (5 * n);
+    if (position < n) begin
+      sub   = 0;
+      index = position;
+    end else if (position < 3 * n) begin
+      q     = position - n;
+      sub   = 1 + (q & 1);
+      index = q >> 1;
+    end else begin
+      q     = position - 3 * n;
+      sub   = 3 + (q & 1);
+      index = q >> 1;
+    end
+    return 16 * b + sub * n + perm_table[slot][index];
+  endfunction
+
+  function automatic int lane_of(input int address);
+    logic [10:0] word;
+    logic [1:0]  hash;
+    logic [1:0]  group;
+    word  = 11'(address >> 4);
+    group = 2'(address >> 2);
+    hash  = word[1:0] ^ word[3:2] ^ word[5:4] ^ word[7:6] ^ word[9:8] ^ {1'b0, word[10]};
+    return int'(group ^ hash);
+  endfunction
+
+  // subpacket sequence numbers, done strobes in order
+  int started_seq;
+  int done_seq;
+
+  function automatic void prune(input int address);
+    while (history_seq[address].size() != 0 && history_seq[address][0] <= done_seq) begin
+      sum_base[address] = history_value[address].pop_front();
+      void'(history_seq[address].pop_front());
+    end
+  endfunction
+
+  function automatic void add_llr(input int address, input logic [5:0] llr, input int seq);
+    int lane;
+    int total;
+    lane = lane_of(address);
+    if (!sum_known[address]) begin
+      lane_saturations_known[lane] = 1'b0;
+      return;
+    end
+    total = int'($signed(sum_value[address])) + int'($signed(llr));
+    if (total > 127 || total < -127) begin
+      total = total > 127 ? 127 : -127;
+      if (lane_saturations[lane] < 65535) lane_saturations[lane]++;
+    end
+    prune(address);
+    sum_value[address] = 8'(total);
+    history_value[address].push_back(8'(total));
+    history_seq[address].push_back(seq);
+  endfunction
+
+  function automatic void clear_sums(input int first, input int count);
+    for (int address = first; address < first + count; address++) begin
+      sum_value[address] = 8'd0;
+      sum_base[address]  = 8'd0;
+      sum_known[address] = 1'b1;
+      history_value[address].delete();
+      history_seq[address].delete();
+    end
+  endfunction
+
+  function automatic void forget_sums(input int first, input int count);
+    for (int address = first; address < first + count; address++) begin
+      sum_known[address] = 1'b0;
+      history_value[address].delete();
+      history_seq[address].delete();
+    end
+  endfunction
+
+  function automatic logic [255:0] allowed_values(input int address);
+    logic [255:0] mask;
+    prune(address);
+    mask = '0;
+    mask[sum_base[address]] = 1'b1;
+    for (int index = 0; index < history_value[address].size(); index++) mask[history_value[address][index]] = 1'b1;
+    return mask;
+  endfunction
+
+  // ==========================================================================
+  // Reference model: descriptors, subpackets, status
+  // ==========================================================================
+
+  int         desc_n        [TAGS];
+  int         desc_s        [TAGS];
+  int         desc_b        [TAGS];
+  bit         desc_first    [TAGS];
+  bit         desc_valid    [TAGS];
+  bit         desc_rejected [TAGS];
+  bit         clear_open    [TAGS];
+  int         clear_start   [TAGS];
+  int         clear_count   [TAGS];
+  bit         clear_deferred [TAGS];
+
+  bit         open_active;
+  bit         open_drop;
+  int         open_tag;
+  int         open_n;
+  int         open_s;
+  int         open_b;
+  int         open_slot;
+  int         open_k;
+  int         open_seq;
+
+  int         expected_tag [$];
+  int         expected_seq [$];
+  logic [3:0] status_expected;
+  bit         overrun_expected;
+
+  // throughput records by subpacket
+  int         subpacket_offer    [MAX_SUBPACKETS];
+  int         subpacket_last     [MAX_SUBPACKETS];
+  int         subpacket_done     [MAX_SUBPACKETS];
+  int         subpacket_beats    [MAX_SUBPACKETS];
+  bit         subpacket_measured [MAX_SUBPACKETS];
+  bit         measuring;
+  bit         window_bits [64];
+  int         window_sum;
+  int         window_best;
+
+  function automatic bit descriptor_legal(input int n, input int s, input int b);
+    return n >= 128 && n <= 5120 && n % 4 == 0 && s % 4 == 0 && s < 5 * n && 16 * b + 5 * n <= BUFFER_LLRS;
+  endfunction
+
+  function automatic void apply_commit(input int tag);
+    if (descriptor_legal(desc_n[tag], desc_s[tag], desc_b[tag])) begin
+      desc_valid[tag]    = 1'b1;
+      desc_rejected[tag] = 1'b0;
+      if (desc_first[tag]) begin
+        clear_words(tag);
+      end
+    end else begin
+      desc_valid[tag]    = 1'b0;
+      desc_rejected[tag] = 1'b1;
+    end
+  endfunction
+
+  // Whole words B to B + W - 1, and in the last word only the groups that
+  // hold region LLRs, so sums past the region end keep their values. A clear
+  // committed while the tag's subpacket is open runs after its last beat.
+  function automatic void clear_words(input int tag);
+    int words;
+    int last_llrs;
+    words            = (5 * desc_n[tag] + 15) / 16;
+    last_llrs        = 5 * desc_n[tag] - 16 * (words - 1);
+    clear_open[tag]  = 1'b1;
+    clear_start[tag] = 16 * desc_b[tag];
+    clear_count[tag] = 16 * (words - 1) + last_llrs;
+    if (open_active && open_tag == tag) begin
+      clear_deferred[tag] = 1'b1;
+      return;
+    end
+    run_clear(tag);
+  endfunction
+
+  function automatic void run_clear(input int tag);
+    clear_sums(clear_start[tag], clear_count[tag] / 16 * 16);
+    for (int group = 0; group < clear_count[tag] % 16 / 4; group++) begin
+      clear_sums(clear_start[tag] + clear_count[tag] / 16 * 16 + 4 * group, 4);
+    end
+    clear_deferred[tag] = 1'b0;
+  endfunction
+
+  function automatic bit clearing(input int address);
+    for (int tag = 0; tag < TAGS; tag++) begin
+      if (clear_open[tag] && address >= clear_start[tag] && address < clear_start[tag] + clear_count[tag]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void close_subpacket();
+    open_active = 1'b0;
+    if (clear_deferred[open_tag]) run_clear(open_tag);
+  endfunction
+
+  function automatic void accept_beat(input logic [23:0] llr, input logic [3:0] tag, input logic first, input logic last,
+                                      input int offer_edge);
+    int slot;
+    if (first) begin
+      if (open_active) begin
+        close_subpacket();
+        status_expected[1] = 1'b1;
+      end
+      started_seq++;
+      open_seq    = started_seq;
+      open_active = 1'b1;
+      open_tag    = int'(tag);
+      open_k      = 0;
+      expected_tag.push_back(open_tag);
+      expected_seq.push_back(open_seq);
+      if (desc_valid[open_tag]) begin
+        open_drop            = 1'b0;
+        open_n               = desc_n[open_tag];
+        open_s               = desc_s[open_tag];
+        open_b               = desc_b[open_tag];
+        open_slot            = perm_slot(open_n);
+        clear_open[open_tag] = 1'b0;
+      end else begin
+        open_drop          = 1'b1;
+        status_expected[3] = 1'b1;
+      end
+      slot                     = open_seq % MAX_SUBPACKETS;
+      subpacket_offer[slot]    = offer_edge;
+      subpacket_beats[slot]    = 0;
+      subpacket_done[slot]     = -1;
+      subpacket_measured[slot] = measuring;
+    end else if (!open_active) begin
+      status_expected[0] = 1'b1;
+      return;
+    end else if (int'(tag) != open_tag) begin
+      status_expected[2] = 1'b1;
+    end
+
+    slot = open_seq % MAX_SUBPACKETS;
+    subpacket_beats[slot]++;
+    subpacket_last[slot] = cycle + 1;
+    if (!open_drop) begin
+      for (int k = 0; k < 4; k++) begin
+        add_llr(llr_address(open_n, open_s, open_b, open_slot, open_k + k), llr[6*k +: 6], open_seq);
+      end
+    end
+    open_k += 4;
+    if (last) close_subpacket();
+  endfunction
+
+  // ==========================================================================
+  // Demapper driver
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [23:0] llr;
+    logic [3:0]  tag;
+    logic        first;
+    logic        last;
+    logic [7:0]  gap;
+  } beat_t;
+
+  beat_t beat_queue [$];
+  beat_t beat_current;
+  bit    beat_loaded;
+  int    beat_offer_edge;
+  int    beats_taken;
+  int    withdraw_percent;
+
+  function automatic logic [5:0] make_llr(input int mode, input int value);
+    logic [31:0] bits;
+    bits = random32();
+    case (mode)
+      VALUES_CONSTANT: return 6'(value);
+      VALUES_SMALL:    return 6'(random_range(-3, 3));
+      default:         return bits[5:0];
+    endcase
+  endfunction
+
+  function automatic void push_beat(input int tag, input bit first, input bit last, input logic [23:0] llr, input int gap);
+    beat_t beat;
+    beat.llr   = llr;
+    beat.tag   = 4'(tag);
+    beat.first = first;
+    beat.last  = last;
+    beat.gap   = 8'(gap);
+    beat_queue.push_back(beat);
+  endfunction
+
+  function automatic void push_subpacket(input int tag, input int llrs, input int mode, input int value, input int gap);
+    logic [23:0] llr;
+    for (int index = 0; index < llrs / 4; index++) begin
+      for (int k = 0; k < 4; k++) llr[6*k +: 6] = make_llr(mode, value);
+      push_beat(tag, index == 0, index == llrs / 4 - 1, llr, index == 0 ? gap : 0);
+    end
+  endfunction
+
+  // The beat driven at this falling edge transfers at the next rising edge
+  // when dm_ready is high now, since dm_ready only changes at rising edges.
+  function automatic void step_demapper();
+    bit taken;
+    int slot;
+    if (!beat_loaded && beat_queue.size() != 0) begin
+      if (beat_queue[0].gap != 0) begin
+        beat_queue[0].gap = beat_queue[0].gap - 8'd1;
+      end else begin
+        beat_current    = beat_queue.pop_front();
+        beat_loaded     = 1'b1;
+        beat_offer_edge = cycle + 1;
+      end
+    end
+
+    // a waiting beat may be withdrawn for a cycle, with other values on the pins
+    if (beat_loaded && !(withdraw_percent != 0 && random_range(0, 99) < withdraw_percent)) begin
+      dm_valid = 1'b1;
+      dm_llr   = beat_current.llr;
+      dm_tag   = beat_current.tag;
+      dm_first = beat_current.first;
+      dm_last  = beat_current.last;
+    end else begin
+      dm_valid = 1'b0;
+      dm_llr   = 24'(random32());
+      dm_tag   = 4'(random32());
+      dm_first = random32() % 2 == 0;
+      dm_last  = random32() % 2 == 0;
+    end
+
+    taken = dm_valid && dm_ready === 1'b1 && rst_n === 1'b1;
+    if (taken) begin
+      accept_beat(beat_current.llr, beat_current.tag, beat_current.first, beat_current.last, beat_offer_edge);
+      beat_loaded = 1'b0;
+      beats_taken++;
+    end
+
+    // peak rate over 64-cycle windows
+    if (measuring) begin
+      slot = (cycle + 1) % 64;
+      window_sum        -= int'(window_bits[slot]);
+      window_bits[slot]  = taken;
+      window_sum        += int'(taken);
+      if (window_sum > window_best) window_best = window_sum;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Done monitor
+  // ==========================================================================
+
+  function automatic void step_done();
+    int seq;
+    if (done_valid !== 1'b1) return;
+    if ($isunknown(done_tag)) fail("done_tag unknown with done_valid");
+    if (expected_tag.size() == 0) begin
+      fail($sformatf("done strobe for tag %0d with no subpacket outstanding", done_tag));
+      return;
+    end
+    if (int'(done_tag) != expected_tag[0]) begin
+      fail($sformatf("done strobe for tag %0d, expected tag %0d", done_tag, expected_tag[0]));
+    end
+    seq = expected_seq[0];
+    if (open_active && seq == open_seq) fail($sformatf("done strobe for tag %0d before its last beat", done_tag));
+    void'(expected_tag.pop_front());
+    void'(expected_seq.pop_front());
+    done_seq = seq;
+    subpacket_done[seq % MAX_SUBPACKETS] = cycle;
+  endfunction
+
+  // ==========================================================================
+  // Decoder read driver and readout model
+  // ==========================================================================
+
+  typedef struct packed {
+    logic [10:0] word;
+    logic [7:0]  gap;
+    logic        file_check;
+    logic [11:0] file_index;
+  } read_t;
+
+  read_t        read_queue [$];
+  read_t        read_current;
+  bit           read_loaded;
+
+  // issue model: a two-entry buffer and one issue per macro in four cycles
+  int           issue_buffer [$];
+  int           last_issue [4];
+  bit           ready_expected;
+  bit           ready_synced;
+
+  int           read_accepted;
+  int           read_responded;
+  int           read_word          [READ_SLOTS];
+  int           read_accept_edge   [READ_SLOTS];
+  int           read_issue_edge    [READ_SLOTS];
+  int           read_response_edge [READ_SLOTS];
+  bit           read_contended     [READ_SLOTS];
+  bit           read_file          [READ_SLOTS];
+  int           read_file_index    [READ_SLOTS];
+  bit           read_check         [READ_SLOTS][16];
+  logic [255:0] read_allowed       [READ_SLOTS][16];
+
+  int           worst_latency;
+  int           uncontended_reads;
+  int           contended_reads;
+  longint       bytes_checked;
+  longint       file_bytes_checked;
+  longint       file_bytes_skipped;
+
+  logic [138:0] expect_memory [0:BUFFER_WORDS];
+
+  function automatic void push_read(input int word, input int gap);
+    read_t request;
+    request.word       = 11'(word);
+    request.gap        = 8'(gap);
+    request.file_check = 1'b0;
+    request.file_index = '0;
+    read_queue.push_back(request);
+  endfunction
+
+  function automatic void push_reads(input int first_word, input int span, input int stride, input int total, input int max_gap);
+    int offset;
+    for (int index = 0; index < total; index++) begin
+      offset = index * stride;
+      push_read(first_word + (offset + offset / span) % span, max_gap == 0 ? 0 : random_range(0, max_gap));
+    end
+  endfunction
+
+  function automatic void issue_read(input int serial, input int edge_number);
+    int slot;
+    slot = serial % READ_SLOTS;
+    read_issue_edge[slot]        = edge_number;
+    last_issue[read_word[slot] & 3] = edge_number;
+  endfunction
+
+  function automatic void step_responses();
+    int     slot;
+    int     latency;
+    int     address;
+    logic [7:0] value;
+    logic [7:0] file_value;
+
+    if (read_responded < read_accepted) begin
+      slot = read_responded % READ_SLOTS;
+      if (read_issue_edge[slot] >= 0 && cycle > read_issue_edge[slot] + 5) begin
+        fail($sformatf("no response for read of word %0d accepted at edge %0d", read_word[slot], read_accept_edge[slot]));
+      end
+    end
+
+    if (rd_resp_valid !== 1'b1) return;
+    if (read_responded == read_accepted) begin
+      fail("read response with no request outstanding");
+      return;
+    end
+    slot = read_responded % READ_SLOTS;
+    if (read_issue_edge[slot] < 0 || cycle != read_issue_edge[slot] + 5) begin
+      fail($sformatf("read of word %0d accepted at edge %0d answered after edge %0d, expected after edge %0d (%s)",
+                     read_word[slot], read_accept_edge[slot], cycle, read_issue_edge[slot] + 5,
+                     read_contended[slot] ? "contended" : "uncontended"));
+    end
+    latency = cycle - read_accept_edge[slot];
+    read_response_edge[slot] = cycle;
+    if (!read_contended[slot]) begin
+      if (latency != 5) fail($sformatf("uncontended read latency %0d", latency));
+      if (latency > worst_latency) worst_latency = latency;
+      uncontended_reads++;
+    end else begin
+      contended_reads++;
+    end
+
+    for (int k = 0; k < 16; k++) begin
+      address = 16 * read_word[slot] + k;
+      value   = rd_resp_data[8*k +: 8];
+      if (read_check[slot][k]) begin
+        if ($isunknown(value)) fail($sformatf("word %0d byte %0d read as %h", read_word[slot], k, value));
+        if (!read_allowed[slot][k][value]) begin
+          fail($sformatf("word %0d byte %0d (address %0d) read %0d, expected %0d",
+                         read_word[slot], k, address, $signed(value), $signed(sum_value[address])));
+        end
+        bytes_checked++;
+      end
+      if (read_file[slot]) begin
+        file_value = expect_memory[read_file_index[slot]][8*k +: 8];
+        if (read_check[slot][k]) begin
+          if (value !== file_value) begin
+            fail($sformatf("word %0d byte %0d read %0d, vector file expects %0d",
+                           read_word[slot], k, $signed(value), $signed(file_value)));
+          end
+          file_bytes_checked++;
+        end else begin
+          file_bytes_skipped++;
+        end
+      end
+    end
+    read_responded++;
+  endfunction
+
+  function automatic void step_readout();
+    int  next_edge;
+    int  serial;
+    int  slot;
+    int  macro;
+    int  address;
+    bit  was_empty;
+
+    next_edge = cycle + 1;
+
+    // ready after the edge just passed
+    if (ready_synced && rst_n === 1'b1 && rd_req_ready !== ready_expected) begin
+      fail($sformatf("rd_req_ready is %b, expected %b with %0d requests waiting",
+                     rd_req_ready, ready_expected, issue_buffer.size()));
+    end
+    if (!ready_synced && rd_req_ready === 1'b1 && rst_n === 1'b1 && issue_buffer.size() == 0) begin
+      ready_synced   = 1'b1;
+      ready_expected = 1'b1;
+    end
+
+    // oldest waiting request
+    was_empty = issue_buffer.size() == 0;
+    if (!was_empty) begin
+      serial = issue_buffer[0];
+      macro  = read_word[serial % READ_SLOTS] & 3;
+      if (next_edge - last_issue[macro] >= 4) begin
+        issue_read(serial, next_edge);
+        void'(issue_buffer.pop_front());
+      end
+    end
+
+    // next request
+    if (!read_loaded && read_queue.size() != 0) begin
+      if (read_queue[0].gap != 0) begin
+        read_queue[0].gap = read_queue[0].gap - 8'd1;
+      end else begin
+        read_current = read_queue.pop_front();
+        read_loaded  = 1'b1;
+      end
+    end
+    if (read_loaded) begin
+      rd_req_valid = 1'b1;
+      rd_req_addr  = read_current.word;
+    end else begin
+      rd_req_valid = 1'b0;
+      rd_req_addr  = 11'(random32());
+    end
+
+    // request taken at the coming edge
+    if (read_loaded && rd_req_ready === 1'b1 && rst_n === 1'b1) begin
+      if (read_accepted - read_responded >= READ_SLOTS) fail("bench: too many reads outstanding");
+      serial = read_accepted;
+      read_accepted++;
+      slot = serial % READ_SLOTS;
+      read_word[slot]          = int'(read_current.word);
+      read_accept_edge[slot]   = next_edge;
+      read_issue_edge[slot]    = -1;
+      read_response_edge[slot] = -1;
+      read_file[slot]          = read_current.file_check;
+      read_file_index[slot]    = int'(read_current.file_index);
+      for (int k = 0; k < 16; k++) begin
+        address = 16 * read_word[slot] + k;
+        read_check[slot][k]   = sum_known[address] && !clearing(address);
+        read_allowed[slot][k] = allowed_values(address);
+      end
+      macro = read_word[slot] & 3;
+      if (was_empty && next_edge - last_issue[macro] >= 4) begin
+        read_contended[slot] = 1'b0;
+        issue_read(serial, next_edge);
+      end else begin
+        read_contended[slot] = 1'b1;
+        issue_buffer.push_back(serial);
+      end
+      read_loaded = 1'b0;
+    end
+    ready_expected = issue_buffer.size() <= 1;
+  endfunction
+
+  // ==========================================================================
+  // Port checks and the core-clock step
+  // ==========================================================================
+
+  function automatic void check_core_ports();
+    if ($isunknown({dm_ready, rd_req_ready, rd_resp_valid, done_valid})) begin
+      fail($sformatf("control output unknown: dm_ready %b rd_req_ready %b rd_resp_valid %b done_valid %b",
+                     dm_ready, rd_req_ready, rd_resp_valid, done_valid));
+    end
+    if (core_release_edges < 5 && (dm_ready || rd_req_ready)) begin
+      fail($sformatf("ready high %0d edges after rst_n rose", core_release_edges));
+    end
+    if (core_in_reset && (dm_ready || rd_req_ready || rd_resp_valid || done_valid)) begin
+      fail($sformatf("core in reset with dm_ready %b rd_req_ready %b rd_resp_valid %b done_valid %b",
+                     dm_ready, rd_req_ready, rd_resp_valid, done_valid));
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (!failed && core_checked) begin
+      check_core_ports();
+      if (drivers_on) begin
+        if (rst_n === 1'b1) begin
+          step_done();
+          step_responses();
+        end
+        step_readout();
+        step_demapper();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  logic [7:0]  ring_partial  [$];
+  logic [31:0] ring_returned [$];
+  bit          ring_busy;
+  int          ring_spacing;
+
+  always @(negedge ring_clk) begin
+    if (!failed && ring_checked) begin
+      if ($isunknown(ring_out_valid)) fail("ring_out_valid unknown");
+      if (ring_rst_n !== 1'b1 || ring_in_reset) begin
+        if (ring_in_reset && ring_out_valid !== 1'b0) fail("ring_out_valid high in ring reset");
+        ring_partial.delete();
+      end else if (ring_out_valid === 1'b1) begin
+        if ($isunknown(ring_out_data)) fail("ring_out_data unknown with ring_out_valid");
+        ring_partial.push_back(ring_out_data);
+        if (ring_partial.size() == 4) begin
+          if (!ring_busy) fail("a frame returned while none was in the ring");
+          ring_returned.push_back({ring_partial[0], ring_partial[1], ring_partial[2], ring_partial[3]});
+          ring_partial.delete();
+        end
+      end else if (ring_partial.size() != 0) begin
+        fail("returned frame has a gap between its bytes");
+      end
+    end
+  end
+
+  task automatic ring_send(input logic [31:0] frame, input int spacing);
+    for (int index = 0; index < 4; index++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = frame[31 - 8 * index -: 8];
+      if (index < 3) begin
+        for (int idle = 0; idle < spacing; idle++) begin
+          @(negedge ring_clk);
+          ring_in_valid = 1'b0;
+          ring_in_data  = 8'(random32());
+        end
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'(random32());
+  endtask
+
+  task automatic ring_access(input bit write, input int hop, input int address, input int data, input int timeout,
+                             output bit returned, output logic [31:0] back);
+    logic [31:0] sent;
+    int          waited;
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1'b1;
+    ring_returned.delete();
+    sent = {write, 3'(hop), 4'b0000, 8'(address), 16'(data)};
+    ring_send(sent, ring_spacing);
+    waited = 0;
+    while (ring_returned.size() == 0 && waited < timeout) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    returned = ring_returned.size() != 0;
+    back     = returned ? ring_returned.pop_front() : '0;
+    if (ring_returned.size() != 0) fail("more than one frame returned for one frame sent");
+    ring_busy = 1'b0;
+  endtask
+
+  function automatic void check_frame(input bit write, input int address, input logic [31:0] back, input bit error_expected);
+    string what;
+    what = $sformatf("ring %s of address %02h", write ? "write" : "read", address);
+    if ($isunknown(back)) fail($sformatf("%s returned unknown bytes %h", what, back));
+    if (back[27] !== 1'b1) fail($sformatf("%s returned unserved (%08h)", what, back));
+    if (back[26] !== error_expected) fail($sformatf("%s returned error %b (%08h)", what, back[26], back));
+    if (back[31] !== write || back[30:28] !== 3'd0 || back[25:24] !== 2'd0 || back[23:16] !== 8'(address)) begin
+      fail($sformatf("%s returned a changed header (%08h)", what, back));
+    end
+  endfunction
+
+  task automatic reg_write(input int hop, input int address, input int data);
+    bit          returned;
+    logic [31:0] back;
+    ring_access(1'b1, hop, address, data, RING_TIMEOUT, returned, back);
+    if (!returned) fail($sformatf("ring write hop %0d address %02h did not return", hop, address));
+    check_frame(1'b1, address, back, 1'b0);
+  endtask
+
+  task automatic reg_read(input int hop, input int address, output logic [15:0] data);
+    bit          returned;
+    logic [31:0] back;
+    ring_access(1'b0, hop, address, 0, RING_TIMEOUT, returned, back);
+    if (!returned) fail($sformatf("ring read hop %0d address %02h did not return", hop, address));
+    check_frame(1'b0, address, back, 1'b0);
+    data = back[15:0];
+  endtask
+
+  task automatic reg_expect_error(input bit write, input int hop, input int address, input bit unmapped);
+    bit          returned;
+    logic [31:0] back;
+    ring_access(write, hop, address, 16'hA5C3, RING_TIMEOUT, returned, back);
+    if (!returned) fail($sformatf("ring access hop %0d address %02h did not return", hop, address));
+    check_frame(write, address, back, 1'b1);
+    if (unmapped && !write && back[15:0] !== 16'h0000) begin
+      fail($sformatf("unmapped read hop %0d address %02h returned %04h", hop, address, back[15:0]));
+    end
+  endtask
+
+  // ==========================================================================
+  // Descriptor access
+  // ==========================================================================
+
+  task automatic desc_write_fields(input int tag, input int n, input int s, input int b, input bit first);
+    reg_write(0, 4 * tag, n);
+    desc_n[tag]     = n;
+    desc_valid[tag] = 1'b0;
+    reg_write(0, 4 * tag + 1, s);
+    desc_s[tag]     = s;
+    reg_write(0, 4 * tag + 2, (int'(first) << 15) | b);
+    desc_b[tag]     = b;
+    desc_first[tag] = first;
+  endtask
+
+  task automatic desc_commit(input int tag);
+    logic [15:0] control;
+    reg_write(0, 4 * tag + 3, 1);
+    apply_commit(tag);
+    reg_read(0, 4 * tag + 3, control);
+    if (control[0] !== desc_valid[tag] || control[3] !== desc_rejected[tag] || control[15:5] !== '0) begin
+      fail($sformatf("DESC_CTRL of tag %0d reads %04h after commit, expected valid %b rejected %b",
+                     tag, control, desc_valid[tag], desc_rejected[tag]));
+    end
+  endtask
+
+  task automatic desc_load(input int tag, input int n, input int s, input int b, input bit first);
+    desc_write_fields(tag, n, s, b, first);
+    desc_commit(tag);
+  endtask
+
+  task automatic desc_wait_ready(input int tag);
+    logic [15:0] control;
+    for (int poll = 0; poll < 100; poll++) begin
+      reg_read(0, 4 * tag + 3, control);
+      if (control[1] === 1'b1 && control[2] === 1'b0) begin
+        clear_open[tag] = 1'b0;
+        return;
+      end
+    end
+    fail($sformatf("tag %0d never showed its start state ready and its clear done", tag));
+  endtask
+
+  task automatic wait_clears();
+    for (int tag = 0; tag < TAGS; tag++) begin
+      if (clear_open[tag]) desc_wait_ready(tag);
+    end
+  endtask
+
+  task automatic check_status();
+    logic [15:0] value;
+    reg_read(0, STATUS_ADDRESS, value);
+    if (value !== {12'h000, status_expected}) begin
+      fail($sformatf("STATUS reads %04h, expected %04h", value, {12'h000, status_expected}));
+    end
+    if (value[3:0] != 4'h0) begin
+      reg_write(0, STATUS_ADDRESS, int'(value));
+      status_expected = status_expected & ~value[3:0];
+      reg_read(0, STATUS_ADDRESS, value);
+      if (value !== 16'h0000) fail($sformatf("STATUS reads %04h after its bits were written with ones", value));
+    end
+  endtask
+
+  task automatic check_desc_valid();
+    logic [15:0] value;
+    logic [15:0] expected;
+    for (int tag = 0; tag < TAGS; tag++) expected[tag] = desc_valid[tag];
+    reg_read(0, DESC_VALID_ADDRESS, value);
+    if (value !== expected) fail($sformatf("DESC_VALID reads %04h, expected %04h", value, expected));
+  endtask
+
+  task automatic check_lane_saturations();
+    logic [15:0] value;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lane_saturations_known[lane]) fail("bench: saturation count of a lane depends on unknown sums");
+      reg_read(lane + 1, LANE_SAT_ADDRESS, value);
+      if (int'(value) != lane_saturations[lane]) begin
+        fail($sformatf("LANE_SAT of lane %0d reads %0d, expected %0d", lane, value, lane_saturations[lane]));
+      end
+    end
+  endtask
+
+  task automatic clear_lane_saturations();
+    logic [15:0] value;
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(lane + 1, LANE_SAT_ADDRESS, 16'h1234);
+      lane_saturations[lane]       = 0;
+      lane_saturations_known[lane] = 1'b1;
+      reg_read(lane + 1, LANE_SAT_ADDRESS, value);
+      if (value !== 16'h0000) fail($sformatf("LANE_SAT of lane %0d reads %0d after a write", lane, value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic control
+  // ==========================================================================
+
+  function automatic bit traffic_idle();
+    return beat_queue.size() == 0 && !beat_loaded && expected_tag.size() == 0
+        && read_queue.size() == 0 && !read_loaded && read_responded == read_accepted;
+  endfunction
+
+  task automatic wait_idle(input int limit);
+    int waited;
+    waited = 0;
+    while (!traffic_idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic not finished after %0d cycles: %0d beats queued, %0d done strobes and %0d reads due",
+                       limit, beat_queue.size() + int'(beat_loaded), expected_tag.size(),
+                       read_queue.size() + int'(read_loaded) + read_accepted - read_responded));
+      end
+    end
+    repeat (4) @(negedge clk);
+  endtask
+
+  task automatic wait_beats(input int count);
+    int target;
+    target = beats_taken + count;
+    while (beats_taken < target) @(negedge clk);
+  endtask
+
+  task automatic verify_words(input int first_word, input int count);
+    int unknown;
+    unknown = 0;
+    for (int address = 16 * first_word; address < 16 * (first_word + count); address++) begin
+      if (!sum_known[address]) unknown++;
+    end
+    push_reads(first_word, count, 1, count, 0);
+    wait_idle(4 * count + 100);
+    $display("harq_tb: words %0d to %0d read back, %0d of %0d sums undefined", first_word, first_word + count - 1,
+             unknown, 16 * count);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  function automatic void core_reset_model();
+    for (int address = 0; address < BUFFER_LLRS; address++) begin
+      if (history_seq[address].size() != 0) begin
+        prune(address);
+        if (history_seq[address].size() != 0) forget_sums(address, 1);
+      end
+    end
+    for (int tag = 0; tag < TAGS; tag++) begin
+      if (clear_open[tag]) forget_sums(clear_start[tag], clear_count[tag]);
+      clear_open[tag]     = 1'b0;
+      clear_deferred[tag] = 1'b0;
+      desc_valid[tag]     = 1'b0;
+      desc_rejected[tag]  = 1'b0;
+    end
+    open_active = 1'b0;
+    expected_tag.delete();
+    expected_seq.delete();
+    done_seq        = started_seq;
+    status_expected = 4'h0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_saturations[lane]       = 0;
+      lane_saturations_known[lane] = 1'b1;
+    end
+    read_responded = read_accepted;
+    issue_buffer.delete();
+    for (int macro = 0; macro < 4; macro++) last_issue[macro] = -100;
+    ready_synced = 1'b0;
+  endfunction
+
+  task automatic core_reset_pulse(input real length_ns);
+    rst_n = 1'b0;
+    core_reset_model();
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse(input real length_ns);
+    ring_rst_n = 1'b0;
+    overrun_expected = 1'b0;
+    #(length_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic both_reset_pulse(input real length_ns);
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_model();
+    overrun_expected = 1'b0;
+    #(length_ns);
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // The ring takes bytes from the fifth ring edge after its reset pin rises.
+  task automatic wait_ring_live();
+    repeat (RING_LIVE_EDGES) @(posedge ring_clk);
+  endtask
+
+  // Core registers answer with error = 1 until the ring has seen the core leave reset.
+  task automatic wait_core_registers();
+    bit          returned;
+    logic [31:0] back;
+    for (int poll = 0; poll < 20; poll++) begin
+      ring_access(1'b0, 0, DESC_VALID_ADDRESS, 0, RING_TIMEOUT, returned, back);
+      if (!returned) fail("ring read of DESC_VALID did not return");
+      if (back[26] === 1'b0) begin
+        check_frame(1'b0, DESC_VALID_ADDRESS, back, 1'b0);
+        return;
+      end
+    end
+    fail("core registers still answer with error after a core reset");
+  endtask
+
+  task automatic start_clean();
+    rst_n         = 1'b1;
+    ring_rst_n    = 1'b1;
+    #1.0;
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    core_checked  = 1'b1;
+    ring_checked  = 1'b1;
+    drivers_on    = 1'b1;
+    core_reset_model();
+    #(RESET_LENGTH_NS + 40.0 + real'(random_range(0, 1000)) / 100.0);
+    rst_n = 1'b1;
+    #(real'(random_range(0, 3000)) / 100.0);
+    ring_rst_n = 1'b1;
+    wait_ring_live();
+    repeat (8) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Test: sustained workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    int   big_seq;
+    int   slot;
+    int   cycles;
+    real  rate;
+    real  lowest;
+    int   lowest_seq;
+
+    start_clean();
+    watchdog_ns = 1.5e6;
+
+    // first transmissions at N = 128 and the 5,120-bit packet
+    desc_load(1, 128, 0, 1600, 1'b1);
+    desc_load(2, 128, 0, 1640, 1'b1);
+    desc_load(0, 5120, 0, 0, 1'b1);
+    desc_wait_ready(1);
+    desc_wait_ready(2);
+    desc_wait_ready(0);
+    measuring = 1'b1;
+    push_subpacket(1, 640, VALUES_RANDOM, 0, 0);
+    push_subpacket(2, 640, VALUES_RANDOM, 0, 0);
+    wait_idle(2000);
+
+    // 25,600 LLRs with reads of the finished packets
+    big_seq = started_seq + 1;
+    push_subpacket(0, 25600, VALUES_RANDOM, 0, 0);
+    push_reads(1600, 80, 1, 1200, 0);
+    push_reads(1600, 80, 2, 1200, 0);
+    push_reads(1600, 80, 4, 600, 0);
+
+    // later descriptors set up meanwhile
+    desc_load(6, 5120, 19200, 0, 1'b0);
+    desc_load(7, 128, 128, 1600, 1'b0);
+    desc_load(8, 128, 384, 1600, 1'b0);
+    desc_load(9, 128, 0, 1640, 1'b0);
+    desc_load(10, 128, 500, 1640, 1'b0);
+    desc_load(11, 3864, 1000, 0, 1'b0);
+    desc_load(12, 2328, 4000, 0, 1'b0);
+    desc_load(13, 1560, 7796, 0, 1'b0);
+    desc_load(14, 792, 2000, 0, 1'b0);
+    desc_write_fields(3, 512, 0, 1680, 1'b1);
+    desc_write_fields(4, 256, 0, 1840, 1'b1);
+    desc_write_fields(5, 408, 0, 1920, 1'b1);
+    wait_idle(20000);
+    slot = big_seq % MAX_SUBPACKETS;
+
+    // retransmission that wraps the codeword
+    desc_wait_ready(6);
+    push_subpacket(6, 12800, VALUES_RANDOM, 0, 0);
+    push_reads(1600, 80, 2, 1500, 0);
+    wait_idle(12000);
+
+    // Short first transmissions, L = 5N/4 and 5N/2. The first beat follows
+    // the last commit by the lead time that the clear needs, 5N/48 + 128
+    // cycles and at least 160, without waiting for the clear itself.
+    for (int tag = 3; tag < 6; tag++) begin
+      reg_write(0, 4 * tag + 3, 1);
+      apply_commit(tag);
+    end
+    repeat (5 * 408 / 48 + 128) @(negedge clk);
+    push_subpacket(3, 640, VALUES_RANDOM, 0, 0);
+    push_subpacket(4, 640, VALUES_RANDOM, 0, 0);
+    push_subpacket(5, 1020, VALUES_RANDOM, 0, 0);
+    push_reads(0, 1600, 1, 600, 0);
+    wait_idle(3000);
+
+    // back-to-back subpackets at N = 128
+    push_subpacket(7, 256, VALUES_RANDOM, 0, 0);
+    push_subpacket(9, 640, VALUES_RANDOM, 0, 0);
+    push_subpacket(8, 640, VALUES_RANDOM, 0, 0);
+    push_subpacket(10, 256, VALUES_RANDOM, 0, 0);
+    push_subpacket(7, 256, VALUES_RANDOM, 0, 0);
+    push_subpacket(7, 256, VALUES_RANDOM, 0, 0);
+    push_subpacket(9, 640, VALUES_RANDOM, 0, 0);
+    push_subpacket(10, 256, VALUES_RANDOM, 0, 0);
+    push_subpacket(8, 640, VALUES_RANDOM, 0, 0);
+    push_reads(0, 1600, 4, 300, 0);
+    wait_idle(4000);
+
+    // pruned sizes, retransmitted over the finished 5,120-bit packet
+    push_subpacket(11, 7728, VALUES_RANDOM, 0, 0);
+    push_subpacket(12, 4656, VALUES_RANDOM, 0, 0);
+    push_subpacket(13, 3120, VALUES_RANDOM, 0, 0);
+    push_subpacket(14, 1584, VALUES_RANDOM, 0, 0);
+    push_reads(1600, 80, 1, 2000, 0);
+    wait_idle(8000);
+    measuring = 1'b0;
+    check_desc_valid();
+
+    // whole buffer
+    verify_words(0, BUFFER_WORDS);
+    check_status();
+
+    // figures
+    lowest     = 4.0;
+    lowest_seq = 0;
+    for (int seq = 1; seq <= started_seq; seq++) begin
+      if (subpacket_measured[seq % MAX_SUBPACKETS]) begin
+        cycles = subpacket_last[seq % MAX_SUBPACKETS] - subpacket_offer[seq % MAX_SUBPACKETS] + 1;
+        rate   = 4.0 * real'(subpacket_beats[seq % MAX_SUBPACKETS]) / real'(cycles);
+        if (rate < lowest) begin
+          lowest     = rate;
+          lowest_seq = seq;
+        end
+      end
+    end
+    if (uncontended_reads == 0) fail("no uncontended read was measured");
+    $display("harq_tb: slowest subpacket %0d, %0d LLRs", lowest_seq, 4 * subpacket_beats[lowest_seq % MAX_SUBPACKETS]);
+    $display("harq_tb: %0d uncontended and %0d contended reads, %0d sums compared", uncontended_reads, contended_reads,
+             bytes_checked);
+    $display("FIGURE subpacket_cycles %0d", subpacket_done[slot] - subpacket_offer[slot]);
+    $display("FIGURE min_llr_per_cycle %0.2f", lowest);
+    $display("FIGURE peak_llr_per_cycle %0.2f", 4.0 * real'(window_best) / 64.0);
+    $display("FIGURE read_latency_cycles %0d", worst_latency);
+  endtask
+
+  // ==========================================================================
+  // Test: vector files from the reference model
+  // ==========================================================================
+
+  logic [40:0] desc_memory  [0:TAGS-1];
+  logic [29:0] beat_memory  [0:MAX_BEATS];
+
+  function automatic void require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("vector file %s is missing", path));
+      return;
+    end
+    $fclose(handle);
+  endfunction
+
+  task automatic run_scenario(input string name);
+    int          beats;
+    int          words;
+    logic [40:0] entry;
+    logic [29:0] beat;
+    read_t       request;
+
+    $readmemh({"tests/cases/", name, ".desc.hex"}, desc_memory);
+    $readmemh({"tests/cases/", name, ".beats.hex"}, beat_memory);
+    $readmemh({"tests/cases/", name, ".expect.hex"}, expect_memory);
+    beats = int'(beat_memory[0]);
+    words = int'(expect_memory[0]);
+    if (beats > MAX_BEATS || words > BUFFER_WORDS) fail($sformatf("vector files of %s are too long", name));
+
+    // descriptors in tag order
+    for (int tag = 0; tag < TAGS; tag++) begin
+      entry = desc_memory[tag];
+      if (entry[40]) desc_load(tag, int'(entry[12:0]), int'(entry[27:13]), int'(entry[38:28]), entry[39]);
+    end
+
+    // beats in file order
+    for (int index = 1; index <= beats; index++) begin
+      beat = beat_memory[index];
+      push_beat(int'(beat[27:24]), beat[28], beat[29], beat[23:0], 0);
+    end
+    wait_idle(8 * beats + 2000);
+    wait_clears();
+
+    // expected words
+    for (int index = 1; index <= words; index++) begin
+      request.word       = expect_memory[index][138:128];
+      request.gap        = 8'd0;
+      request.file_check = 1'b1;
+      request.file_index = 12'(index);
+      read_queue.push_back(request);
+    end
+    wait_idle(4 * words + 200);
+    check_status();
+    $display("harq_tb: scenario %s, %0d beats, %0d words", name, beats, words);
+  endtask
+
+  task automatic test_vectors();
+    string names [9];
+    bit    continued [9];
+    names     = '{"punct_first", "repeat", "saturate", "prune_1", "prune_2", "multi_tag", "collide", "retx_1", "retx_2"};
+    continued = '{1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1};
+
+    foreach (names[index]) begin
+      require_file({"tests/cases/", names[index], ".desc.hex"});
+      require_file({"tests/cases/", names[index], ".beats.hex"});
+      require_file({"tests/cases/", names[index], ".expect.hex"});
+    end
+    start_clean();
+    watchdog_ns = 1.5e6;
+
+    // a set starts after a core reset, and the soft buffer carries over
+    foreach (names[index]) begin
+      if (index != 0 && !continued[index]) begin
+        core_reset_pulse(RESET_LENGTH_NS);
+        repeat (8) @(posedge clk);
+        wait_core_registers();
+      end
+      run_scenario(names[index]);
+    end
+    if (file_bytes_checked == 0) fail("no sum of the vector files was compared");
+    $display("harq_tb: %0d sums compared with the vector files, %0d undefined and skipped", file_bytes_checked,
+             file_bytes_skipped);
+  endtask
+
+  // ==========================================================================
+  // Test: read-modify-write hazards
+  // ==========================================================================
+
+  task automatic hammer_reads(input int count);
+    int words [4];
+    words = '{0, 4, 2, 6};
+    for (int index = 0; index < count; index++) push_read(words[index % 4], random_range(0, 1));
+  endtask
+
+  task automatic test_rmw_hazards();
+    int slot;
+    int base;
+    int address;
+
+    start_clean();
+    watchdog_ns = 1.5e6;
+
+    // four offsets of one N = 128 packet that meet in words 0, 2, 4 and 6
+    desc_load(0, 128, 0, 0, 1'b1);
+    desc_load(1, 128, 64, 0, 1'b0);
+    desc_load(2, 128, 32, 0, 1'b0);
+    desc_load(3, 128, 96, 0, 1'b0);
+    desc_load(4, 128, 0, 40, 1'b1);
+    for (int tag = 0; tag < 5; tag++) desc_wait_ready(tag);
+    slot = perm_slot(128);
+    for (int k = 0; k < 4; k++) begin
+      base = llr_address(128, 0, 0, slot, k);
+      for (int tag = 1; tag < 4; tag++) begin
+        address = llr_address(128, desc_s[tag], 0, slot, k);
+        if (address >> 4 != base >> 4 || (address & 3) == (base & 3)) fail("bench: offsets do not share words");
+      end
+    end
+
+    // back-to-back adds to one byte
+    for (int index = 0; index < 48; index++) push_subpacket(0, 4, VALUES_RANDOM, 0, 0);
+    hammer_reads(96);
+    wait_idle(2000);
+
+    // one word, other bytes, consecutive subpackets
+    for (int index = 0; index < 96; index++) push_subpacket(index % 4, 4, VALUES_RANDOM, 0, random_range(0, 1));
+    hammer_reads(128);
+    wait_idle(3000);
+
+    // three-cycle row collision: s = 0 for 8 LLRs, then s = 32
+    for (int index = 0; index < 24; index++) begin
+      push_subpacket(0, 8, VALUES_RANDOM, 0, index < 8 ? 0 : random_range(0, 3));
+      push_subpacket(2, 8, VALUES_RANDOM, 0, 0);
+    end
+    hammer_reads(64);
+    wait_idle(3000);
+
+    // saturation at both rails
+    for (int index = 0; index < 12; index++) push_subpacket(0, 4, VALUES_CONSTANT, 31, 0);
+    for (int index = 0; index < 36; index++) push_subpacket(1 + index % 3, 4, VALUES_CONSTANT, 31, 0);
+    hammer_reads(48);
+    wait_idle(2000);
+    for (int index = 0; index < 16; index++) push_subpacket(0, 4, VALUES_CONSTANT, -32, 0);
+    for (int index = 0; index < 36; index++) push_subpacket(1 + index % 3, 4, VALUES_CONSTANT, -32, 0);
+    hammer_reads(64);
+    wait_idle(2000);
+    for (int k = 0; k < 4; k++) begin
+      if (sum_value[k * 32] !== 8'h81) fail("bench: saturation phase did not reach -127");
+    end
+    verify_words(0, 8);
+    check_lane_saturations();
+
+    // full-rate accumulation with reads of its own rows
+    push_subpacket(4, 2560, VALUES_RANDOM, 0, 0);
+    for (int index = 0; index < 200; index++) begin
+      address = 40 + random_range(0, 39);
+      push_read(address, 0);
+      if (address + 4 < 80) push_read(address + 4, 0);
+    end
+    wait_idle(4000);
+    push_subpacket(4, 1280, VALUES_SMALL, 0, 0);
+    push_reads(40, 40, 1, 320, 0);
+    wait_idle(3000);
+
+    verify_words(0, 80);
+    check_lane_saturations();
+    check_status();
+    $display("harq_tb: %0d uncontended and %0d contended reads, %0d sums compared", uncontended_reads, contended_reads,
+             bytes_checked);
+  endtask
+
+  // ==========================================================================
+  // Test: readout rules
+  // ==========================================================================
+
+  task automatic expect_read(input int serial, input bit contended, input int latency);
+    int slot;
+    slot = serial % READ_SLOTS;
+    if (read_contended[slot] != contended || read_response_edge[slot] - read_accept_edge[slot] != latency) begin
+      fail($sformatf("read of word %0d: %s with latency %0d, expected %s with latency %0d", read_word[slot],
+                     read_contended[slot] ? "contended" : "uncontended", read_response_edge[slot] - read_accept_edge[slot],
+                     contended ? "contended" : "uncontended", latency));
+    end
+  endtask
+
+  task automatic test_readout();
+    int first;
+    int strides [7];
+
+    start_clean();
+    watchdog_ns = 1.5e6;
+
+    desc_load(0, 512, 0, 0, 1'b1);
+    desc_wait_ready(0);
+    push_subpacket(0, 2560, VALUES_RANDOM, 0, 0);
+    wait_idle(2000);
+
+    // w = 0 then w = 4 on consecutive cycles
+    first = read_accepted;
+    push_read(0, 0);
+    push_read(4, 0);
+    wait_idle(100);
+    expect_read(first, 1'b0, 5);
+    expect_read(first + 1, 1'b1, 8);
+
+    // three requests to one macro fill the buffer
+    first = read_accepted;
+    push_read(8, 0);
+    push_read(12, 0);
+    push_read(16, 0);
+    push_read(1, 0);
+    wait_idle(100);
+    expect_read(first, 1'b0, 5);
+    expect_read(first + 1, 1'b1, 8);
+    expect_read(first + 2, 1'b1, 11);
+
+    // other macros pass a waiting request only in order
+    first = read_accepted;
+    push_read(20, 0);
+    push_read(24, 0);
+    push_read(21, 0);
+    push_read(22, 0);
+    wait_idle(100);
+    expect_read(first, 1'b0, 5);
+    expect_read(first + 1, 1'b1, 8);
+
+    // strides
+    strides = '{1, 2, 3, 4, 5, 8, 16};
+    foreach (strides[index]) begin
+      push_reads(0, 160, strides[index], 96, 0);
+      wait_idle(600);
+    end
+
+    // random words and gaps
+    for (int index = 0; index < 600; index++) begin
+      push_read(random_range(0, 159), random_range(0, 2) == 0 ? random_range(0, 4) : 0);
+    end
+    wait_idle(4000);
+
+    // reads while the same region combines
+    desc_load(1, 512, 1000, 0, 1'b0);
+    desc_wait_ready(1);
+    push_subpacket(1, 2560, VALUES_RANDOM, 0, 0);
+    for (int index = 0; index < 800; index++) push_read(random_range(0, 159), 0);
+    wait_idle(5000);
+
+    verify_words(0, 160);
+    check_status();
+    $display("harq_tb: %0d uncontended and %0d contended reads, %0d sums compared", uncontended_reads, contended_reads,
+             bytes_checked);
+  endtask
+
+  // ==========================================================================
+  // Test: illegal sequences and descriptors
+  // ==========================================================================
+
+  task automatic test_illegal();
+    logic [15:0] control;
+    int          seq;
+
+    start_clean();
+    watchdog_ns = 1.5e6;
+
+    desc_load(0, 128, 0, 0, 1'b1);
+    desc_load(1, 256, 0, 40, 1'b1);
+    desc_wait_ready(0);
+    desc_wait_ready(1);
+    check_desc_valid();
+
+    // orphan beats
+    push_beat(0, 1'b0, 1'b0, 24'h123456, 0);
+    push_beat(1, 1'b0, 1'b1, 24'h654321, 0);
+    push_beat(0, 1'b0, 1'b0, 24'h0F0F0F, 3);
+    wait_idle(200);
+    check_status();
+
+    // first beat inside an open subpacket
+    push_subpacket(0, 640, VALUES_RANDOM, 0, 0);
+    void'(beat_queue.pop_back());
+    push_subpacket(1, 32, VALUES_RANDOM, 0, 0);
+    wait_idle(1000);
+    check_status();
+
+    // tag change inside a subpacket
+    push_subpacket(0, 64, VALUES_RANDOM, 0, 0);
+    for (int index = 2; index < 10; index++) beat_queue[beat_queue.size() - index].tag = 4'(index % 3 + 1);
+    wait_idle(1000);
+    check_status();
+
+    // never committed
+    push_subpacket(2, 16, VALUES_RANDOM, 0, 0);
+    wait_idle(500);
+    check_status();
+
+    // rejected commits
+    desc_load(3, 100, 0, 200, 1'b0);
+    desc_load(4, 130, 0, 200, 1'b0);
+    desc_load(5, 128, 640, 200, 1'b0);
+    desc_load(6, 128, 2, 200, 1'b0);
+    desc_load(7, 5120, 0, 449, 1'b0);
+    desc_load(8, 5124, 0, 0, 1'b0);
+    desc_load(9, 5120, 0, 448, 1'b0);
+    check_desc_valid();
+    push_subpacket(3, 16, VALUES_RANDOM, 0, 0);
+    push_subpacket(7, 16, VALUES_RANDOM, 0, 0);
+    push_subpacket(0, 16, VALUES_RANDOM, 0, 0);
+    wait_idle(500);
+    check_status();
+
+    // invalidated, then committed again
+    reg_write(0, 4 * 1 + 3, 2);
+    desc_valid[1] = 1'b0;
+    check_desc_valid();
+    push_subpacket(1, 64, VALUES_RANDOM, 0, 0);
+    wait_idle(500);
+    check_status();
+    desc_commit(1);
+    desc_wait_ready(1);
+    push_subpacket(1, 64, VALUES_RANDOM, 0, 0);
+    wait_idle(500);
+    check_status();
+
+    // field written while a subpacket of the tag is in flight
+    push_subpacket(0, 5120, VALUES_RANDOM, 0, 0);
+    wait_beats(40);
+    seq = open_seq;
+    reg_write(0, 4 * 0 + 1, 64);
+    desc_s[0]     = 64;
+    desc_valid[0] = 1'b0;
+    reg_read(0, 4 * 0 + 3, control);
+    if (!open_active || open_seq != seq) fail("bench: subpacket ended before the descriptor write");
+    if (control[0] !== 1'b0 || control[4] !== 1'b1) fail($sformatf("DESC_CTRL reads %04h during its subpacket", control));
+    push_subpacket(0, 16, VALUES_RANDOM, 0, 0);
+    wait_idle(2000);
+    check_status();
+    reg_write(0, 4 * 0 + 2, 0);
+    desc_first[0] = 1'b0;
+    desc_commit(0);
+    desc_wait_ready(0);
+    push_subpacket(0, 64, VALUES_RANDOM, 0, 0);
+    wait_idle(500);
+    reg_read(0, 4 * 0 + 3, control);
+    if (control[4] !== 1'b0) fail("DESC_CTRL shows a subpacket in flight when none is");
+    check_status();
+
+    // clear of one tag while another combines
+    push_subpacket(0, 5120, VALUES_RANDOM, 0, 0);
+    wait_beats(20);
+    desc_load(1, 256, 8, 40, 1'b1);
+    push_subpacket(1, 1280, VALUES_RANDOM, 0, 0);
+    wait_idle(4000);
+
+    // commit while a subpacket of the tag is in flight
+    push_subpacket(0, 5120, VALUES_RANDOM, 0, 0);
+    wait_beats(20);
+    seq = open_seq;
+    reg_write(0, 4 * 0 + 1, 128);
+    desc_s[0]     = 128;
+    desc_valid[0] = 1'b0;
+    desc_commit(0);
+    if (!open_active || open_seq != seq) fail("bench: subpacket ended before the commit");
+    push_subpacket(0, 256, VALUES_RANDOM, 0, 0);
+    wait_idle(4000);
+    check_status();
+
+    // commit with first = 1 while a subpacket of the tag is in flight
+    push_subpacket(1, 5120, VALUES_RANDOM, 0, 0);
+    wait_beats(20);
+    seq = open_seq;
+    desc_commit(1);
+    if (!open_active || open_seq != seq) fail("bench: subpacket ended before the commit");
+    push_subpacket(1, 640, VALUES_RANDOM, 0, 0);
+    wait_idle(4000);
+
+    verify_words(0, 120);
+    check_desc_valid();
+    check_status();
+  endtask
+
+  // ==========================================================================
+  // Test: resets
+  // ==========================================================================
+
+  task automatic randomize_inputs();
+    dm_valid      = random32() % 2 == 0;
+    dm_llr        = 24'(random32());
+    dm_tag        = 4'(random32());
+    dm_first      = random32() % 2 == 0;
+    dm_last       = random32() % 2 == 0;
+    rd_req_valid  = random32() % 2 == 0;
+    rd_req_addr   = 11'(random32());
+    ring_in_valid = random32() % 2 == 0;
+    ring_in_data  = 8'(random32());
+  endtask
+
+  // First frame after a reset. A core register may still answer with error = 1
+  // while the core leaves reset, so only a served read is judged.
+  task automatic early_frame(input bit core_was_reset);
+    bit          returned;
+    logic [31:0] back;
+    ring_access(1'b0, 0, DESC_VALID_ADDRESS, 0, RING_TIMEOUT, returned, back);
+    if (!returned) fail("first frame after a reset did not return");
+    if (back[26] !== 1'b1 || !core_was_reset) begin
+      check_frame(1'b0, DESC_VALID_ADDRESS, back, 1'b0);
+      if (core_was_reset && back[15:0] !== 16'h0000) fail($sformatf("DESC_VALID reads %04h after a core reset", back[15:0]));
+    end
+  endtask
+
+  task automatic sweep_write(input bit ring_side, input int span);
+    int          address;
+    logic [14:0] old_value;
+    logic [14:0] new_value;
+    logic [15:0] value;
+    bit          returned;
+    logic [31:0] back;
+    real         offset;
+
+    address   = 4 * 9 + 1;
+    old_value = 15'h0000;
+    for (int step = 0; step < span; step++) begin
+
+      // A core reset may clear the field, so zero is never used as the old value.
+      if (old_value == 15'h0000) begin
+        old_value = 15'h2D2D;
+        reg_write(0, address, int'(old_value));
+      end
+      new_value = ~old_value;
+      offset    = RING_PERIOD_NS * (real'(step) + real'(random_range(5, 95)) / 100.0);
+      fork
+        ring_access(1'b1, 0, address, int'(new_value), ring_side ? 2 * span + 20 : RING_TIMEOUT, returned, back);
+        begin
+          @(negedge ring_clk);
+          #(offset);
+          if (ring_side) ring_reset_pulse(RESET_LENGTH_NS);
+          else           core_reset_pulse(RESET_LENGTH_NS);
+        end
+      join
+      if (ring_side) begin
+        wait_ring_live();
+      end else begin
+        if (!returned) fail($sformatf("write frame lost when the core reset hit ring cycle %0d", step));
+        repeat (8) @(posedge clk);
+      end
+      wait_core_registers();
+      reg_read(0, address, value);
+      if (value[14:0] !== old_value && value[14:0] !== new_value && (ring_side || value[14:0] !== 15'h0000)) begin
+        fail($sformatf("DESC_S reads %04h after a %s reset in ring cycle %0d of a write of %04h over %04h",
+                       value, ring_side ? "ring" : "core", step, new_value, old_value));
+      end
+      if (!ring_side && returned && back[26] === 1'b0 && value[14:0] === old_value) begin
+        fail($sformatf("write reported done in ring cycle %0d was not applied", step));
+      end
+      old_value = value[14:0];
+    end
+  endtask
+
+  task automatic traffic_for_reset(input int retransmit_tag);
+    push_subpacket(retransmit_tag, 2560, VALUES_RANDOM, 0, 0);
+    push_reads(80, 40, 3, 600, 1);
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] value;
+    int          span;
+    int          start;
+
+    watchdog_ns = 3.0e6;
+
+    // random start state, then both resets together
+    rst_n      = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_en    = 1'b0;
+    scan_mode  = 1'b0;
+    scan_in    = 8'h00;
+    for (int index = 0; index < 64; index++) begin
+      @(negedge clk);
+      randomize_inputs();
+    end
+    #(real'(random_range(0, 800)) / 100.0);
+    core_checked  = 1'b1;
+    ring_checked  = 1'b1;
+    ring_in_valid = 1'b0;
+    drivers_on    = 1'b1;
+    push_subpacket(0, 4, VALUES_RANDOM, 0, 0);
+    push_read(5, 0);
+    both_reset_pulse(RESET_LENGTH_NS);
+    wait_ring_live();
+    early_frame(1'b1);
+    wait_idle(200);
+    wait_core_registers();
+    check_status();
+
+    // two packets to keep through the resets
+    desc_load(0, 256, 0, 0, 1'b1);
+    desc_load(1, 128, 0, 80, 1'b1);
+    desc_wait_ready(0);
+    desc_wait_ready(1);
+    push_subpacket(0, 1280, VALUES_RANDOM, 0, 0);
+    push_subpacket(1, 640, VALUES_RANDOM, 0, 0);
+    wait_idle(2000);
+    desc_load(2, 256, 0, 0, 1'b0);
+    desc_wait_ready(2);
+
+    // core reset alone in mid-traffic
+    traffic_for_reset(2);
+    wait_beats(150);
+    @(negedge clk);
+    #(real'(random_range(0, 800)) / 100.0);
+    core_reset_pulse(RESET_LENGTH_NS);
+    early_frame(1'b1);
+    wait_idle(3000);
+    wait_core_registers();
+    check_status();
+    check_desc_valid();
+    verify_words(80, 40);
+
+    // ring reset alone in mid-traffic, with a frame in the ring
+    desc_load(0, 256, 0, 0, 1'b1);
+    desc_load(2, 256, 0, 0, 1'b0);
+    desc_wait_ready(0);
+    push_subpacket(0, 1280, VALUES_RANDOM, 0, 0);
+    traffic_for_reset(2);
+    wait_beats(200);
+    ring_returned.delete();
+    fork
+      ring_send({1'b0, 3'd2, 4'b0000, 8'(LANE_SAT_ADDRESS), 16'h0000}, 0);
+      begin
+        repeat (7) @(posedge ring_clk);
+        #(real'(random_range(100, 3000)) / 100.0);
+        ring_reset_pulse(RESET_LENGTH_NS);
+      end
+    join
+    wait_ring_live();
+    if (ring_returned.size() != 0) fail("frame in the ring survived a ring reset");
+    reg_read(0, 4 * 0, value);
+    if (value[12:0] !== 13'd256) fail($sformatf("DESC_N of tag 0 reads %04h after a ring reset", value));
+    wait_idle(3000);
+    reg_read(0, RING_STATUS_ADDRESS, value);
+    if (value !== {15'h0000, overrun_expected}) fail($sformatf("RING_STATUS reads %04h after a ring reset", value));
+    verify_words(0, 120);
+    check_status();
+
+    // both resets together in mid-traffic
+    traffic_for_reset(2);
+    wait_beats(100);
+    fork
+      ring_send({1'b0, 3'd0, 4'b0000, 8'(4 * 2), 16'h0000}, 0);
+      begin
+        repeat (3) @(posedge ring_clk);
+        #(real'(random_range(100, 3000)) / 100.0);
+        both_reset_pulse(RESET_LENGTH_NS);
+      end
+    join
+    wait_ring_live();
+    early_frame(1'b1);
+    wait_idle(3000);
+    wait_core_registers();
+    check_status();
+    check_desc_valid();
+    verify_words(80, 40);
+
+    // ring access while the core is in reset
+    #(1.3);
+    rst_n = 1'b0;
+    core_reset_model();
+    reg_expect_error(1'b0, 0, DESC_VALID_ADDRESS, 1'b0);
+    reg_expect_error(1'b1, 0, 4 * 3, 1'b0);
+    reg_expect_error(1'b0, 3, LANE_SAT_ADDRESS, 1'b0);
+    reg_read(0, RING_STATUS_ADDRESS, value);
+    if (value !== 16'h0000) fail($sformatf("RING_STATUS reads %04h", value));
+    push_read(90, 0);
+    push_subpacket(5, 4, VALUES_RANDOM, 0, 0);
+    rst_n = 1'b1;
+    wait_idle(200);
+    wait_core_registers();
+    check_status();
+
+    // length of one register write, then resets swept across it
+    start = ring_cycle;
+    reg_write(0, 4 * 9, 128);
+    span = ring_cycle - start;
+    $display("harq_tb: a top register write takes %0d ring cycles", span);
+    sweep_write(1'b0, span);
+    sweep_write(1'b1, span);
+
+    // combining works after all of it
+    desc_load(0, 256, 0, 0, 1'b1);
+    desc_wait_ready(0);
+    push_subpacket(0, 1280, VALUES_RANDOM, 0, 0);
+    push_reads(80, 40, 1, 80, 0);
+    wait_idle(2000);
+    verify_words(0, 120);
+    check_status();
+  endtask
+
+  // ==========================================================================
+  // Test: register ring
+  // ==========================================================================
+
+  task automatic test_ring();
+    logic [15:0] value;
+    bit          returned;
+    logic [31:0] back;
+    int          unmapped [6];
+
+    start_clean();
+    watchdog_ns = 2.0e6;
+
+    // descriptor fields read back
+    for (int tag = 0; tag < TAGS; tag++) reg_write(0, 4 * tag, 128 + 8 * tag + 3 * (tag % 2));
+    for (int tag = 0; tag < TAGS; tag++) begin
+      reg_read(0, 4 * tag, value);
+      if (value !== 16'(128 + 8 * tag + 3 * (tag % 2))) fail($sformatf("DESC_N of tag %0d reads %04h", tag, value));
+    end
+    for (int tag = 0; tag < TAGS; tag += 5) begin
+      reg_write(0, 4 * tag + 1, 16'hFFFF);
+      reg_write(0, 4 * tag + 2, 16'hFFFF);
+      reg_read(0, 4 * tag + 1, value);
+      if (value !== 16'h7FFF) fail($sformatf("DESC_S of tag %0d reads %04h after writing ones", tag, value));
+      reg_read(0, 4 * tag + 2, value);
+      if (value !== 16'h87FF) fail($sformatf("DESC_B of tag %0d reads %04h after writing ones", tag, value));
+      reg_write(0, 4 * tag, 16'hFFFF);
+      reg_read(0, 4 * tag, value);
+      if (value !== 16'h1FFF) fail($sformatf("DESC_N of tag %0d reads %04h after writing ones", tag, value));
+    end
+
+    // commit, valid bits, invalidate
+    desc_load(2, 256, 12, 100, 1'b0);
+    desc_load(13, 768, 3840 - 4, 300, 1'b1);
+    desc_load(15, 128, 0, 2007, 1'b1);
+    desc_wait_ready(13);
+    desc_wait_ready(15);
+    check_desc_valid();
+    reg_read(0, 4 * 2 + 1, value);
+    if (value !== 16'd12) fail($sformatf("DESC_S of tag 2 reads %04h", value));
+    reg_read(0, 4 * 13 + 2, value);
+    if (value !== 16'h812C) fail($sformatf("DESC_B of tag 13 reads %04h", value));
+    reg_write(0, 4 * 13 + 3, 2);
+    desc_valid[13] = 1'b0;
+    check_desc_valid();
+    reg_write(0, 4 * 2, 256);
+    desc_valid[2] = 1'b0;
+    check_desc_valid();
+
+    // STATUS is write-one-to-clear
+    push_beat(0, 1'b0, 1'b0, 24'h0, 0);
+    push_subpacket(15, 16, VALUES_RANDOM, 0, 0);
+    beat_queue[beat_queue.size() - 2].tag = 4'd3;
+    wait_idle(500);
+    reg_read(0, STATUS_ADDRESS, value);
+    if (value !== 16'h0005) fail($sformatf("STATUS reads %04h, expected 0005", value));
+    reg_write(0, STATUS_ADDRESS, 16'h0000);
+    reg_read(0, STATUS_ADDRESS, value);
+    if (value !== 16'h0005) fail($sformatf("STATUS reads %04h after writing zeros", value));
+    reg_write(0, STATUS_ADDRESS, 16'hFFF1);
+    reg_read(0, STATUS_ADDRESS, value);
+    if (value !== 16'h0004) fail($sformatf("STATUS reads %04h after clearing bit 0", value));
+    reg_write(0, STATUS_ADDRESS, 16'h0004);
+    status_expected = 4'h0;
+    check_status();
+
+    // unmapped addresses at every stop
+    unmapped = '{8'h42, 8'h5C, 8'h7F, 8'h81, 8'hC0, 8'hFF};
+    foreach (unmapped[index]) begin
+      reg_expect_error(1'b0, 0, unmapped[index], 1'b1);
+      reg_expect_error(1'b1, 0, unmapped[index], 1'b1);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect_error(1'b0, lane + 1, 8'h01, 1'b1);
+      reg_expect_error(1'b1, lane + 1, 8'h40, 1'b1);
+      reg_expect_error(1'b0, lane + 1, 8'h80, 1'b1);
+    end
+    check_desc_valid();
+
+    // no stop at hops 5 to 7
+    for (int hop = 5; hop < 8; hop++) begin
+      ring_access(1'b0, hop, 8'h00, 16'h1357, RING_TIMEOUT, returned, back);
+      if (!returned) fail($sformatf("frame with hop %0d did not return", hop));
+      if (back[27] !== 1'b0 || back[26] !== 1'b0) fail($sformatf("frame with hop %0d returned %08h", hop, back));
+    end
+
+    // spaced bytes
+    ring_spacing = 2;
+    reg_read(0, 4 * 15, value);
+    if (value !== 16'd128) fail($sformatf("DESC_N of tag 15 reads %04h with spaced bytes", value));
+    ring_spacing = 0;
+
+    // saturation counts per lane
+    clear_lane_saturations();
+    desc_load(0, 128, 0, 0, 1'b1);
+    desc_wait_ready(0);
+    push_subpacket(0, 640 * 6, VALUES_CONSTANT, 31, 0);
+    wait_idle(3000);
+    check_lane_saturations();
+    desc_load(1, 408, 8, 40, 1'b1);
+    desc_wait_ready(1);
+    push_subpacket(1, 2040 * 5, VALUES_CONSTANT, -32, 0);
+    wait_idle(5000);
+    check_lane_saturations();
+    clear_lane_saturations();
+    verify_words(0, 168);
+
+    // every add clamps, 410 passes give each lane over 65,535
+    push_subpacket(0, 640 * 410, VALUES_CONSTANT, 31, 0);
+    wait_idle(80000);
+    check_lane_saturations();
+    clear_lane_saturations();
+
+    // second frame while one is in the ring
+    ring_busy = 1'b1;
+    ring_returned.delete();
+    ring_send({1'b0, 3'd4, 4'b0000, 8'h00, 16'h0000}, 0);
+    repeat (2) @(negedge ring_clk);
+    ring_send({1'b1, 3'd0, 4'b0000, 8'(4 * 15), 16'd200}, 0);
+    repeat (RING_TIMEOUT) @(negedge ring_clk);
+    if (ring_returned.size() != 1) fail($sformatf("%0d frames returned after an overrun, expected 1", ring_returned.size()));
+    back = ring_returned.pop_front();
+    check_frame(1'b0, 8'h00, back, 1'b0);
+    ring_busy = 1'b0;
+    overrun_expected = 1'b1;
+    reg_read(0, 4 * 15, value);
+    if (value !== 16'd128) fail("a dropped frame reached its register");
+    reg_read(0, RING_STATUS_ADDRESS, value);
+    if (value !== {15'h0000, overrun_expected}) fail($sformatf("RING_STATUS reads %04h after an overrun", value));
+    reg_write(0, RING_STATUS_ADDRESS, 16'h0001);
+    reg_read(0, RING_STATUS_ADDRESS, value);
+    overrun_expected = 1'b0;
+    if (value !== {15'h0000, overrun_expected}) fail($sformatf("RING_STATUS reads %04h after it was cleared", value));
+    check_status();
+  endtask
+
+  // ==========================================================================
+  // Test: random traffic
+  // ==========================================================================
+
+  task automatic stress_ring_reads(input int count);
+    logic [15:0] value;
+    int          tag;
+    for (int index = 0; index < count; index++) begin
+      tag = random_range(0, TAGS - 1);
+      reg_read(0, 4 * tag + 3, value);
+      if (value[0] !== desc_valid[tag] || value[3] !== desc_rejected[tag] || value[15:5] !== '0) begin
+        fail($sformatf("DESC_CTRL of tag %0d reads %04h, expected valid %b rejected %b", tag, value,
+                       desc_valid[tag], desc_rejected[tag]));
+      end
+    end
+  endtask
+
+  task automatic test_stress();
+    int sizes [16];
+    int tags;
+    int next_word;
+    int n;
+    int tag;
+    int llrs;
+    int start;
+    int used_words;
+
+    start_clean();
+    watchdog_ns = 1.5e6;
+    sizes = '{128, 256, 408, 512, 768, 792, 1024, 1536, 1560, 2048, 2328, 3072, 3096, 3864, 4096, 5120};
+
+    // packets of random supported sizes in disjoint regions
+    tags      = 0;
+    next_word = 0;
+    while (tags < TAGS) begin
+      n = sizes[random_range(0, 8)];
+      if (16 * next_word + 5 * n > BUFFER_LLRS) break;
+      desc_load(tags, n, 4 * random_range(0, 5 * n / 4 - 1), next_word, 1'b1);
+      next_word += (5 * n + 15) / 16;
+      tags++;
+    end
+    used_words = next_word;
+    for (int index = 0; index < tags; index++) desc_wait_ready(index);
+
+    // rounds of subpackets, reads, withdrawn beats and register reads
+    for (int round = 0; round < 4; round++) begin
+      withdraw_percent = round % 2 == 0 ? 0 : 20;
+      for (int index = 0; index < 24; index++) begin
+        tag  = random_range(0, tags - 1);
+        llrs = random_range(0, 3) == 0 ? 4 * random_range(1, 8) : 4 * random_range(16, 700);
+        push_subpacket(tag, llrs, VALUES_RANDOM, 0, random_range(0, 3) == 0 ? random_range(1, 6) : 0);
+      end
+      for (int index = 0; index < 1200; index++) begin
+        push_read(random_range(0, used_words - 1), random_range(0, 2) == 0 ? random_range(0, 3) : 0);
+      end
+      stress_ring_reads(6);
+      wait_idle(30000);
+
+      // new offsets for a few tags between rounds
+      for (int index = 0; index < 3; index++) begin
+        tag   = random_range(0, tags - 1);
+        start = 4 * random_range(0, 5 * desc_n[tag] / 4 - 1);
+        reg_write(0, 4 * tag + 1, start);
+        desc_s[tag]     = start;
+        desc_valid[tag] = 1'b0;
+        reg_write(0, 4 * tag + 2, desc_b[tag]);
+        desc_first[tag] = 1'b0;
+        desc_commit(tag);
+        desc_wait_ready(tag);
+      end
+    end
+    withdraw_percent = 0;
+
+    verify_words(0, used_words);
+    check_lane_saturations();
+    check_status();
+    $display("harq_tb: %0d packets, %0d subpackets, %0d uncontended and %0d contended reads", tags, started_seq,
+             uncontended_reads, contended_reads);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  task automatic watchdog();
+    #(10.0);
+    while ($realtime < watchdog_ns) #(1000.0);
+    fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
+  endtask
+
+  initial begin
+    clk           = 1'b0;
+    ring_clk      = 1'b0;
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    core_in_reset = 1'b1;
+    ring_in_reset = 1'b1;
+    dm_valid      = 1'b0;
+    dm_llr        = '0;
+    dm_tag        = '0;
+    dm_first      = 1'b0;
+    dm_last       = 1'b0;
+    rd_req_valid  = 1'b0;
+    rd_req_addr   = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+    scan_en       = 1'b0;
+    scan_mode     = 1'b0;
+    scan_in       = '0;
+    cycle         = 0;
+    ring_cycle    = 0;
+    core_release_edges = 0;
+    failed        = 1'b0;
+    core_checked  = 1'b0;
+    ring_checked  = 1'b0;
+    drivers_on    = 1'b0;
+    watchdog_ns   = 1.0e6;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 8.138;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed} ^ ({32'h0, seed} << 40);
+    for (int index = 0; index < 8; index++) void'(random32());
+
+    // reference state
+    for (int address = 0; address < BUFFER_LLRS; address++) begin
+      sum_value[address] = 8'h00;
+      sum_base[address]  = 8'h00;
+      sum_known[address] = 1'b0;
+    end
+    for (int tag = 0; tag < TAGS; tag++) begin
+      desc_n[tag]        = 0;
+      desc_s[tag]        = 0;
+      desc_b[tag]        = 0;
+      desc_first[tag]    = 1'b0;
+      desc_valid[tag]    = 1'b0;
+      desc_rejected[tag] = 1'b0;
+      clear_open[tag]    = 1'b0;
+      clear_deferred[tag] = 1'b0;
+    end
+    for (int slot = 0; slot < 64; slot++) window_bits[slot] = 1'b0;
+    perm_used          = 0;
+    started_seq        = 0;
+    done_seq           = 0;
+    open_active        = 1'b0;
+    status_expected    = 4'h0;
+    overrun_expected   = 1'b0;
+    measuring          = 1'b0;
+    window_sum         = 0;
+    window_best        = 0;
+    beat_loaded        = 1'b0;
+    beats_taken        = 0;
+    withdraw_percent   = 0;
+    read_loaded        = 1'b0;
+    read_accepted      = 0;
+    read_responded     = 0;
+    ready_synced       = 1'b0;
+    ready_expected     = 1'b1;
+    worst_latency      = 0;
+    uncontended_reads  = 0;
+    contended_reads    = 0;
+    bytes_checked      = 0;
+    file_bytes_checked = 0;
+    file_bytes_skipped = 0;
+    ring_busy          = 1'b0;
+    ring_spacing       = 0;
+    for (int macro = 0; macro < 4; macro++) last_issue[macro] = -100;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_saturations[lane]       = 0;
+      lane_saturations_known[lane] = 1'b1;
+    end
+
+    // clocks, the ring at a phase that never lines up with clk
+    ring_phase = 3.3 + real'(random_range(0, 900)) / 100.0;
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(ring_phase);
+        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+      end
+      watchdog();
+    join_none
+
+    case (test_name)
+      "workload":    test_workload();
+      "vectors":     test_vectors();
+      "rmw_hazards": test_rmw_hazards();
+      "readout":     test_readout();
+      "illegal":     test_illegal();
+      "resets":      test_resets();
+      "ring":        test_ring();
+      "stress":      test_stress();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    // late strobes or responses
+    repeat (64) @(negedge clk);
+    if (!traffic_idle()) fail("traffic left at the end of the test");
+
+    if (!failed) begin
+      $display("FIGURE cycles %0d", cycle);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
