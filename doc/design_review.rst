@@ -7,7 +7,34 @@ cases through it: sizes against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Every
 finding below was shown with a failing case, and the Specification and the
 Interface carry the fixes. Checks marked "to be run" belong to flow and
-sign-off steps that do not exist yet.
+sign-off steps that have not run yet.
+
+The findings are covered by the Protocol Models and by the runs of the
+block's sign-off testbench, which are given in the following table. Every run
+passes on the RTL at commit e4abf52.
+
+===============  ========  ====================================================
+Run              Seeds     Covers
+===============  ========  ====================================================
+``workload``     1         first transmissions, the 25,600-LLR subpacket with
+                           sequential, stride-2 and stride-4 reads, short and
+                           back-to-back subpackets at N = 128, pruned sizes,
+                           rate and read latency figures
+``vectors``      1         the scenario vectors of the reference model
+``rmw_hazards``  1, 2      adds that meet in one word or row at every distance,
+                           the three-cycle row collision, saturation, reads of
+                           rows under full-rate accumulation
+``readout``      1, 3      issue rule, buffer, strides, random reads, reads
+                           while the region combines
+``illegal``      1         every illegal sequence of the Interface, commits
+                           and clears with traffic in flight, a clear while
+                           another tag combines
+``resets``       1, 4      each reset alone and both, in traffic, at the
+                           minimum length, swept across a register write
+``ring``         1         register map, unmapped addresses, hops, spaced
+                           bytes, saturation counters, overrun
+``stress``       1, 2      random supported sizes, offsets and reads
+===============  ========  ====================================================
 
 
 1 First Review
@@ -34,10 +61,10 @@ The findings of the first review are given in the following table.
        queued at the commit. The first beat of the tag waits for the clear.
        SET operations, the zero fill and ``xb_set`` are gone.
      - Protocol Models, link model (clear ahead of the tag's first
-       operation, fences). Testbench workload run with first transmissions of
-       L = 5N/4 and 5N/2, measuring the rate. Testbench vectors run: every
-       position of a punctured first transmission reads back as its LLR or
-       zero.
+       operation, fences): pass. Testbench workload run with first
+       transmissions of L = 5N/4 and 5N/2 (lowest subpacket rate 3.80):
+       pass. Testbench vectors run (``punct_first``, every position reads
+       back as its LLR or zero): pass.
    * - 2
      - X, Y and Z in S4, S3 and S2 of one macro, and a read of X's row.
        Holding the whole pipeline left Z's SRAM read with nowhere to go, and
@@ -46,9 +73,10 @@ The findings of the first review are given in the following table.
      - high
      - No stage after S1 ever holds. A read of the row that port A writes is
        served by port A as a write-through into a second DOUT register.
-     - Protocol Models, RMW pipeline model with the readout slot. Testbench
-       rmw_hazards run: reads of a row under full-rate accumulation, and
-       reads on consecutive cycles to one macro.
+     - Protocol Models, RMW pipeline model with the readout slot (``rmw``
+       and ``rmw_readout_gap``): pass. Testbench rmw_hazards run, seeds 1
+       and 2, with reads of a row under full-rate accumulation and reads on
+       consecutive cycles to one macro: pass.
    * - 3
      - The reset pipeline registers at the lane boundary were scan flops in
        chains 0 to 4, so the first 0 shifted through them reset the lane and
@@ -67,17 +95,18 @@ The findings of the first review are given in the following table.
      - Every core flop of the block leaves reset on the same edge, from the
        same depth of the reset pipeline, and the handshakes rise one cycle
        after it.
-     - Testbench resets run: a demapper beat, a read request and a ring
-       access in the first cycle after each reset, at the minimum reset
-       length.
+     - Testbench resets run, seeds 1 and 4, with a demapper beat, a read
+       request and a ring access in the first cycle after each reset, at the
+       minimum reset length: pass.
    * - 5
      - A 64-cycle start search at every subpacket gave 2.7 LLRs per cycle at
        N = 128 and L = 640, and 1.8 at L = 256.
      - medium
-     - The start state is computed at the commit, within 160 cycles, and
+     - The start state is computed at the commit, within 90 cycles, and
        stored with the descriptor, so the first beat is addressed at once.
      - Testbench workload run at N = 128 with short and back-to-back
-       subpackets, measuring each subpacket's rate.
+       subpackets: pass. Throughput model: 4.00 LLRs per cycle for each
+       back-to-back subpacket.
    * - 6
      - Reads with ``w[1:0]`` fixed took port B of one macro every cycle, so no
        add on it completed, and stride-2 reads gave 2.85 LLRs per cycle.
@@ -86,15 +115,18 @@ The findings of the first review are given in the following table.
        cycles. A read that would break this waits and is contended.
        Uncontended reads keep their 5-cycle latency.
      - Testbench workload run with sequential, stride-2 and stride-4
-       full-rate reads, measuring the rate and the read latency.
+       full-rate reads (read latency 5 cycles): pass. Testbench readout run,
+       seeds 1 and 3: pass. Throughput model: no case below 3.31 LLRs per
+       cycle.
    * - 7
      - A top register and a lane register shared only the root and trunk,
        about 0.2 ns of a 4.1 ns latency, so 5% OCV added about 0.39 ns to a
        raw 0.6 ns, about 1.0 ns against 0.7 ns.
      - high
-     - The lane ``clk`` pin is on TopMetal1 at the lane centre, where the
-       H-tree reaches it. Skew is budgeted as raw spread plus 10% of the
-       unshared latency, 0.25 + 0.20 ns.
+     - The lane ``clk`` pin is near the lane centre, where the H-tree
+       reaches it. Lane routing stops at Metal5, so the pin is on Metal5
+       under a window in the lane's TopMetal1 straps. Skew is budgeted as raw
+       spread plus 10% of the unshared latency, 0.25 + 0.20 ns.
      - Flat-timing skew script with derates, at each corner (to be run).
    * - 8
      - One clock buffer for an SRAM clock pin and its 32 DOUT flops is 33 loads
@@ -111,15 +143,20 @@ The findings of the first review are given in the following table.
        2x2 arrangement puts two lanes between the top logic and the decoder
        edge.
      - deviation
-     - None. The 1.5:1 block outline is kept, so each lane is about 1:2.5.
-       Listed as open (Specification, section 9.3).
+     - None. The 1.5:1 block outline is kept, so each lane is about 1:2.23
+       as built. Listed as open (Specification, section 9.3).
      - Open.
 
 
 2 Second Review
 ===============
 
-The findings of the second review are given in the following table.
+The second review worked three cases. The first found that S1 could read
+the row that S4 wrote at the same edge, the second that a combinational
+``rd_req_ready`` could not meet the port budgets, and the third that the
+clear lead time assumed an idle port A. The first two are fixed in the RTL
+and the third in the Specification. The findings are given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -136,27 +173,35 @@ The findings of the second review are given in the following table.
        apart, so S4 writes the row while S1 reads it. W2 matches the row but
        not the byte, so S3 used an undefined DOUT.
      - high
-     - Every port-A write, from S4 or from the clear engine, is a
+     - Fixed. The write-through rule now covers RMW reads and clear writes.
+       Every port-A write, from S4 or from the clear engine, is a
        write-through, and any reader of that row at the same edge, S1 as well
        as the readout, takes the merged word from port A.
-     - Protocol Models, RMW pipeline model. Testbench rmw_hazards run with the
-       collision-detecting SRAM model.
+     - Protocol Models, RMW pipeline model: ``rmw`` passes, and
+       ``rmw_no_write_through`` reaches the collision. Testbench rmw_hazards
+       run and vectors run (``collide``) with the collision-detecting SRAM
+       model: pass.
    * - 11
      - A ``rd_req_ready`` that depends on the same cycle's address leaves
        8.138 - 3.3 - 4.1 - 0.25 = 0.49 ns for the logic between the port
        budgets.
      - high
-     - ``rd_req_ready`` is a register with a two-entry request buffer behind
-       it. A request that waits, or is queued behind one that waits, is
-       contended.
-     - Testbench readout run (w = 0 then w = 4). Port budgets in the
+     - Fixed. ``rd_req_ready`` is a register with a two-entry request buffer
+       behind it. A request that waits, or is queued behind one that waits,
+       is contended.
+     - Testbench readout run (w = 0 then w = 4): pass. Port budgets in the
        sign-off timing (to be run).
    * - 12
      - The clear lead time of 5N/64 + 64 cycles assumes an idle port A. While
        another tag combines, its writes take port A up to one cycle in four,
        and the first beat waits for the clear.
      - medium
-     - The lead time is 5N/48 + 128 cycles, counted from the commit or from
-       the end of any earlier clear, whichever is later.
-     - Throughput model. Testbench workload run with first transmissions
-       committed at the lead time while another tag combines.
+     - Fixed in the Specification (section 7). The lead time is
+       5N/48 + 128 cycles, counted from the latest of the commit reaching the
+       core, the end of any earlier clear and the done strobe of the tag's
+       previous subpacket.
+     - Throughput model (full sweep, depth 16): the lead needed is at most
+       max(90, ceil(5N/48) + 34) cycles, 93 cycles or more below the rule.
+       Testbench workload run, with first beats sent 5N/48 + 128 cycles
+       after the last commit without waiting for the clear: pass. Testbench
+       illegal run, with a clear while another tag combines: pass.

@@ -21,13 +21,13 @@ the following table.
 =======================================================  ======  ========================
 Pins                                                     Edge    Place and layer
 =======================================================  ======  ========================
-``dm_*``                                                 south   west end, Metal2/Metal4
-``rd_resp_data``                                         south   LLR 0 westmost,
-                                                                 Metal2/Metal4
-``clk``                                                  south   middle, TopMetal1
-``rst_n``, ``rd_req_*``, ``rd_resp_valid``, ``done_*``   south   beside ``clk``,
-                                                                 Metal2/Metal4
-``ring_*``, ``scan_*``                                   west    south end, Metal3
+``dm_*``                                                 south   x = 30 to 250, Metal2
+``rd_resp_data``                                         south   x = 270 to 3,400,
+                                                                 LLR 0 westmost, Metal2
+``clk``                                                  south   x = 1,720.6, TopMetal1
+``rst_n``, ``rd_req_*``, ``rd_resp_valid``, ``done_*``   south   x = 1,650 to 1,790,
+                                                                 beside ``clk``, Metal2
+``ring_*``, ``scan_*``                                   west    y = 30 to 180, Metal3
 supplies                                                 top     TopMetal2 straps
 =======================================================  ======  ========================
 
@@ -63,9 +63,11 @@ Ports                                       Input delay, max    Output delay,
                                                                 max
 ==========================================  ==================  ==============
 ``dm_*``                                    3.7 ns              4.1 ns
+``rst_n``                                   3.7 ns
 ``rd_req_*``                                3.3 ns              4.1 ns
 ``rd_resp_*``, ``done_*``                                       4.1 ns
-``ring_*``                                  13.02 ns (40%)      13.02 ns (40%)
+``ring_*``, ring chain (``scan_*[4]``)      13.02 ns (40%)      13.02 ns (40%)
+``scan_en``, ``scan_mode``, core chains     3.3 ns              3.3 ns
 every port in shift mode                    16 ns (40%)         16 ns (40%)
 ==========================================  ==================  ==============
 
@@ -125,11 +127,13 @@ retransmission only ``DESC_S`` changes, and the entry is committed again with
 first = 0.
 
 A descriptor costs no throughput when it is committed early enough. Every
-commit needs 160 cycles for the start state. A first transmission also needs
-5N/48 + 128 cycles for its clear, counted from the commit or from the end of
-any earlier clear, whichever is later. The clear starts only when the tag has
-no subpacket in flight, and clears run one at a time. Tags whose regions
-overlap must not have a clear and traffic at the same time.
+commit needs at most 90 cycles for the start state. A first transmission
+needs 5N/48 + 128 cycles for its clear, which covers the start state too. The
+lead is counted from the latest of the commit reaching the core, the end of
+any earlier clear and the done strobe of the tag's previous subpacket. The
+clear starts only when the tag has no subpacket in flight, and clears run one
+at a time. Tags whose regions overlap must not have a clear and traffic at the
+same time.
 
 
 6 Readout
@@ -182,8 +186,10 @@ SDC        constraints for ``func`` and ``shift``
 9 Status
 ========
 
-The block is not signed off. The implementation flow is still being built,
-and no placed, routed or extracted result exists yet, so every size, delay and
-rate in these notes is a planned estimate. RTL freeze has not been declared.
-The lane outline of about 1:2.5 is an open deviation from the specified 1:1.2
+The block is not signed off. The RTL passes every run of its testbench at
+commit e4abf52, and the rates are measured (Specification, section 14). The
+implementation flow is still being built. Both levels are synthesized and
+placed, but no routed or extracted result exists yet, so every delay in these
+notes is a planned estimate. RTL freeze has not been declared. The lane
+outline of about 1:2.23 is an open deviation from the specified 1:1.2
 (Specification, section 9.3), and it does not change the block outline.

@@ -76,6 +76,8 @@ time. The input stalls, and beats already accepted are kept, in these cases:
   (``DESC_CTRL[2]`` high)
 * the crossbar FIFOs have no room for the next beat
 * the generator pushes a fence after a last beat (one cycle)
+* the generator holds the fence after a last beat while 16 earlier
+  subpackets still wait for their done strobe
 
 The generator takes up to one beat per cycle, 4 LLRs per cycle at peak. The
 sustained rate is at least 3 LLRs per cycle over any subpacket of a supported
@@ -157,15 +159,15 @@ A descriptor is legal when all of these hold:
 A write of 1 to ``DESC_CTRL[0]`` commits the entry. A legal entry becomes
 valid, ``DESC_CTRL[3]`` (rejected) clears, the start state for offset s is
 computed, and when first = 1 a clear of its region is queued (section 6). The
-start state is ready (``DESC_CTRL[1]``) at most 160 cycles after the commit.
-An illegal entry stays invalid and ``DESC_CTRL[3]`` is set. The rejected bit
-shows the outcome of the last commit.
+commit is checked in 4 cycles, and the start state is ready (``DESC_CTRL[1]``)
+at most 86 cycles later, so at most 90 cycles after the commit write reaches
+the core. An illegal entry stays invalid and ``DESC_CTRL[3]`` is set. The
+rejected bit shows the outcome of the last commit.
 
 A write to ``DESC_N``, ``DESC_S`` or ``DESC_B`` stores the field and clears
 the entry's valid bit. A write of 1 to ``DESC_CTRL[1]`` clears the valid bit.
-A write with both bits set is not allowed, and its outcome is free. After a
-core reset every entry is invalid, and its field values are undefined until
-written.
+A write with both bits set only invalidates. After a core reset every entry
+is invalid, and its fields N, s, B and first are 0.
 
 A subpacket takes its descriptor's values at its first beat and keeps them to
 its end, whatever is written to the entry meanwhile.
@@ -241,11 +243,15 @@ The first beat of the tag waits until the clear is done. A queued clear runs
 with the values of its commit, and later writes to the entry, an invalidate
 included, do not cancel it.
 
-The clear costs no throughput when the descriptor is committed at least
-5N/48 + 128 cycles before its tag's first beat, counted from the commit or from
-the end of any earlier clear, whichever is later, and at least 160 cycles
-before it in any case. A descriptor committed later delays its first beat,
-and with it the demapper input, but nothing is lost.
+The lead of a commit is counted from the latest of these events: the commit
+write reaching the core, the end of any earlier clear, and the done strobe of
+the tag's previous subpacket. A first-transmission descriptor committed at
+least 5N/48 + 128 cycles before its first beat costs no throughput, also
+while another tag combines at full rate. This lead is guaranteed and covers
+the start state as well. The lead measured in the throughput model is at most
+max(90, ceil(5N/48) + 34) cycles (Specification, section 7). A descriptor
+committed later delays its first beat, and with it the demapper input, but
+nothing is lost.
 
 
 7 Readout
@@ -269,9 +275,10 @@ w = 4 at edge e+1 share macro index 0, so w = 4 issues at edge e+4 and its
 response comes after edge e+9.
 
 Responses come in request order, one cycle each, and the decoder must take
-every response. A read returns exactly the SRAM contents, with the
-write-through rule of section 8. It never sees a sum that is still in the
-combiner's pipeline.
+every response. ``rd_resp_data`` holds its value between responses and
+changes only at the edge that raises ``rd_resp_valid``. A read returns exactly
+the SRAM contents, with the write-through rule of section 8. It never sees a
+sum that is still in the combiner's pipeline.
 
 
 8 Requests That Meet
@@ -362,13 +369,14 @@ and the frame returns through the top to ``ring_out``. A stop collects the
 whole frame. If hop = 0 and served = 0, it serves the frame: a write applies
 the data, a read replaces bytes 2 and 3 with the register value, and served is
 set. If hop is not 0, the stop decrements it. The frame then leaves the stop
-on four consecutive ring cycles.
+on four consecutive ring cycles. ``ring_out_data`` is valid only while
+``ring_out_valid`` is high, and it may change while ``ring_out_valid`` is
+low.
 
 A frame that returns with served = 0 addressed no stop. A served frame returns
 with error = 1 when the address is not mapped (writes ignored, read data 0), or
 when it addresses a core register and the core was in reset or was reset
-during the access. The data bytes of a frame that failed through a reset carry
-no meaning.
+during the access. A read that fails returns data 0.
 
 9.2 Host Rules
 --------------
@@ -430,16 +438,21 @@ Unlisted bits read as 0 and ignore writes. "core" registers live in the
 -----------------------
 
 Both resets are asserted asynchronously. Each must last at least 4 ring
-cycles (130.2 ns), because a core reset that meets a ring access has to last
-until the ring stop has seen it through its two-flop synchronizer and dropped
-its request (Specification, section 8.1). The same length applies to
-``ring_rst_n``.
+cycles (130.2 ns). A core reset that meets a ring access has to last until
+the ring stop has seen it through its two-flop synchronizer and dropped its
+request, which takes up to 4 ring edges. The core samples the request at the
+earliest 4 ``clk`` edges (32.6 ns) after ``rst_n`` rises, so ``rst_n`` must
+last more than 130.2 - 32.6 = 97.6 ns, and 130.2 ns leaves about 4 core
+cycles to spare (Specification, section 8.1). The same length applies to
+``ring_rst_n``, although a ring reset alone needs no more than the flops'
+minimum reset pulse.
 
 Each reset is released through synchronizers inside the block. For the core,
 the release edge R is the fourth ``clk`` edge after ``rst_n`` rises (the fifth
 if the first synchronizer stage goes metastable), and every core flop in the
 top and in the lanes leaves reset at that edge. The handshakes rise one cycle
-after it: ``dm_ready`` and ``rd_req_ready`` are high at the earliest after edge
+after it: ``dm_ready`` and ``rd_req_ready`` stay low through the first 4
+``clk`` edges after ``rst_n`` rises and are high at the earliest after edge
 R+1, so the first transfer can happen at edge R+2. The ring counts the same on
 ``ring_clk``, and ``ring_in`` bytes are taken from its edge R+1.
 
@@ -508,7 +521,7 @@ The RTL ties ``scan_out`` to 0, and the chains are stitched in the flow.
 
 The ports of ``harq_lane`` are given in the following table, in port order,
 which is also the order of the pins along the lane's south edge from west to
-east (``clk`` excepted, which is on TopMetal1 at the lane centre). Every
+east (``clk`` excepted, which is on Metal5 near the lane centre). Every
 boundary signal is registered on both sides, except ``scan_en``,
 ``scan_mode`` and the resets, which are timed as they are.
 
@@ -563,7 +576,11 @@ removes from the buffer. An LLR entry adds ``xb_llr`` into byte ``xb_byte`` of
 row ``xb_row`` of macro ``xb_macro``. A fence entry has ``xb_valid`` and
 ``xb_fence`` high and every other field 0. The lane pulses ``xb_fence_done``
 once per fence, in fence order, when every entry that it received before the
-fence has been written to its SRAM.
+fence has been written to its SRAM. The lane carries fences as epoch tags:
+each operation carries the count of fences received before it, and the count
+wraps at 32. At most 31 fences may therefore be outstanding in a lane (sent
+and not yet answered by ``xb_fence_done``). The top keeps at most 16, the
+depth of its fence tag FIFO.
 
 Read link. The lane samples ``rq_valid`` at edge e and drives ``rs_valid``
 with ``rs_data`` from edge e+3, one cycle, without back-pressure. Responses

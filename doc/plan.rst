@@ -5,8 +5,9 @@ Dessau-HARQ Specification
 :Level:       ``harq`` with four ``harq_lane`` partitions
 :Process:     IHP SG13G2
 :Core clock:  122.88 MHz (8.138 ns)
-:Status:      RTL freeze not yet declared. Sizes and rates are estimates until
-              the first synthesis and the first placed and routed run.
+:Status:      RTL freeze not yet declared. Cell counts are from the first
+              synthesis, rates from the throughput model and the testbench.
+              Timing figures are estimates until the first routed run.
 
 
 1 Design
@@ -30,17 +31,31 @@ block has 16 macros. The ports, registers and every visible rule are given in
 the Interface document. This document covers the structure, floorplan, clocks,
 power, test and budgets.
 
-The planned sizes are given in the following table. Every figure is an
-estimate that the first synthesis corrects.
+The sizes are given in the following table. The synthesis counts come from
+the flow's first synthesis (runs synth-depth-8, synth-depth-16 and
+synth-depth-32, area script, ABC buffers removed) at
+``XBAR_FIFO_DEPTH`` = 16. The placed counts come from the first placed runs
+of both levels, and they add tie cells, repair buffers and hold cells. The
+plan column holds the estimates made before the RTL existed.
 
-=================  ==========  =================  =========
-Level              Own cells   Macros             Instances
-=================  ==========  =================  =========
-``harq`` top       15,000      none               1
-``harq_lane``      14,000      4 of 512 x 32      4
-Unique (top+lane)  29,000      4
-Block as placed    71,000      16
-=================  ==========  =================  =========
+=================  =========  ==========  ======  =============  =========
+Level              Plan       Synthesis   Placed  Macros         Instances
+=================  =========  ==========  ======  =============  =========
+``harq`` top       15,000     22,418      29,764  none           1
+``harq_lane``      14,000     6,098       9,293   4 of 512 x 32  4
+Unique (top+lane)  29,000     28,516      39,057  4
+Block              71,000     46,810      66,936  16
+=================  =========  ==========  ======  =============  =========
+
+The lane holds 1,709 flops and the top 5,488. The lane came out far below its
+estimate and the top above it, and the unique count stays near the
+specification's 29,000. With its four lane instances the block counts
+22,418 + 4 x 6,098 = 46,810 cells at synthesis and 66,936 as placed. The
+specification's figure of about 71,000 also
+counts repair, tie and clock cells. Every IHP flop has a reset pin, so the
+floorplan adds about 2,450 tie cells per lane and 4,400 in the top. No
+function was added to reach the planned sizes, and none was removed to stay
+under them.
 
 
 2 Soft-Buffer Mapping
@@ -88,13 +103,13 @@ Unit                 Function and main state
 ===================  ==========================================================
 ``harq_ring_ctrl``   ring controller and stop 0, STATUS, crossings to the core
 ``harq_desc_table``  16 descriptors in flops (N, s, B, first, valid) and the
-                     start state of each, computed within 160 cycles of commit
+                     start state of each, computed within 90 cycles of commit
 ``harq_addr_gen``    demapper pin registers, subpacket sequencing, illegal
                      sequences, four-way deinterleave address generation
 ``harq_xbar``        four output FIFOs (one per lane), each taking up to four
                      entries per cycle in stream order, credit link per lane
-``harq_done``        in-flight count per tag, fence tracking, done strobe,
-                     clear queue and clear link
+``harq_done``        in-flight count per tag, 16-entry fence tag FIFO, done
+                     strobe, clear queue and clear link
 ``harq_readout``     two-entry request buffer, issue rule, issue registers,
                      group steering by H(w), pin registers
 ===================  ==========================================================
@@ -106,6 +121,13 @@ interleaver can hold pruned positions. From the stored start state the
 generator gives four addresses every cycle across pruned positions and region
 boundaries, so a subpacket starts at full rate.
 
+The start-state engine walks the interleaver in chunks of 16 rows and then
+row by row inside the chunk that holds the start. It visits at most 64 chunks
+and 16 single rows and needs 6 more cycles, so the start state is ready at
+most 86 cycles after the 4-cycle commit check, or 90 cycles after the commit
+write reaches the core. The RTL unit bench of ``harq_desc_table`` confirms
+this bound.
+
 3.1 Crossbar FIFO Depth
 -----------------------
 
@@ -113,14 +135,23 @@ A beat leaves the generator only when every crossbar FIFO has room for its
 entries, and each FIFO drains one entry per cycle into its lane. The depth
 therefore sets how long a run of unevenly spread beats can be absorbed, and it
 is the parameter that moves the size most. One entry holds 20 bits (row 9,
-macro 2, byte 2, LLR 6, fence 1). With its write steering it costs about
-80 cells per FIFO, or about 320 cells per entry of depth over the four FIFOs
-(estimate). The range of 8 to 32 entries therefore spans about -2,600 to
-+5,100 cells around the plan.
+macro 2, byte 2, LLR 6, fence 1). The first synthesis was run at three depths,
+and its counts are given in the following table.
 
-``XBAR_FIFO_DEPTH`` is planned at 16 entries, within the accepted range of 8
-to 32. At 16 the planned unique size is 15,000 + 14,000 = 29,000 cells. The
-first synthesis confirms this value.
+===================  ==========  ==========  ============
+``XBAR_FIFO_DEPTH``  Top cells   Lane cells  Unique cells
+===================  ==========  ==========  ============
+8                    20,539      6,098       26,637
+16                   22,418      6,098       28,516
+32                   26,166      6,098       32,264
+===================  ==========  ==========  ============
+
+One entry of depth costs about 235 cells over the four FIFOs, against the
+320 estimated before the RTL. Depth 16 gives the unique count nearest the
+specification's 29,000, and ``XBAR_FIFO_DEPTH`` is set to 16. The depth
+hardly moves the rate. In the throughput model the lowest rate of the full
+sweep with full-rate reads is 3.31, 3.32 and 3.33 LLRs per cycle at depths 8,
+16 and 32 (section 14).
 
 3.2 Link Credits
 ----------------
@@ -154,12 +185,12 @@ Unit                    Function and main state
 ======================  =======================================================
 link input buffer       8 entries, credit returned per entry removed
 dispatcher              one entry per cycle to the macro FIFO of ``xb_macro``,
-                        fence markers into all four macro FIFOs
-macro FIFO (4)          depth 4, one per macro
+                        fence count (epoch) attached to every operation
+macro FIFO (4)          depth 4, one per macro, operations only
 RMW pipeline (4)        S1 to S4 and the W1/W2 history, section 5
 clear engine (4)        zero words on port A in cycles without an RMW write
-fence tracking          ``xb_fence_done`` when all four pipelines have written
-                        every operation ahead of the fence
+fence tracking          ``xb_fence_done`` when all four macros have passed
+                        the fence's epoch
 readout select          DOUT select of macro ``rq_macro``, output register
 ``harq_ring_stop``      ring stop and the ``LANE_SAT`` counter
 ======================  =======================================================
@@ -277,20 +308,50 @@ each per cycle in which their macro has no S4 write, so the block clears
 
 While another tag combines at full rate, S4 takes port A of a macro up to one
 cycle in four, and the clear gets 48 LLRs per cycle. The first beat of the
-cleared tag waits for ``cl_done`` from all four lanes. A first-transmission
-descriptor therefore costs no throughput when it is committed at least
-5N/48 + 128 cycles before its first beat, counted from its commit or from the
-end of any earlier clear, whichever is later. The 128 cycles cover the clear
+cleared tag waits for ``cl_done`` from all four lanes. The lead of a commit
+is counted from the latest of three events: the commit write reaching the
+core, the end of any earlier clear, and the done strobe of the tag's previous
+subpacket. A first-transmission descriptor committed at least 5N/48 + 128
+cycles before its first beat costs no throughput. This is the guaranteed lead,
+and the testbench's workload run uses it. The 128 cycles cover the clear
 link, the ``cl_done`` return and bursts in which one macro's port A is taken
-more than one cycle in four. Any descriptor also needs 160 cycles for its
-start state.
+more than one cycle in four. They also cover the 90 cycles of the start state
+at every legal N.
+
+The throughput model (full sweep, depth 16) ran the clear of each size while
+another tag combined at full rate, with and without full-rate reads. The lead
+that it needs is 3 cycles to send the clear, the clear itself and 4 cycles for
+the ``cl_done`` return, which comes to at most max(90, ceil(5N/48) + 34)
+cycles. The model's runs assumed a start-state bound of 160 cycles, which is
+more conservative than the RTL's 90. The results are given in the following
+table, in cycles.
+
+=====  ==========  ==========  ===========  =================  ===========  ==========
+N      Clear,      Clear,      Lead         max(90,            5N/48        5N/64
+       idle        under load  needed       ceil(5N/48) + 34)  + 128        + 64
+=====  ==========  ==========  ===========  =================  ===========  ==========
+1024   80          128         135          141                234          144
+2048   160         241         248          248                341          224
+3072   240         337         344          354                448          304
+4096   320         450         457          461                554          384
+5120   400         541         548          568                661          464
+=====  ==========  ==========  ===========  =================  ===========  ==========
+
+The earlier rule of 5N/64 + 64 cycles (Design Review, item 12) falls short
+by 84 cycles at N = 5,120. The guaranteed lead of 5N/48 + 128 cycles leaves 93 cycles or more over the
+model's formula at every size.
 
 After the last beat of a subpacket the generator spends one cycle pushing a
-fence into all four crossbar FIFOs. Each lane's dispatcher passes the fence to
-its four macro FIFOs, and the lane pulses ``xb_fence_done`` when all four
-pipelines have written every operation ahead of it. ``harq_done`` raises
-``done_valid`` when all four lanes have reported. Fences keep stream order,
-so done strobes come in subpacket order.
+fence into all four crossbar FIFOs. A fence takes no macro FIFO entry in the
+lane. The dispatcher counts the fences that it has taken, and every operation
+carries that count (its epoch, 5 bits) through its macro FIFO and pipeline. A
+macro has passed a fence once no operation of an older epoch is left in its
+FIFO or pipeline, and the lane pulses ``xb_fence_done`` when all four macros
+have passed it. The epoch counters wrap, so at most 31 fences may be
+outstanding in a lane. The fence tag FIFO of ``harq_done`` holds 16 entries
+and the generator holds a fence while it is full, which keeps the lanes within
+that limit. ``harq_done`` raises ``done_valid`` when all four lanes have
+reported. Fences keep stream order, so done strobes come in subpacket order.
 
 
 8 Clocks, Resets and Modes
@@ -325,23 +386,29 @@ through in ``scan_mode``.
 ------------------------
 
 Each reset must last at least 4 ring cycles (130.2 ns). The binding case is a
-core reset alone that meets a ring access in its handshake. The count is
-shown in the following table, with time 0 the assertion of ``rst_n``.
+core reset alone that meets a ring access in its handshake. The count in the
+lane's ring stop is shown in the following table, with time 0 the assertion
+of ``rst_n``.
 
 ===================  ==========================================================
 Ring edge after 0    Event
 ===================  ==========================================================
-at once              the core's alive flag falls (asynchronous reset)
+at once              the core's alive flag (``core_alive``) falls
+                     (asynchronous reset)
 1 (2 if metastable)  first ``harq_sync`` stage in the ring stop samples it low
 2 (3)                second stage, the stop sees the core in reset
 3 (4)                the stop drops its request and marks the frame's error
 ===================  ==========================================================
 
-The core's request synchronizer is held in reset until the core's release
-edge. If ``rst_n`` rose before the request had fallen, the core could take the
-stale request as a new one and apply a write that the ring has already
-reported as failed. Four ring edges (4 x 32.552 = 130.2 ns) cover the worst
-case above.
+The ring side therefore needs up to 4 ring edges, one lost to metastability,
+two for the synchronizer and one to clear the request. The core's request
+synchronizer is held in reset until the core's release edge, so its first
+sample of the request comes at least 4 ``clk`` edges (32.6 ns) after
+``rst_n`` rises. If the request were still high then, the core could take it
+as a new one and apply a write that the ring has already reported as failed.
+The reset pin must therefore last more than 130.2 - 32.6 = 97.6 ns. Four ring
+cycles (130.2 ns) are kept as the minimum, which leaves about 4 core cycles
+to spare.
 
 A ring reset alone drops the ring's request at once. The core's two-flop
 synchronizer sees it fall within 3 core edges and drops its acknowledge on the
@@ -349,8 +416,10 @@ next, within 4 x 8.138 = 32.6 ns, which is less than one ring cycle. The ring's
 acknowledge synchronizer stays in reset until the ring release edge, four ring
 edges after ``ring_rst_n`` rises, so it cannot see a stale acknowledge. The
 held write data has no reset, so a write that the core does see is applied with
-its own data. The same 4-cycle length is used for ``ring_rst_n`` so that one
-rule serves both resets. The lane stops use the same handshake and count.
+its own data. A ring reset alone therefore needs no more than the flops'
+minimum reset pulse. The same 4-cycle length is used for ``ring_rst_n`` so
+that one rule serves both resets. The top's stop uses the same handshake and
+count as the lane stops.
 
 
 9 Floorplan
@@ -361,25 +430,31 @@ rule serves both resets. The lane stops use the same handshake and count.
 
 The block is 3,440 x 2,300 um (1.50:1, 7.91 mm2). The four lanes stand in one
 row along the north side in lane order from west to east, at
-x = 20 + 860p and y = 210, all in R0, so that every lane's pins face the top
-band in the same order. The channels between lanes are 40 um and the margins
-20 um. The top logic fills the band of 210 um along the south edge, against
-the decoder. The widths add up as 4 x 820 + 3 x 40 + 2 x 20 = 3,440 um and the
-heights as 210 + 2,070 + 20 = 2,300 um.
+x = 20 + 860p and y = 446.7, all in R0, so that every lane's pins face the top
+band in the same order. The channels between lanes are 39.68 um, the west
+margin 20 um and the north margin 20 um. The top logic fills the band along
+the south edge, against the decoder. Its cell rows end at y = 423.4, and the
+20 um below the lanes is kept free of cells for the lanes' pin fan-out. The
+widths add up as 20 + 4 x 820.32 + 3 x 39.68 + 19.68 = 3,440 um and the
+heights as 446.7 + 1,833.3 + 20 = 2,300 um.
 
-The block area is used as shown in the following table (cell areas at an
-estimated 20 um2 per cell, scan flops included).
+The band is about 427 um high, not the planned 210 um, because the lane came
+out shorter and the top logic about 1.5 times its planned size. The block
+area is used as shown in the following table. Cell areas are from the first
+placed runs of both levels and include tie cells, repair buffers and scan
+flops.
 
-====================  ===============  ================  ===========
-Item                  Area (um2)       Share of block    Utilization
-====================  ===============  ================  ===========
-four lanes            4 x 1,697,400    85.8%             52% each
-top band              3,440 x 210      9.1%              41.5%
-channels and margins  about 400,000    5.1%
-block                 7,912,000        100%              48.4%
-====================  ===============  ================  ===========
+====================  ===================  ==============  ===========
+Item                  Area (um2)           Share of block  Utilization
+====================  ===================  ==============  ===========
+four lanes            4 x 1,503,890        76.0%           51.9% each
+top band              3,440 x 426.7        18.6%           39% of its
+                      = 1,467,850                          cell rows
+channels and margins  about 428,600        5.4%
+block                 7,912,000            100%            46.3%
+====================  ===================  ==============  ===========
 
-The top band holds 15,000 x 20 = 300,000 um2 of cells in 722,400 um2. In the
+The top band holds about 557,000 um2 of cells in 1,409,100 um2 of rows. In the
 band the ring controller, descriptor table and address generator sit at the
 west end next to the demapper pins, each crossbar FIFO and each issue register
 sits under its lane, ``harq_done`` sits near the middle, and the readout pin
@@ -388,44 +463,51 @@ registers sit at their pins.
 9.2 Lane
 --------
 
-The lane is 820 x 2,070 um (1,697,400 um2). The four macros stand in one column
-flush with the lane's west edge, and a routing strip of 820 - 685.49 = 134.5 um
-east of them carries the vertical routes. Every macro has its pins on its south
-edge in R0, so the orientations alternate and each pin edge faces a channel
-for its RMW pipeline. The column is given in the following table (lane
-coordinates, origin at the south-west corner).
+The lane is 820.32 x 1,833.30 um (1,503,890 um2), with a core of 818.40 x
+1,825.74 um (1,705 sites by 483 rows). Its height was derived again from the
+first synthesis so that it starts at the specification's utilization of 52%.
+The four macros stand in one column flush with the west edge of the core, and
+a routing strip of about 134 um east of them carries the vertical routes.
+Every macro has its pins on its south edge in R0, so the orientations
+alternate and each pin edge faces a channel for its RMW pipeline. The column
+is given in the following table (lane coordinates, origin at the south-west
+corner, macro edges snapped to the rows).
 
 =====  ======  ==================  ============================================
 Macro  Orient  y (um)              Pin edge faces
 =====  ======  ==================  ============================================
-M0     R0      300.0 to 519.8      port band, y = 0 to 300 (shared with the
+M0     R0      302.4 to 522.2      port band, y = 0 to 302.4 (shared with the
                                    link buffer, dispatcher and readout)
-M1     MX      530.0 to 749.8      shared channel, y = 749.8 to 1,330
-M2     R0      1,330.0 to 1,549.8  shared channel
-M3     MX      1,560.0 to 1,779.8  north channel, y = 1,779.8 to 2,070
+M1     MX      544.3 to 764.1      shared channel, y = 764.1 to 1,164.2
+                                   (400 um)
+M2     R0      1,164.2 to 1,384.0  shared channel
+M3     MX      1,406.2 to 1,625.9  north channel, y = 1,625.9 to 1,833.3
 =====  ======  ==================  ============================================
 
 Each RMW pipeline sits at its macro's pin edge, with its DOUT registers beside
-the DOUT pins. The utilization at the planned size is derived as follows
-(estimates, corrected at the first synthesis):
+the DOUT pins. Placement keeps 40 um in front of each pin edge, the gaps
+between facing pinless edges and 10 um east of the column free of cells. The
+utilization is derived as follows:
 
 * SRAMs: 4 x 685.49 x 219.77 = 4 x 150,650 = 602,600 um2.
-* Cells: 14,000 x 20 um2 = 280,000 um2.
-* Utilization: (602,600 + 280,000) / 1,697,400 = 52%.
+* Cells: 6,098 at synthesis and 9,293 as placed, about 173,000 um2 (first
+  placed run of the lane).
+* Utilization: (602,600 + 173,000) / 1,494,190 = 51.9%.
 
-The cells take 280,000 / 1,094,800 = 26% of the area outside the macros,
+The cells take 173,000 / 891,590 = 19% of the core area outside the macros,
 because the channels are sized by the macros' pin edges, not by cell area.
 
 9.3 Lane Outline Deviation
 --------------------------
 
-The specification asks for a lane of about 1:1.2. The lane is 820 x 2,070 um,
-about 1:2.5, and this deviation is listed as open. A 1.5:1 block with four lanes
-in one row leaves each lane about 1:2.5. Lanes of 1:1.2 in one row would need
-a block of about 3:1, or a top band as large as the four lanes together. A 2x2
-arrangement would put two lanes between the top logic and the decoder edge,
-which the read path's fixed 5-cycle latency cannot absorb. The block outline is
-kept.
+The specification asks for a lane of about 1:1.2. The lane is 820.32 x
+1,833.30 um, about 1:2.23, and this deviation is listed as open. A 1.5:1 block
+with four lanes in one row leaves each lane about 820 um wide, and the area
+that 52% utilization needs then sets its height. Lanes of 1:1.2 in one row
+would need a block of about 3:1, or a top band as large as the four lanes
+together. A 2x2 arrangement would put two lanes between the top logic and the
+decoder edge, which the read path's fixed 5-cycle latency cannot absorb. The
+block outline is kept.
 
 9.4 Pins
 --------
@@ -436,41 +518,48 @@ The block pins are placed as given in the following table.
 =========================================================  ======  ============================
 Pins                                                       Edge    Place
 =========================================================  ======  ============================
-``dm_*``                                                   south   west end, x = 20 to 300
+``dm_*``                                                   south   west end, x = 30 to 250
 ``rd_resp_data``                                           south   LLR 0 westmost, 4 LLRs
                                                                    (32 bits) per group,
                                                                    group p under lane p
-``clk``                                                    south   middle, x = 1,720,
-                                                                   TopMetal1
-``rst_n``, ``rd_req_*``, ``rd_resp_valid``, ``done_*``     south   beside ``clk``
-``ring_*``, ``scan_*``                                     west    south end
+``rst_n``, ``rd_req_*``                                    south   x = 1,650 to 1,710
+``clk``                                                    south   x = 1,720.6, TopMetal1
+``rd_resp_valid``, ``done_*``                              south   x = 1,731 to 1,790
+``ring_*``, ``scan_*``                                     west    y = 30 to 180
 =========================================================  ======  ============================
 
-The south edge carries 181 signal pins on 3,440 um (19 um average pitch) on
-Metal2 and Metal4. The west-edge pins are on Metal3.
+The groups of ``rd_resp_data`` lie at x = 270 to 820, 900 to 1,640, 1,800 to
+2,540 and 2,660 to 3,400. The south edge carries 180 signal pins on Metal2
+besides ``clk``, and the west-edge pins are on Metal3.
 
 Each lane has every signal pin on its south edge, in the port order of the
 Interface, section 13.1, west to east, identical in every placement. That is
-123 pins on 820 um (6.7 um average pitch) on Metal2 and Metal4. The lane's
-``clk`` pin is on TopMetal1 at the lane centre, (410, 1,035) in lane
-coordinates, in the shared channel, where the H-tree reaches it.
+123 pins on Metal2 from x = 30 to 790 (6.2 um average pitch). The lane's
+signal and clock routing stops at Metal5, the specification's limit for the
+partition, so its ``clk`` pin is a 2 x 2 um Metal5 pin near the lane centre,
+at (409.92, 916.44) in lane coordinates, in the shared channel. The lane's
+TopMetal1 supply straps leave a 26 um gap centred on the pin over the lane's
+full height, and a clock window 20 um wide in it stays free of TopMetal1. The
+H-tree leaf comes down from TopMetal2 onto TopMetal1 in that window and drops
+through TopVia1 onto the pin.
 
 
 10 Clock Tree
 =============
 
-The H-tree is scripted and equal-length. A root buffer at the clock pin drives
-a TopMetal1 trunk north in the channel between lanes 1 and 2 to the lanes'
-mid-height, y = 1,245. TopMetal2 branches run from there to x = 860 and
-x = 2,580 in the outer channels, and on to the lane centres at x = 430, 1,290,
-2,150 and 3,010. Buffers sit at the root, the trunk top and the two branch
-points, all in channels. Every lane leaf is 1,245 + 860 + 430 = 2,535 um long
-and drives one lane ``clk`` pin, so a lane's own tree spans about 1,000 um
-rather than 2,000. A fifth leaf leaves the trunk top, returns south beside the
-trunk, and with a buffer at the same depth and a jog that makes it 2,535 um
-long, ends at the top logic's tap in the band. Each lane builds its own tree
-from its pin, and the top's tree below its tap is balanced to the lanes'
-latency from their timing views.
+The H-tree is planned as a scripted, equal-length tree. A root buffer at the clock pin drives
+a TopMetal1 trunk north in the channel between lanes 1 and 2 to the height of
+the lanes' clock pins, y = 446.7 + 916.4 = 1,363. TopMetal2 branches run from
+there to x = 860 and x = 2,580 in the outer channels, and on to the lane clock
+pins at x = 430, 1,290, 2,150 and 3,010. Buffers sit at the root, the trunk top
+and the two branch points, all in channels. Every lane leaf is
+1,363 + 860 + 430 = 2,653 um long and drives one lane ``clk`` pin, so a lane's
+own tree spans about 920 um rather than 1,830. A fifth leaf leaves the trunk
+top, returns south beside the trunk, and with a buffer at the same depth and a
+jog that makes it 2,653 um long, ends at the top logic's tap in the band.
+These lengths follow from the floorplan, and the tree is not yet built in the
+flow. Each lane builds its own tree from its pin, and the top's tree below its
+tap is balanced to the lanes' latency from their timing views.
 
 In the lane, each SRAM's two clock pins and its 64 DOUT flops (DOUT_B and
 DOUT_A) form one skew group of 66 sinks under a local subtree of at most eight
@@ -516,9 +605,11 @@ top          Metal1 to TopMetal1     Metal1 rails and TopMetal1 in the band,
 
 TopMetal2 carries only the H-tree and the grid. TopMetal1 is vertical and
 TopMetal2 horizontal, so the H-tree branches run parallel to the TopMetal2
-straps, in gaps left in the grid at y = 1,245. Where a TopMetal2 line wider than
-5 um runs side by side with another for over 50 um, they keep 5 um apart
-(the kit's TM2.bR), in straps and rings as in the H-tree.
+straps, in a gap of the grid near y = 1,363. The lane's own routing stops at
+Metal5, so the leaf reaches each lane's Metal5 ``clk`` pin from TopMetal1
+through the window kept in the lane's straps (section 9.4). Where a TopMetal2
+line wider than 5 um runs side by side with another for over 50 um, they keep
+5 um apart (the kit's TM2.bR), in straps and rings as in the H-tree.
 
 Static IR drop is shared out between the levels, because their drops add. The
 lane gets 2% and the top 1% of the 3% per rail, which at 1.08 V is 21.6 mV in
@@ -580,9 +671,9 @@ The macro's input hold is up to 1.38 ns at the slow corner. A launching flop
 gives about 0.4 ns of clock to output, so about 1.0 ns is added with two delay
 cells (sg13g2_dlygate4sd3_1, 16.3 um2, about 0.7 ns each). A macro has at most
 57 input nets (port A 47, port B 10), 228 per lane, so the cost is
-228 x 2 x 16.3 = 7,450 um2, 2.7% of the lane's 280,000 um2 of cells. With about
-0.6% for the lane inputs (section 13.5) the hold buffers stay near 3.3%,
-under the 10% limit. These figures are estimates.
+228 x 2 x 16.3 = 7,450 um2, 4.3% of the lane's 173,000 um2 of placed cells.
+With about 0.9% for the lane inputs (section 13.5) the hold buffers stay near
+5.2%, under the 10% limit. These figures are estimates.
 
 13.3 Block Ports
 ----------------
@@ -596,9 +687,12 @@ left inside the block after the 0.25 ns uncertainty. The core outputs are
 Ports                      Delay             Inside      Path
 =========================  ================  ==========  ===============
 ``dm_*`` inputs            3.7 ns            4.19 ns     pin to register
+``rst_n``                  3.7 ns            4.19 ns     pin to register
 ``rd_req_*`` inputs        3.3 ns            4.59 ns     pin to register
 core outputs               4.1 ns            3.79 ns     register to pin
-``ring_*``                 40% of 32.552 ns  19.28 ns    either
+core test pins in          3.3 ns            4.59 ns     either
+``func``
+``ring_*``, ring chain     40% of 32.552 ns  19.28 ns    either
                            = 13.02 ns
 every port in ``shift``    40% of 40 ns      23.75 ns    either
                            = 16 ns
@@ -644,16 +738,18 @@ from one lane to the pin registers of the group furthest away. The minimum
 input and output delays are 0 ns, so each level repairs its own hold, and the
 flat timing checks the crossings between H-tree branches against 5% OCV. The
 ring ports of the lane take 40% of the ring period and all lane ports take 40%
-of the shift period, as at the block. These budgets are rebudgeted once from
-flat timing (to be run).
+of the shift period, as at the block. The lane's sign-off configuration holds
+these budgets: 4.0 ns in and 4.0 ns out on ``clk``, and 40% of the ring period
+on the ring ports and the ring chain. They are rebudgeted once from flat
+timing (to be run).
 
 13.5 Hold Across the Boundary
 -----------------------------
 
 A lane input whose register clock comes after the lane's mean arrival needs
 that offset plus 0.05 ns of hold uncertainty as delay, at most one delay cell.
-About 100 lane inputs x 16.3 um2 is about 1,600 um2, 0.6% of the lane's cells,
-as an upper bound (estimate).
+About 100 lane inputs x 16.3 um2 is about 1,600 um2, 0.9% of the lane's
+173,000 um2 of placed cells, as an upper bound (estimate).
 
 
 14 Throughput and Latency
@@ -661,13 +757,61 @@ as an upper bound (estimate).
 
 The specification asks for at least 3 LLRs per cycle averaged over any
 subpacket, 4 at peak, and a 25,600-LLR subpacket within 8,700 cycles from the
-first beat to the done strobe. At the peak rate the subpacket takes
-25,600 / 4 = 6,400 cycles. At an estimated sustained 3.3 LLRs per cycle with
-a full-rate readout it takes about 7,800 cycles, and about 8,200 when its clear
-cannot run ahead (400 more cycles). The fence, the last writes and the done
-strobe add about 30 cycles. These figures are estimates from the address hash
-and the port-B share. The throughput model gives them for every supported size
-and offset, and the testbench's workload run measures them.
+first beat to the done strobe.
+
+The throughput model (full sweep) measures the rate of a subpacket from its
+first beat offered to its last beat accepted, for every supported size, three
+lengths and eight offsets. Each case runs without reads and with sequential,
+stride-2 and stride-4 reads at full rate. Its lowest rates are given in the
+following table, in LLRs per cycle.
+
+==============================================  ===========
+Case                                            Lowest rate
+==============================================  ===========
+no reads, every case, depths 8 to 32            3.98
+full-rate reads, every case, depth 8            3.31
+full-rate reads, every case, depth 16           3.32
+full-rate reads, every case, depth 32           3.33
+full-rate reads, L = 25,600, depth 16           3.37
+N = 128, back-to-back subpackets of 256 and     4.00
+640 LLRs, depths 8 to 32
+==============================================  ===========
+
+No supported size or offset falls below 3.31 LLRs per cycle. The lowest case
+at every depth is N = 5,120 at s = 5,116 with sequential reads and
+L = 12,800. The large sizes are the slowest, because ``w[1:0]`` stays constant
+for 16 to 20 cycles, so a lane sends all its entries to one macro, and a
+sequential read takes that macro's port B one cycle in four. The back-to-back
+subpackets at N = 128 run at 4.00 each and 3.97 overall, with the fence cycles
+counted.
+
+The 25,600-LLR subpacket (N = 5,120, s = 0) takes the cycles given in the
+following table from its first beat to its done strobe (throughput model,
+depth 16). With its clear done ahead the first beat does not wait, and
+otherwise the clear starts at the first beat.
+
+=================  ================  ===============================
+Reads              Clear done ahead  Clear started at the first beat
+=================  ================  ===============================
+none               6,414             6,817
+sequential         7,634             8,035
+stride 2           6,990             7,394
+stride 4           6,701             7,102
+=================  ================  ===============================
+
+Every case stays under 8,700 cycles. The testbench's workload run measures
+the RTL (sign-off bench, commit e4abf52). Its 25,600-LLR subpacket takes 6,770
+cycles from the first beat offered to the done strobe, with reads of other
+packets running, and its figures are given in the following table.
+
+=======================  ======  ==============================================
+Figure                   Value   Meaning
+=======================  ======  ==============================================
+``subpacket_cycles``     6,770   25,600-LLR subpacket, first beat to done
+``min_llr_per_cycle``    3.80    slowest subpacket of the run
+``peak_llr_per_cycle``   4.00    best 64-cycle window
+``read_latency_cycles``  5       longest uncontended read
+=======================  ======  ==============================================
 
 The latencies are given in the following table.
 
@@ -689,11 +833,13 @@ The open items are listed in the following table.
 ===============================  ==============================================
 Item                             State
 ===============================  ==============================================
-lane outline 1:2.5, not 1:1.2    deviation, section 9.3
+lane outline 1:2.23, not 1:1.2   deviation, section 9.3
 RTL freeze                       not yet declared
-cell counts, FIFO depth          estimates until the first synthesis
-throughput figures               estimates until the throughput model and the
-                                 workload run
+cell counts, FIFO depth          counted at the first synthesis, depth 16 kept
+                                 (section 3.1)
+throughput figures               from the throughput model and the workload
+                                 run (section 14)
+H-tree                           planned, not yet built in the flow
 clock and port budgets           estimates until placed and routed timing and
                                  the flat timing
 ===============================  ==============================================
