@@ -1,0 +1,23 @@
+// ============================================================================
+// sg13g2_slgcp_1.v : clock gate model for netlist simulation
+// ============================================================================
+// Cells read from Liberty leave this one out, since its function is a
+// statetable. The enable is latched while the clock is low.
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latched;
+
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
