@@ -71,7 +71,7 @@
       "+test=stress +seed=1",
       "+test=stress +seed=2",
       "+test=rmw_hazards +seed=2",
-      "+test=readout +seed=3",
+      "+test=corners",
       "+test=resets +seed=4"
     ],
     "seconds": 10

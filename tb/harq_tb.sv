@@ -328,6 +328,8 @@ module harq_tb;
   int         subpacket_done     [MAX_SUBPACKETS];
   int         subpacket_beats    [MAX_SUBPACKETS];
   bit         subpacket_measured [MAX_SUBPACKETS];
+  int         subpacket_tail     [MAX_SUBPACKETS][4];
+  bit         read_after_done;
   bit         measuring;
   bit         window_bits [64];
   int         window_sum;
@@ -391,6 +393,7 @@ module harq_tb;
   function automatic void accept_beat(input logic [23:0] llr, input logic [3:0] tag, input logic first, input logic last,
                                       input int offer_edge);
     int slot;
+    int address;
     if (first) begin
       if (open_active) begin
         close_subpacket();
@@ -431,8 +434,12 @@ module harq_tb;
     subpacket_last[slot] = cycle + 1;
     if (!open_drop) begin
       for (int k = 0; k < 4; k++) begin
-        add_llr(llr_address(open_n, open_s, open_b, open_slot, open_k + k), llr[6*k +: 6], open_seq);
+        address = llr_address(open_n, open_s, open_b, open_slot, open_k + k);
+        add_llr(address, llr[6*k +: 6], open_seq);
+        subpacket_tail[slot][k] = address >> 4;
       end
+    end else begin
+      for (int k = 0; k < 4; k++) subpacket_tail[slot][k] = -1;
     end
     open_k += 4;
     if (last) close_subpacket();
@@ -553,6 +560,18 @@ module harq_tb;
     void'(expected_seq.pop_front());
     done_seq = seq;
     subpacket_done[seq % MAX_SUBPACKETS] = cycle;
+
+    // words of the last beat, read from the next edge on
+    if (read_after_done) begin
+      for (int k = 0; k < 4; k++) begin
+        bit repeated;
+        repeated = subpacket_tail[seq % MAX_SUBPACKETS][k] < 0;
+        for (int earlier = 0; earlier < k; earlier++) begin
+          if (subpacket_tail[seq % MAX_SUBPACKETS][earlier] == subpacket_tail[seq % MAX_SUBPACKETS][k]) repeated = 1'b1;
+        end
+        if (!repeated) push_read(subpacket_tail[seq % MAX_SUBPACKETS][k], 0);
+      end
+    end
   endfunction
 
   // ==========================================================================
@@ -2062,6 +2081,281 @@ module harq_tb;
   endtask
 
   // ==========================================================================
+  // Test: clear ends, start states, fences, ring windows and commit resets
+  // ==========================================================================
+
+  task automatic read_words(input int first_word, input int count);
+    push_reads(first_word, count, 1, count, 0);
+    wait_idle(4 * count + 100);
+  endtask
+
+  // The words past the end of the region hold nonzero sums, so a clear that
+  // runs one word or one group too far shows up.
+  task automatic clear_edge(input int tag, input int n, input int b);
+    int last_word;
+    reg_write(0, 4 * tag, n);
+    desc_n[tag]     = n;
+    desc_valid[tag] = 1'b0;
+    reg_write(0, 4 * tag + 2, (1 << 15) | b);
+    desc_b[tag]     = b;
+    desc_first[tag] = 1'b1;
+    desc_commit(tag);
+    desc_wait_ready(tag);
+    last_word = b + (5 * n + 15) / 16 - 1;
+    read_words(last_word - 1, 5);
+  endtask
+
+  task automatic ring_frame(input logic [31:0] sent, output logic [31:0] back);
+    int waited;
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1'b1;
+    ring_returned.delete();
+    ring_send(sent, 0);
+    waited = 0;
+    while (ring_returned.size() == 0 && waited < RING_TIMEOUT) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_returned.size() == 0) fail($sformatf("frame %08h did not return", sent));
+    back = ring_returned.pop_front();
+    ring_busy = 1'b0;
+  endtask
+
+  // One stray byte taken while the returning frame is still at ring_out.
+  task automatic ring_window(input int delay);
+    logic [15:0] value;
+    logic [31:0] back;
+    int          waited;
+    while (ring_busy) @(negedge ring_clk);
+    ring_busy = 1'b1;
+    ring_returned.delete();
+    ring_send({1'b0, 3'd0, 4'b0000, 8'(DESC_VALID_ADDRESS), 16'h0000}, 0);
+    wait (ring_out_valid === 1'b1);
+    repeat (delay + 1) @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data  = 8'(random32());
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    waited = 0;
+    while (ring_returned.size() == 0 && waited < RING_TIMEOUT) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_returned.size() == 0) fail("frame did not return");
+    back = ring_returned.pop_front();
+    check_frame(1'b0, DESC_VALID_ADDRESS, back, 1'b0);
+    repeat (RING_TIMEOUT / 4) @(negedge ring_clk);
+    ring_busy = 1'b0;
+    overrun_expected = 1'b1;
+    reg_read(0, RING_STATUS_ADDRESS, value);
+    if (value !== 16'h0001) begin
+      fail($sformatf("RING_STATUS reads %04h after a byte %0d cycles into the return of a frame", value, delay + 1));
+    end
+    reg_write(0, RING_STATUS_ADDRESS, 16'h0001);
+    overrun_expected = 1'b0;
+    reg_read(0, RING_STATUS_ADDRESS, value);
+    if (value !== 16'h0000) fail($sformatf("RING_STATUS reads %04h after it was cleared", value));
+  endtask
+
+  // A commit of all-zero fields is rejected. When the core reset ends the
+  // access with error = 1, the reset has the last word and the entry reads 0.
+  // The clocks are exactly 4:1, so quarter ring cycles put one reset into
+  // every core cycle of the commit's crossing. Tag 0 is never committed.
+  task automatic sweep_commit(input int tag, input int ring_cycles);
+    logic [15:0] value;
+    bit          returned;
+    logic [31:0] back;
+    real         offset;
+    for (int step = 0; step < 4 * ring_cycles; step++) begin
+      offset = RING_PERIOD_NS / 4.0 * (real'(step) + real'(random_range(5, 95)) / 100.0);
+      fork
+        ring_access(1'b1, 0, 4 * tag + 3, 1, RING_TIMEOUT, returned, back);
+        begin
+          @(negedge ring_clk);
+          #(offset);
+          core_reset_pulse(RESET_LENGTH_NS);
+        end
+      join
+      if (!returned) fail($sformatf("commit frame lost when the core reset hit core cycle %0d", step));
+      repeat (8) @(posedge clk);
+      wait_core_registers();
+      reg_read(0, 4 * tag + 3, value);
+      if (back[26] === 1'b1 && value !== 16'h0000) begin
+        fail($sformatf("DESC_CTRL of tag %0d reads %04h after a core reset in core cycle %0d of its commit",
+                       tag, value, step));
+      end
+      if (back[26] === 1'b0 && value !== 16'h0000 && value !== 16'h0008) begin
+        fail($sformatf("DESC_CTRL of tag %0d reads %04h after a commit of zero fields", tag, value));
+      end
+      reg_read(0, 3, value);
+      if (value !== 16'h0000) fail($sformatf("DESC_CTRL of tag 0 reads %04h after a core reset", value));
+    end
+  endtask
+
+  task automatic test_corners();
+    int          sizes [4];
+    int          pruned [11];
+    int          n;
+    int          start;
+    int          seq;
+    int          tag;
+    logic [15:0] value;
+    logic [31:0] sent;
+    logic [31:0] back;
+
+    start_clean();
+    watchdog_ns = 2.0e6;
+
+    // clear ends: L = 16, 4, 8 and 12, last word in every macro
+    desc_load(0, 256, 0, 0, 1'b1);
+    desc_wait_ready(0);
+    sizes = '{128, 132, 136, 140};
+    foreach (sizes[index]) begin
+      for (int b = 8; b <= 16; b++) begin
+        push_subpacket(0, 1280, VALUES_CONSTANT, 7, 0);
+        wait_idle(1000);
+        clear_edge(3, sizes[index], b);
+      end
+    end
+    push_subpacket(0, 1280, VALUES_CONSTANT, 7, 0);
+    wait_idle(1000);
+    clear_edge(3, 140, 29);
+    read_words(0, 80);
+
+    // clear of a filled region while another tag combines at full rate
+    desc_load(1, 1024, 0, 80, 1'b1);
+    desc_wait_ready(1);
+    push_subpacket(1, 5120, VALUES_CONSTANT, 5, 0);
+    wait_idle(2000);
+    push_subpacket(0, 12800, VALUES_RANDOM, 0, 0);
+    wait_beats(100);
+    desc_commit(1);
+    if (beat_queue.size() < 1000) fail("bench: combining ended before the clear");
+    wait_idle(5000);
+    desc_wait_ready(1);
+    read_words(0, 400);
+    push_subpacket(1, 5120, VALUES_CONSTANT, 3, 0);
+    wait_idle(2000);
+
+    // Tag 1 commits with first = 1 in flight, so its clear waits while tag 5
+    // queues one of its own.
+    desc_write_fields(5, 128, 0, 400, 1'b1);
+    push_subpacket(1, 10240, VALUES_CONSTANT, 3, 0);
+    wait_beats(20);
+    seq = open_seq;
+    desc_commit(1);
+    desc_commit(5);
+    if (!open_active || open_seq != seq) fail("bench: subpacket ended before the commits");
+    wait_idle(4000);
+    wait_clears();
+    read_words(0, 440);
+
+    // First beat right behind the commit of a 1,600-word clear. The clear
+    // runs upwards from word 0, so the subpacket starts in V1 near its end.
+    desc_write_fields(6, 5120, 15360, 0, 1'b1);
+    reg_write(0, 4 * 6 + 3, 1);
+    apply_commit(6);
+    push_subpacket(6, 5120, VALUES_CONSTANT, 5, 0);
+    wait_idle(4000);
+    read_words(0, 1600);
+
+    // Start states of pruned sizes, offsets mostly in the upper half of U.
+    // N = 2,048 + 64p + 16 moves the prune threshold of J = 5 through all
+    // eight values of its top three bits.
+    pruned = '{408, 3096, 3864, 2064, 2128, 2192, 2256, 2320, 2384, 2448, 2512};
+    foreach (pruned[index]) begin
+      n = pruned[index];
+      desc_load(7, n, 0, 0, 1'b1);
+      desc_wait_ready(7);
+      reg_write(0, 4 * 7 + 2, 0);
+      desc_first[7] = 1'b0;
+      desc_valid[7] = 1'b0;
+      for (int step = 0; step < 6; step++) begin
+        start = step < 4 ? 4 * random_range(n / 8, n / 4 - 1) : 4 * random_range(0, 5 * n / 4 - 1);
+        reg_write(0, 4 * 7 + 1, start);
+        desc_s[7]     = start;
+        desc_valid[7] = 1'b0;
+        desc_commit(7);
+        push_subpacket(7, 16, VALUES_RANDOM, 0, 0);
+        wait_idle(300);
+      end
+      read_words(0, (5 * n + 15) / 16);
+    end
+
+    // short subpackets on eight offsets, each read right after its done strobe
+    desc_load(8, 128, 0, 1600, 1'b1);
+    desc_wait_ready(8);
+    for (int other = 9; other < TAGS; other++) desc_load(other, 128, 4 * random_range(0, 159), 1600, 1'b0);
+    for (int other = 9; other < TAGS; other++) desc_wait_ready(other);
+    read_after_done = 1'b1;
+    for (int index = 0; index < 400; index++) begin
+      tag = random_range(8, TAGS - 1);
+      push_subpacket(tag, 4 * random_range(1, 4), VALUES_RANDOM, 0, random_range(0, 3) == 0 ? 0 : random_range(1, 8));
+    end
+    wait_idle(8000);
+    read_after_done = 1'b0;
+    read_words(1600, 40);
+
+    // Rows of V0 and V0' of N = 5,120 send lane 0 long runs for a single
+    // macro, and reads of that macro index hold its port B one cycle in four.
+    desc_load(2, 5120, 5120, 3, 1'b1);
+    desc_wait_ready(2);
+    for (int round = 0; round < 3; round++) begin
+      push_subpacket(2, 2560, VALUES_RANDOM, 0, 0);
+      for (int index = 0; index < 300; index++) push_read(4 * random_range(1, 400) + (round + 1) % 3, 0);
+      wait_idle(6000);
+    end
+
+    // subpackets that end inside the macro 2 run, read after each done strobe
+    read_after_done = 1'b1;
+    for (int index = 0; index < 8; index++) begin
+      push_subpacket(2, 1764 + 16 * index, VALUES_RANDOM, 0, 0);
+      for (int hammer = 0; hammer < 100; hammer++) push_read(4 * random_range(1, 400) + 2, 0);
+      wait_idle(6000);
+    end
+    read_after_done = 1'b0;
+    read_words(3, 1600);
+
+    // header bits set by the host
+    reg_write(0, 4 * 15, 128);
+    desc_n[15]     = 128;
+    desc_valid[15] = 1'b0;
+    sent = {1'b0, 3'd0, 4'b1000, 8'(4 * 15), 16'h1357};
+    ring_frame(sent, back);
+    if (back !== sent) fail($sformatf("served read frame %08h returned as %08h", sent, back));
+    sent = {1'b1, 3'd0, 4'b1100, 8'(4 * 15), 16'd200};
+    ring_frame(sent, back);
+    if (back !== sent) fail($sformatf("served write frame %08h returned as %08h", sent, back));
+    sent = {1'b1, 3'd2, 4'b1000, 8'(LANE_SAT_ADDRESS), 16'h0000};
+    ring_frame(sent, back);
+    if (back !== {sent[31], 3'd0, sent[27:0]}) fail($sformatf("served lane frame %08h returned as %08h", sent, back));
+    reg_read(0, 4 * 15, value);
+    if (value !== 16'd128) fail($sformatf("DESC_N of tag 15 reads %04h after frames that were already served", value));
+    ring_frame({1'b0, 3'd0, 4'b0100, 8'(4 * 15), 16'h0000}, back);
+    check_frame(1'b0, 4 * 15, back, 1'b0);
+    if (back[15:0] !== 16'd128) fail($sformatf("read with the error bit set returned %04h", back[15:0]));
+    ring_frame({1'b0, 3'd0, 4'b0100, 8'(RING_STATUS_ADDRESS), 16'hFFFF}, back);
+    check_frame(1'b0, RING_STATUS_ADDRESS, back, 1'b0);
+    if (back[15:0] !== 16'h0000) fail($sformatf("RING_STATUS reads %04h", back[15:0]));
+    ring_frame({1'b0, 3'd3, 4'b0100, 8'(LANE_SAT_ADDRESS), 16'h0000}, back);
+    check_frame(1'b0, LANE_SAT_ADDRESS, back, 1'b0);
+
+    // bytes that arrive while a frame returns
+    ring_window(0);
+    ring_window(1);
+
+    check_desc_valid();
+    check_status();
+
+    // core resets swept across a commit
+    sweep_commit(4, 16);
+    check_desc_valid();
+    check_status();
+    $display("harq_tb: %0d subpackets, %0d uncontended and %0d contended reads, %0d sums compared", started_seq,
+             uncontended_reads, contended_reads, bytes_checked);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2134,6 +2428,7 @@ module harq_tb;
     beat_loaded        = 1'b0;
     beats_taken        = 0;
     withdraw_percent   = 0;
+    read_after_done    = 1'b0;
     read_loaded        = 1'b0;
     read_accepted      = 0;
     read_responded     = 0;
@@ -2173,6 +2468,7 @@ module harq_tb;
       "resets":      test_resets();
       "ring":        test_ring();
       "stress":      test_stress();
+      "corners":     test_corners();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
