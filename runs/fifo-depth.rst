@@ -3,8 +3,8 @@
    fifo-depth.rst : crossbar FIFO depth from the first synthesis
    ============================================================================
 
-Crossbar FIFO Depth, Runs synth-d8, synth-d16 and synth-d32
-===========================================================
+Crossbar FIFO Depth, Runs synth-depth-8, synth-depth-16 and synth-depth-32
+==========================================================================
 
 1 Cause
 -------

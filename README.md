@@ -32,7 +32,7 @@ measured so far, with the run behind each figure. Figures come from commit
 | Peak rate | 4.0 LLRs/cycle | 4.00 | bench workload |
 | Read latency, uncontended | at most 7 cycles | 5 | bench workload, readout |
 | Same-word accumulate on the next cycle | allowed | passes | bench rmw_hazards |
-| Unique cells (top + one lane) | about 29,000 | 28,516 at FIFO depth 16 | synth-d16 |
+| Unique cells (top + one lane) | about 29,000 | 28,516 at FIFO depth 16 | synth-depth-16 |
 | Lane starting utilization | 52% | 51.9% | lane-p5 |
 | Block outline | 1.5:1 | 3,440 x 2,300 um (1.50:1) | top-p4 |
 | Partition outline | about 1:1.2 | 820 x 1,833 um (1:2.23), open | lane-p5 |
