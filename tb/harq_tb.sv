@@ -20,6 +20,8 @@ module harq_tb;
   localparam int  MAX_BEATS       = 4096;
   localparam int  RING_TIMEOUT    = 400;
   localparam int  RING_LIVE_EDGES = 4;
+  localparam int  LANE_STOP_EDGES = 16;
+  localparam int  FIRST_BEAT_WAIT = 1;
 
   localparam int  VALUES_RANDOM   = 0;
   localparam int  VALUES_CONSTANT = 1;
@@ -327,6 +329,8 @@ module harq_tb;
   int         subpacket_last     [MAX_SUBPACKETS];
   int         subpacket_done     [MAX_SUBPACKETS];
   int         subpacket_beats    [MAX_SUBPACKETS];
+  int         subpacket_wait     [MAX_SUBPACKETS];
+  int         subpacket_early    [MAX_SUBPACKETS];
   bit         subpacket_measured [MAX_SUBPACKETS];
   int         subpacket_tail     [MAX_SUBPACKETS][4];
   bit         read_after_done;
@@ -419,6 +423,7 @@ module harq_tb;
       end
       slot                     = open_seq % MAX_SUBPACKETS;
       subpacket_offer[slot]    = offer_edge;
+      subpacket_wait[slot]     = cycle + 1 - offer_edge;
       subpacket_beats[slot]    = 0;
       subpacket_done[slot]     = -1;
       subpacket_measured[slot] = measuring;
@@ -431,6 +436,7 @@ module harq_tb;
 
     slot = open_seq % MAX_SUBPACKETS;
     subpacket_beats[slot]++;
+    if (subpacket_beats[slot] == 16) subpacket_early[slot] = cycle + 1;
     subpacket_last[slot] = cycle + 1;
     if (!open_drop) begin
       for (int k = 0; k < 4; k++) begin
@@ -820,6 +826,7 @@ module harq_tb;
   logic [31:0] ring_returned [$];
   bit          ring_busy;
   int          ring_spacing;
+  int          ring_return_edge;
 
   always @(negedge ring_clk) begin
     if (!failed && ring_checked) begin
@@ -833,6 +840,7 @@ module harq_tb;
         if (ring_partial.size() == 4) begin
           if (!ring_busy) fail("a frame returned while none was in the ring");
           ring_returned.push_back({ring_partial[0], ring_partial[1], ring_partial[2], ring_partial[3]});
+          ring_return_edge = cycle;
           ring_partial.delete();
         end
       end else if (ring_partial.size() != 0) begin
@@ -1152,13 +1160,92 @@ module harq_tb;
   // Test: sustained workload
   // ==========================================================================
 
+  function automatic real subpacket_rate(input int seq);
+    int slot;
+    slot = seq % MAX_SUBPACKETS;
+    return 4.0 * real'(subpacket_beats[slot]) / real'(subpacket_last[slot] - subpacket_offer[slot] + 1);
+  endfunction
+
+  // Ends the open subpacket with the next queued beat and drops the rest.
+  function automatic void cut_subpacket();
+    if (beat_queue.size() == 0 || beat_queue[0].first) begin
+      fail("bench: no queued beat left to end the subpacket with");
+      return;
+    end
+    beat_queue[0].last = 1'b1;
+    while (beat_queue.size() > 1) void'(beat_queue.pop_back());
+  endfunction
+
+  // Tag 15 (N = 5,120, words 448 to 2047) commits a first transmission while
+  // tag 0 combines at full rate in words 0 to 319, so its clear shares port A
+  // with the writes of tag 0. Its first beat goes in right behind the last
+  // beat of tag 0, once the lead has passed.
+  task automatic loaded_first(input int start, input bit reads, output int seq);
+    int    lead;
+    int    lead_used;
+    int    commit_edge;
+    int    slot;
+    int    stalls;
+    string load;
+
+    reg_write(0, 4 * 15 + 1, start);
+    desc_s[15]     = start;
+    desc_valid[15] = 1'b0;
+
+    // tag 0 at full rate, optionally with reads of words 320 to 447
+    push_subpacket(0, 16384, VALUES_RANDOM, 0, 0);
+    if (reads) push_reads(320, 128, 1, 8000, 0);
+    wait_beats(64);
+
+    // The lead counts from the commit reaching the core, which cannot be
+    // seen at the pins. It is placed 16 ring cycles before the frame is back
+    // at ring_out, because each of the four lane stops holds the whole frame
+    // and then sends it on four consecutive ring cycles, so the core applied
+    // the write at least that long before.
+    reg_write(0, 4 * 15 + 3, 1);
+    apply_commit(15);
+    commit_edge = ring_return_edge - int'($floor(real'(LANE_STOP_EDGES) * RING_PERIOD_NS / clk_period));
+    lead        = (5 * 5120 + 47) / 48 + 128;
+
+    // Cutting two edges early offers the first beat of tag 15 at the end of
+    // the lead, or one edge later.
+    while (cycle < commit_edge + lead - 2) @(negedge clk);
+    if (!open_active || open_tag != 0) fail("bench: tag 0 ended before the lead had passed");
+    cut_subpacket();
+    seq = started_seq + 1;
+    push_subpacket(15, 12800, VALUES_RANDOM, 0, 0);
+
+    // reads stop with the last beat of tag 15
+    while (open_active || beat_loaded || beat_queue.size() != 0) @(negedge clk);
+    if (reads && read_queue.size() == 0) fail("bench: reads ended before the last beat of tag 15");
+    read_queue.delete();
+    wait_idle(2000);
+
+    slot      = seq % MAX_SUBPACKETS;
+    lead_used = subpacket_offer[slot] - commit_edge;
+    stalls    = subpacket_early[slot] - subpacket_offer[slot] - 15;
+    load      = reads ? "tag 0 and reads" : "tag 0";
+    if (expected_seq.size() != 0 || done_seq < seq) fail("bench: tag 15 subpacket not finished");
+    if (lead_used < lead) fail($sformatf("bench: first beat of tag 15 offered %0d cycles after its commit", lead_used));
+    $display("harq_tb: tag 15 at s = %0d under %s, offered %0d cycles after the commit, first beat waited %0d,",
+             start, load, lead_used, subpacket_wait[slot]);
+    $display("harq_tb: first 16 beats stalled %0d cycles, %0.2f LLRs per cycle", stalls, subpacket_rate(seq));
+
+    // Only the fence cycle behind the last beat of tag 0 may hold the start.
+    if (subpacket_wait[slot] > FIRST_BEAT_WAIT || stalls > FIRST_BEAT_WAIT) begin
+      fail($sformatf("tag 15 offered %0d cycles after its commit under %s: first beat waited %0d, first 16 beats %0d",
+                     lead_used, load, subpacket_wait[slot], stalls));
+    end
+  endtask
+
   task automatic test_workload();
     int   big_seq;
     int   slot;
-    int   cycles;
     real  rate;
     real  lowest;
     int   lowest_seq;
+    int   loaded_seq [2];
+    real  loaded_lowest;
 
     start_clean();
     watchdog_ns = 1.5e6;
@@ -1245,13 +1332,30 @@ module harq_tb;
     verify_words(0, BUFFER_WORDS);
     check_status();
 
+    // tag 0 over words 0 to 319, a finished N = 408 packet in words 320 to 447
+    desc_load(0, 1024, 0, 0, 1'b1);
+    desc_load(5, 408, 0, 320, 1'b1);
+    desc_write_fields(15, 5120, 0, 448, 1'b1);
+    desc_wait_ready(0);
+    desc_wait_ready(5);
+    push_subpacket(5, 2040, VALUES_RANDOM, 0, 0);
+    wait_idle(2000);
+
+    // first transmission under load, then again with full-rate reads
+    measuring = 1'b1;
+    loaded_first(0, 1'b0, loaded_seq[0]);
+    loaded_first(5116, 1'b1, loaded_seq[1]);
+    measuring = 1'b0;
+    check_desc_valid();
+    verify_words(0, BUFFER_WORDS);
+    check_status();
+
     // figures
     lowest     = 4.0;
     lowest_seq = 0;
     for (int seq = 1; seq <= started_seq; seq++) begin
       if (subpacket_measured[seq % MAX_SUBPACKETS]) begin
-        cycles = subpacket_last[seq % MAX_SUBPACKETS] - subpacket_offer[seq % MAX_SUBPACKETS] + 1;
-        rate   = 4.0 * real'(subpacket_beats[seq % MAX_SUBPACKETS]) / real'(cycles);
+        rate = subpacket_rate(seq);
         if (rate < lowest) begin
           lowest     = rate;
           lowest_seq = seq;
@@ -1266,6 +1370,9 @@ module harq_tb;
     $display("FIGURE min_llr_per_cycle %0.2f", lowest);
     $display("FIGURE peak_llr_per_cycle %0.2f", 4.0 * real'(window_best) / 64.0);
     $display("FIGURE read_latency_cycles %0d", worst_latency);
+    loaded_lowest = subpacket_rate(loaded_seq[0]);
+    if (subpacket_rate(loaded_seq[1]) < loaded_lowest) loaded_lowest = subpacket_rate(loaded_seq[1]);
+    $display("FIGURE loaded_first_llr_per_cycle %0.2f", loaded_lowest);
   endtask
 
   // ==========================================================================
