@@ -62,7 +62,7 @@ The findings of the first review are given in the following table.
        SET operations, the zero fill and ``xb_set`` are gone.
      - Protocol Models, link model (clear ahead of the tag's first
        operation, fences): pass. Testbench workload run with first
-       transmissions of L = 5N/4 and 5N/2 (lowest subpacket rate 3.80):
+       transmissions of L = 5N/4 and 5N/2 (lowest subpacket rate 3.23):
        pass. Testbench vectors run (``punct_first``, every position reads
        back as its LLR or zero): pass.
    * - 2
@@ -202,6 +202,9 @@ table.
        previous subpacket.
      - Throughput model (full sweep, depth 16): the lead needed is at most
        max(90, ceil(5N/48) + 34) cycles, 93 cycles or more below the rule.
-       Testbench workload run, with first beats sent 5N/48 + 128 cycles
-       after the last commit without waiting for the clear: pass. Testbench
-       illegal run, with a clear while another tag combines: pass.
+       Testbench workload run: a first transmission of N = 5,120 committed
+       while another tag combines at full rate, started 5N/48 + 128 cycles
+       later right behind that tag, alone and with full-rate reads. The
+       first beat does not wait, and the rates are 4.00 and 3.23 LLRs per
+       cycle: pass. Testbench corners run, a clear while another tag
+       combines at full rate: pass.

@@ -800,18 +800,32 @@ stride 4           6,701             7,102
 =================  ================  ===============================
 
 Every case stays under 8,700 cycles. The testbench's workload run measures
-the RTL (sign-off bench, commit e4abf52). Its 25,600-LLR subpacket takes 6,770
+the RTL (sign-off bench, commit df4783c). Its 25,600-LLR subpacket takes 6,770
 cycles from the first beat offered to the done strobe, with reads of other
-packets running, and its figures are given in the following table.
+packets running. The run also commits a first transmission of N = 5,120 while
+another tag combines at full rate, waits the lead of 5N/48 + 128 cycles, and
+starts the new subpacket right behind the other tag's last beat, once alone
+and once with full-rate sequential reads of a third region at s = 5,116. The
+first beat does not wait in either case. The run's figures are given in the
+following table.
 
-=======================  ======  ==============================================
-Figure                   Value   Meaning
-=======================  ======  ==============================================
-``subpacket_cycles``     6,770   25,600-LLR subpacket, first beat to done
-``min_llr_per_cycle``    3.80    slowest subpacket of the run
-``peak_llr_per_cycle``   4.00    best 64-cycle window
-``read_latency_cycles``  5       longest uncontended read
-=======================  ======  ==============================================
+================================  ======  =====================================
+Figure                            Value   Meaning
+================================  ======  =====================================
+``subpacket_cycles``              6,770   25,600-LLR subpacket, first beat to
+                                          done
+``min_llr_per_cycle``             3.23    slowest subpacket of the run
+``loaded_first_llr_per_cycle``    3.23    first transmission started after the
+                                          lead under load, lower of two rounds
+``peak_llr_per_cycle``            4.00    best 64-cycle window
+``read_latency_cycles``           5       longest uncontended read
+================================  ======  =====================================
+
+The slowest subpacket of the run is the loaded first transmission with
+full-rate reads, at 3.23 LLRs per cycle. The same subpacket without its
+clear also gives 3.23, so the reads set the rate and not the clear. The
+throughput model gives 3.32 for this case, so it is about 3% optimistic where
+reads run at full rate against one macro, and its figures are estimates.
 
 The latencies are given in the following table.
 

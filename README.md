@@ -21,13 +21,13 @@ GDS and the full sign-off are the next stage.
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured so far, with the run behind each figure. Figures come from commit
-`e4abf52` unless the row says otherwise.
+measured so far, with the run behind each figure. Bench figures come from
+commit `df4783c`, and placement figures from the runs named in `runs/runs.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 25,600-LLR subpacket, first beat to done | at most 8,700 cycles | 6,770 | bench workload |
-| Rate averaged over any subpacket | at least 3.0 LLRs/cycle | 3.80 | bench workload |
+| Rate averaged over any subpacket | at least 3.0 LLRs/cycle | 3.23 (loaded first transmission with full-rate reads) | bench workload |
 | Rate over every supported size and offset, full-rate reads | at least 3.0 LLRs/cycle | 3.31 worst | throughput model sweep |
 | Peak rate | 4.0 LLRs/cycle | 4.00 | bench workload |
 | Read latency, uncontended | at most 7 cycles | 5 | bench workload, readout |
@@ -45,7 +45,7 @@ measured so far, with the run behind each figure. Figures come from commit
 | Static IR drop, lane / top | 2% / 1% of the supply | not run yet | |
 | Port budgets (3.7, 3.3, 4.1 ns; ring 40%) | met at sign-off | constrained, not yet timed with a tree | |
 | Line and branch coverage | 90% | 99.2% / 98.6% (top), 99.4% / 97.9% (lane) | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | first run 22 of 30 (top), 24 of 30 (lane) | signoff mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 16 of 20 (top), 26 of 30 and 18 of 20 (lane) | signoff mutants, mut-2 |
 
 The runs are listed in `runs/runs.rst`, with records of the runs that
 decided something. The bench figures are printed by the workload run of
