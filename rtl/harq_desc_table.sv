@@ -142,23 +142,26 @@ module harq_desc_table (
     logic [1:0]  region;
     logic [12:0] position;
 
+    // The field gates stay open during reset so that these flops also clear
+    // at a clock edge. A reset that is already low at power-up has no falling
+    // edge, and a simulator would leave the fields at their start values.
     harq_clock_gate u_gate_n (
       .clk         (clk),
-      .enable      (write_n[k]),
+      .enable      (write_n[k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_n)
     );
 
     harq_clock_gate u_gate_s (
       .clk         (clk),
-      .enable      (write_s[k]),
+      .enable      (write_s[k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_s)
     );
 
     harq_clock_gate u_gate_base (
       .clk         (clk),
-      .enable      (write_base[k]),
+      .enable      (write_base[k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_base)
     );

@@ -34,9 +34,11 @@ module harq_lane_sat (
   assign increment = {2'b00, saturated[0]} + {2'b00, saturated[1]} + {2'b00, saturated[2]} + {2'b00, saturated[3]};
   assign sum       = {1'b0, count} + {14'd0, increment};
 
+  // The gate stays open during reset so that the count also clears at a
+  // clock edge, as for the descriptor fields.
   harq_clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (clear | (increment != 3'd0)),
+    .enable      (clear | (increment != 3'd0) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
