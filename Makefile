@@ -12,9 +12,11 @@ NUM_CORES    ?= 4
 
 LEVELS        := harq_lane harq
 RTL           := $(sort $(wildcard rtl/*.sv))
+# The lane is synthesised from its own files alone, as listed for sign-off.
+LANE_RTL      := $(shell python3 -c 'import json; print(*json.load(open("designs/harq_lane.json"))["files"])')
 FLOORPLAN_LIB := flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan.tcl flow/lib/blockage.tcl \
                  flow/lib/pins.tcl flow/lib/pdn_check.tcl
-PLACE_LIB     := flow/lib/place_repair.tcl
+PLACE_LIB     := flow/lib/place_repair.tcl flow/lib/scan.tcl
 
 # One flow run per level, each in its own work folder
 orfs    = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -32,7 +34,7 @@ SLOW_LIBS.harq      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib bui
 FAST_LIBS.harq_lane = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 TYP_LIBS.harq_lane  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
-.PHONY: all synth floorplan place views model bench ci signoff check_floorplan clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final views model bench ci signoff check_floorplan clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: build/%.sha
 
@@ -41,6 +43,11 @@ all: place
 synth:     $(foreach level,$(LEVELS),build/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVELS),build/$(level)/floorplan.odb)
 place:     $(foreach level,$(LEVELS),build/$(level)/placed.odb)
+cts:       build/harq_lane/cts.odb
+grt:       build/harq_lane/grt.odb
+route:     build/harq_lane/routed.odb
+eco:       build/harq_lane/eco.odb
+final:     build/harq_lane/final.gds
 views:     $(LANE_VIEWS)
 
 # ----------------------------------------------------------------------------
@@ -53,18 +60,24 @@ build/%.sha: FORCE
 	@sha256sum $(INPUTS.$(subst /,.,$*)) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
-INPUTS.harq_lane.synth = $(RTL) constraints/harq_lane.func.sdc flow/harq_lane/config.mk
+INPUTS.harq_lane.synth = $(LANE_RTL) constraints/harq_lane.func.sdc flow/harq_lane/config.mk
 INPUTS.harq.synth      = $(RTL) constraints/harq.func.sdc flow/harq/config.mk $(LANE_VIEWS)
-INPUTS.harq_lane.views = build/harq_lane/placed.odb constraints/harq_lane.func.sdc flow/lib/views.tcl
+# The views come from the finished lane. LANE_VIEW_STAGE=placed takes them
+# from the placed lane instead, for a quick top run without routing.
+LANE_VIEW_STAGE ?= final
+LANE_VIEW_ODB    = build/harq_lane/$(LANE_VIEW_STAGE).odb
+LANE_VIEW_SPEF   = $(if $(filter final,$(LANE_VIEW_STAGE)),build/harq_lane/final.spef)
+INPUTS.harq_lane.views = $(LANE_VIEW_ODB) $(LANE_VIEW_SPEF) constraints/harq_lane.func.sdc flow/lib/views.tcl
 
 build/harq/synth.sha: $(LANE_VIEWS)
-build/harq_lane/views.sha: build/harq_lane/placed.odb
+build/harq_lane/views.sha: $(LANE_VIEW_ODB)
 
 define level_rules
 INPUTS.$(1).floorplan = build/$(1)/synth.v flow/$(1)/config.mk flow/$(1)/floorplan.tcl \
                         flow/$(1)/pins.tcl flow/$(1)/pdn.tcl $(FLOORPLAN_LIB)
 INPUTS.$(1).place     = build/$(1)/floorplan.odb flow/$(1)/config.mk $(PLACE_LIB) \
-                        flow/lib/placed_timing.tcl constraints/$(1).func.sdc
+                        flow/lib/placed_timing.tcl constraints/$(1).func.sdc \
+                        $(wildcard flow/$(1)/scan.tcl)
 
 build/$(1)/floorplan.sha: build/$(1)/synth.v
 build/$(1)/place.sha: build/$(1)/floorplan.odb
@@ -72,6 +85,22 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 INPUTS.harq.floorplan += $(LANE_VIEWS)
 INPUTS.harq.place     += $(LANE_VIEWS)
+
+# Lane stages after placement
+INPUTS.harq_lane.cts   = build/harq_lane/placed.odb flow/harq_lane/config.mk flow/harq_lane/clock_groups.tcl \
+                         flow/harq_lane/clock.tcl flow/harq_lane/strip.tcl constraints/harq_lane.func.sdc
+INPUTS.harq_lane.grt   = build/harq_lane/cts.odb flow/harq_lane/config.mk flow/harq_lane/global_route.tcl \
+                         flow/lib/global_route.tcl flow/lib/antenna.tcl flow/lib/fastroute.tcl
+INPUTS.harq_lane.route = build/harq_lane/grt.odb flow/harq_lane/config.mk
+INPUTS.harq_lane.eco   = build/harq_lane/routed.odb flow/harq_lane/eco.tcl flow/lib/extract.tcl \
+                         constraints/harq_lane.func.sdc
+INPUTS.harq_lane.final = build/harq_lane/eco.odb flow/harq_lane/config.mk
+
+build/harq_lane/cts.sha: build/harq_lane/placed.odb
+build/harq_lane/grt.sha: build/harq_lane/cts.odb
+build/harq_lane/route.sha: build/harq_lane/grt.odb
+build/harq_lane/eco.sha: build/harq_lane/routed.odb
+build/harq_lane/final.sha: build/harq_lane/eco.odb
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -105,6 +134,146 @@ build/%/placed.odb: build/%/place.sha
 	$(MAKE) --no-print-directory PICTURE_ODB=$@ build/$*/reports/placed.png
 
 # ----------------------------------------------------------------------------
+# Lane clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+# Each stage starts from the database that the stage before it saved, so
+# a stage reruns from its own inputs whatever the flow's work folder holds.
+LANE_RESULTS = $(call results,harq_lane)
+LANE_REPORTS = build/harq_lane/reports
+
+# Stage timing at the slow corner in functional mode, from placement
+# parasitics with the tree's clocks; the flow's own logs hold the global
+# route's figures.
+lane_timing = TIMING_ODB=$(CURDIR)/$(1) TIMING_SDC=$(CURDIR)/constraints/harq_lane.func.sdc \
+  TIMING_LIBS="$(SLOW_LIBS.harq_lane)" TIMING_REPORT=$(CURDIR)/$(LANE_REPORTS)/$(2)_timing.rpt \
+  TIMING_PROPAGATED=1 PLATFORM_DIR=$(PLATFORM_DIR) \
+  openroad -no_init -exit flow/lib/placed_timing.tcl
+
+build/harq_lane/cts.odb: build/harq_lane/cts.sha
+	cp build/harq_lane/placed.odb $(LANE_RESULTS)/3_place.odb
+	$(call orfs,harq_lane) do-cts
+	cp $(LANE_RESULTS)/4_cts.odb $@
+	mkdir -p $(LANE_REPORTS)
+	$(call lane_timing,$@,cts)
+
+build/harq_lane/grt.odb: build/harq_lane/grt.sha
+	cp build/harq_lane/cts.odb $(LANE_RESULTS)/4_cts.odb
+	$(call orfs,harq_lane) do-5_1_grt
+	cp $(LANE_RESULTS)/5_1_grt.odb $@
+	$(call lane_timing,$@,grt)
+
+build/harq_lane/routed.odb: build/harq_lane/route.sha
+	cp build/harq_lane/grt.odb $(LANE_RESULTS)/5_1_grt.odb
+	$(call orfs,harq_lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(LANE_RESULTS)/5_route.odb $@
+
+# Repair on extracted parasitics, then only the touched nets routed again.
+build/harq_lane/eco.odb: build/harq_lane/eco.sha
+	EXTRACT_ODB=$(CURDIR)/build/harq_lane/routed.odb EXTRACT_SPEF=$(CURDIR)/build/harq_lane/routed.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/lib/extract.tcl > build/harq_lane/extract.log 2>&1
+	ECO_IN=$(CURDIR)/build/harq_lane/routed.odb ECO_SPEF=$(CURDIR)/build/harq_lane/routed.spef ECO_OUT=$(CURDIR)/$@ \
+	  ECO_SDC=$(CURDIR)/constraints/harq_lane.func.sdc ECO_SLOW_LIBS="$(SLOW_LIBS.harq_lane)" \
+	  ECO_FAST_LIBS="$(FAST_LIBS.harq_lane)" ECO_REPORT=$(CURDIR)/$(LANE_REPORTS)/eco_timing.rpt \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	  openroad -no_init -exit flow/harq_lane/eco.tcl > build/harq_lane/eco.log 2>&1 || \
+	  { tail -20 build/harq_lane/eco.log; exit 1; }
+
+# The signoff files: final.odb and final.gds, with the flow's extraction.
+build/harq_lane/final.odb build/harq_lane/final.gds build/harq_lane/final.spef &: build/harq_lane/final.sha
+	cp build/harq_lane/eco.odb $(LANE_RESULTS)/5_route.odb
+	$(call orfs,harq_lane) do-finish do-gds
+	cp $(LANE_RESULTS)/6_final.odb build/harq_lane/final.odb
+	cp $(LANE_RESULTS)/6_final.spef build/harq_lane/final.spef
+	cp $(LANE_RESULTS)/6_final.gds build/harq_lane/final.gds
+
+# Routed timing by mode and corner, each in a session of its own, with the
+# flow's extraction; the router's and antenna checker's counts beside them.
+.PHONY: lane_reports
+lane_reports: build/harq_lane/final.odb $(LANE_REPORTS)/routed.png
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    case $$corner in \
+	      slow) libs="$(SLOW_LIBS.harq_lane)" ;; \
+	      fast) libs="$(FAST_LIBS.harq_lane)" ;; \
+	    esac; \
+	    TIMING_ODB=$(CURDIR)/build/harq_lane/final.odb TIMING_SPEF=$(CURDIR)/build/harq_lane/final.spef \
+	      TIMING_SDC=$(CURDIR)/constraints/harq_lane.$$mode.sdc TIMING_LIBS="$$libs" TIMING_MODE=$$mode \
+	      TIMING_CORNER=$$corner TIMING_REPORT=$(CURDIR)/$(LANE_REPORTS)/routed_$${mode}_$$corner.rpt \
+	      PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/lib/routed_timing.tcl | tail -1 || exit 1; \
+	  done; \
+	done
+	@echo "router violations after the repair: $$(grep -c 'violation type' build/harq_lane/eco_drc.rpt || true)"
+	@grep -h "ANT-000[12]" build/harq_lane/eco.log | tail -2
+
+$(LANE_REPORTS)/routed.png: build/harq_lane/final.gds
+	mkdir -p $(@D)
+	klayout -zz -r flow/lib/layout_png.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@
+
+# ----------------------------------------------------------------------------
+# Top clock tree and global routing
+# ----------------------------------------------------------------------------
+TOP_RESULTS    = $(call results,harq)
+TOP_REPORTS    = build/harq/reports
+FAST_LIBS.harq = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib build/harq_lane/views/harq_lane_fast.lib
+
+INPUTS.harq.cts = build/harq/placed.odb flow/harq/config.mk flow/harq/clock.tcl flow/harq/clock_repair.tcl \
+                  flow/harq/htree_loads.tcl constraints/harq.func.sdc $(LANE_VIEWS)
+INPUTS.harq.grt = build/harq/cts.odb flow/harq/config.mk flow/harq/global_route.tcl flow/lib/global_route.tcl \
+                  flow/lib/fastroute.tcl
+
+INPUTS.harq.route = build/harq/grt.odb flow/harq/config.mk
+INPUTS.harq.final = build/harq/routed.odb flow/harq/config.mk build/harq_lane/final.gds
+
+build/harq/cts.sha: build/harq/placed.odb
+build/harq/grt.sha: build/harq/cts.odb
+build/harq/route.sha: build/harq/grt.odb
+build/harq/final.sha: build/harq/routed.odb
+
+# Timing and clock taps at the slow and fast corners, one session each
+top_timing = for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libs="$(SLOW_LIBS.harq)" ;; \
+	    fast) libs="$(FAST_LIBS.harq)" ;; \
+	  esac; \
+	  TIMING_ODB=$(CURDIR)/$(1) TIMING_SDC=$(CURDIR)/constraints/harq.func.sdc TIMING_LIBS="$$libs" \
+	    TIMING_CORNER=$$corner TIMING_PARASITICS=$(3) LANE_VIEW=$(CURDIR)/build/harq_lane/views/harq_lane_$$corner.lib \
+	    TIMING_REPORT=$(CURDIR)/$(TOP_REPORTS)/$(2)_timing_$$corner.rpt HARQ_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -exit flow/harq/timing.tcl | tail -1 || exit 1; \
+	done
+
+build/harq/cts.odb: build/harq/cts.sha
+	cp build/harq/placed.odb $(TOP_RESULTS)/3_place.odb
+	$(call orfs,harq) do-cts
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	mkdir -p $(TOP_REPORTS)
+	$(call top_timing,$@,cts,placement)
+	$(MAKE) --no-print-directory PICTURE_ODB=$@ $(TOP_REPORTS)/cts.png
+
+build/harq/grt.odb: build/harq/grt.sha
+	cp build/harq/cts.odb $(TOP_RESULTS)/4_cts.odb
+	$(call orfs,harq) do-5_1_grt
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	$(call top_timing,$@,grt,global_routing)
+	$(MAKE) --no-print-directory PICTURE_ODB=$@ $(TOP_REPORTS)/grt.png
+
+build/harq/routed.odb: build/harq/route.sha
+	cp build/harq/grt.odb $(TOP_RESULTS)/5_1_grt.odb
+	$(call orfs,harq) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+build/harq/final.odb build/harq/final.gds build/harq/final.spef &: build/harq/final.sha
+	cp build/harq/routed.odb $(TOP_RESULTS)/5_route.odb
+	$(call orfs,harq) do-finish do-gds ADDITIONAL_GDS=$(CURDIR)/build/harq_lane/final.gds
+	cp $(TOP_RESULTS)/6_final.odb build/harq/final.odb
+	cp $(TOP_RESULTS)/6_final.spef build/harq/final.spef
+	cp $(TOP_RESULTS)/6_final.gds build/harq/final.gds
+
+# Routed timing and clock taps with the flow's extraction
+.PHONY: top_reports
+top_reports: build/harq/final.odb
+	$(call top_timing,build/harq/final.odb,routed,$(CURDIR)/build/harq/final.spef)
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 build/%.png: FORCE
@@ -127,7 +296,7 @@ $(LANE_VIEWS) &: build/harq_lane/views.sha
 	    fast) libs="$(FAST_LIBS.harq_lane)" ;; \
 	    typ)  libs="$(TYP_LIBS.harq_lane)" ;; \
 	  esac; \
-	  VIEW_WITHOUT_DRIVER=1 VIEW_ODB=$(CURDIR)/build/harq_lane/placed.odb \
+	  VIEW_WITHOUT_DRIVER=1 VIEW_ODB=$(CURDIR)/$(LANE_VIEW_ODB) VIEW_SPEF="$(addprefix $(CURDIR)/,$(LANE_VIEW_SPEF))" \
 	    VIEW_SDC=$(CURDIR)/constraints/harq_lane.func.sdc VIEW_LIBS="$$libs" VIEW_CORNER=$$corner \
 	    VIEW_DIR=$(CURDIR)/build/harq_lane/views PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -no_init -exit flow/lib/views.tcl || exit 1; \
@@ -153,21 +322,29 @@ endif
 bench:
 	signoff run signoff/harq.toml --only design,bench --out build/signoff/bench
 
+# CI stops at placement: the top is synthesised against views of the placed
+# lane, so a clean checkout never routes.
 ci:
 	signoff run signoff/harq_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_lane
 	signoff run signoff/harq.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci_harq
 	$(MAKE) --no-print-directory build/harq_lane/placed.odb
 	signoff run signoff/harq_lane.toml --early build/harq_lane/placed.odb --out build/signoff/ci_lane_early
 	$(MAKE) --no-print-directory check_floorplan
-	$(MAKE) --no-print-directory build/harq/synth.v
+	$(MAKE) --no-print-directory LANE_VIEW_STAGE=placed build/harq/synth.v
 	signoff run signoff/harq.toml --early build/harq/synth.v --out build/signoff/ci_harq_early
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-signoff: place
-	signoff run signoff/harq_lane.toml --out build/signoff/harq_lane
-	signoff run signoff/harq.toml --out build/signoff/harq
+# Every level from a clean checkout to GDS, the sign-off runs, then the
+# project's own checks; a failing level still lets the others run.
+signoff: build/harq_lane/final.gds build/harq/final.gds
+	$(MAKE) --no-print-directory lane_reports top_reports
+	status=0; \
+	signoff run signoff/harq_lane.toml --out build/signoff/harq_lane || status=1; \
+	signoff run signoff/harq.toml --out build/signoff/harq || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))

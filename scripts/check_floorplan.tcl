@@ -182,42 +182,89 @@ if {[llength $plain]} {
   pass "scan: all $flops flops are scan flops"
 }
 
+# Nets reached from a net through buffers, the net itself first
+proc buffered_nets {net} {
+  set reached [list $net]
+  for {set index 0} {$index < [llength $reached]} {incr index} {
+    foreach iterm [[lindex $reached $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && $output ni $reached} {
+          lappend reached $output
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+# Clock port of a flop, back through buffers and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach pin {CLK A} {
+          set input [[$iterm getInst] findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Chains are traced once stitched: from each scan_in bit through SCD pins to
-# the scan_out bit of the same index.
+# the scan_out bit of the same index, through buffers. A chain holds one
+# clock domain and never ends on a synchronizer's first stage.
 if {$stitched == 0} {
   puts "NOTE  scan: chains are not stitched in this database"
 } else {
   foreach bterm [port_bits scan_in] {
     regexp {\[(\d+)\]} [$bterm getName] -> index
+    set out [$block findBTerm "scan_out\[$index\]"]
     set net [$bterm getNet]
     set length 0
     set clocks {}
-    while {1} {
+    set last ""
+    set reached_out 0
+    while {$net ne "NULL" && $length <= $flops} {
       set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          set next [$iterm getInst]
-          break
+      foreach branch [buffered_nets $net] {
+        if {$out ne "NULL" && [$out getNet] eq $branch} {
+          set reached_out 1
+        }
+        foreach iterm [$branch getITerms] {
+          if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set next [$iterm getInst]
+          }
         }
       }
       if {$next eq ""} {
         break
       }
       incr length
-      set clock_net [[$next findITerm CLK] getNet]
-      if {$clock_net ne "NULL"} {
-        dict set clocks [$clock_net getName] 1
-      }
+      set last $next
+      dict set clocks [clock_port $next] 1
       set net [[$next findITerm Q] getNet]
-      if {$net eq "NULL" || $length > $flops} {
-        break
-      }
     }
-    set out [$block findBTerm "scan_out\[$index\]"]
-    if {$length == 0 || $out eq "NULL" || $net eq "NULL" || [$out getNet] ne $net} {
+    if {$length == 0 || !$reached_out} {
       fail "scan: chain $index does not reach scan_out\[$index\] ($length flops traced)"
+    } elseif {[dict size $clocks] != 1} {
+      fail "scan: chain $index mixes clocks ([dict keys $clocks])"
+    } elseif {[string match *_sync.stage1* [$last getName]] || [string match *_reset.stage* [$last getName]]} {
+      fail "scan: chain $index ends on the synchronizer flop [$last getName]"
     } else {
-      pass "scan: chain $index holds $length flops"
+      pass "scan: chain $index holds $length flops on [dict keys $clocks]"
     }
   }
 }
@@ -346,16 +393,35 @@ if {$level eq "harq_lane"} {
     }
   }
 
+  # Clock pin on Metal5 near the centre, under a TopMetal1 window 20 um
+  # wide over the lane's full height, through which the top's leaf lands.
   set clock [$block findBTerm clk]
   lassign [pin_shape $clock] x y layer
   set centre_x [expr {($die_x0 + $die_x1) / 2}]
   set centre_y [expr {($die_y0 + $die_y1) / 2}]
-  if {$layer ne "TopMetal1"} {
-    fail "clock pin: on $layer, not TopMetal1"
+  if {$layer ne "Metal5"} {
+    fail "clock pin: on $layer, not Metal5"
   } elseif {hypot($x - $centre_x, $y - $centre_y) > 50.0} {
     fail "clock pin: at ($x, $y), over 50 um from the centre"
   } else {
-    pass "clock pin: TopMetal1 at ([format %.1f $x], [format %.1f $y])"
+    pass "clock pin: Metal5 at ([format %.1f $x], [format %.1f $y])"
+  }
+  set window 20.0
+  set blocked {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "TopMetal1"
+            && [um [$wire xMax]] > $x - $window / 2 && [um [$wire xMin]] < $x + $window / 2} {
+          dict set blocked [$net getName] 1
+        }
+      }
+    }
+  }
+  if {[dict size $blocked]} {
+    fail "clock pin: TopMetal1 of [dict keys $blocked] within the [format %.0f $window] um window over the pin"
+  } else {
+    pass "clock pin: TopMetal1 clear [format %.0f $window] um wide over the pin"
   }
 
   if {[dict exists $settings MAX_ROUTING_LAYER] && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5"} {

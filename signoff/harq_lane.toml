@@ -69,6 +69,33 @@ driver     = "sg13g2_buf_4"
 load_ff    = 10
 
 # ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+# The ring stop and the core meet by a four-phase request and acknowledge on
+# two-flop synchronizers, with the data held until the acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_stop.acknowledge", "u_ring_stop.request"]
+reason = "request and acknowledge of the four-phase handshake, each through harq_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_stop.core_alive"]
+reason = "falls with the core reset and reaches the ring only through harq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_stop.frame"]
+to     = ["u_ring_stop.reg_addr", "u_ring_stop.reg_write"]
+reason = "frame fields are held from the request until the acknowledge, and taken when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_stop.response_data", "u_ring_stop.response_hit"]
+to     = ["u_ring_stop.frame"]
+reason = "response held until the request falls, and taken when the synchronized acknowledge arrives"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 [[inserted]]

@@ -28,8 +28,11 @@ export ADDITIONAL_TYP_LIBS  = $(LANE_VIEWS)/harq_lane_typ.lib $(SRAM_LIB)
 export ADDITIONAL_SLOW_LIBS = $(LANE_VIEWS)/harq_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(LANE_VIEWS)/harq_lane_fast.lib
 
-export CORNERS           = slow fast
-export HOLD_SLACK_MARGIN = 0.1
+export CORNERS            = slow fast
+export HOLD_SLACK_MARGIN  = 0.1
+# The first routed run read 0.1 ns worse at the slow corner than global
+# routing had, so setup repair aims that far past zero.
+export SETUP_SLACK_MARGIN = 0.1
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -69,6 +72,7 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export TNS_END_PERCENT        = 100
+export POST_GLOBAL_PLACE_TCL  = $(HARQ_ROOT)/flow/harq/scan.tcl
 export PRE_DETAIL_PLACE_TCL   = $(HARQ_ROOT)/flow/lib/place_repair.tcl
 
 # ----------------------------------------------------------------------------
@@ -78,11 +82,13 @@ export PRE_DETAIL_PLACE_TCL   = $(HARQ_ROOT)/flow/lib/place_repair.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(HARQ_ROOT)/flow/harq/clock.tcl
+export PRE_CTS_TCL            = $(HARQ_ROOT)/flow/harq/clock.tcl
+export POST_CTS_TCL           = $(HARQ_ROOT)/flow/harq/clock_repair.tcl
 export HARQ_SDC               = $(SDC_FILE)
+export LANE_VIEWS
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(HARQ_ROOT)/flow/lib/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HARQ_ROOT)/flow/harq/global_route.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

@@ -28,6 +28,20 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # ----------------------------------------------------------------------------
 # Lanes
 # ----------------------------------------------------------------------------
+# The lane's abstract leaves TopMetal1 open apart from its supply pins, so
+# the core straps would run across the lanes, between the lanes' own straps
+# and through the clock window over each lane's clock pin. A TopMetal1
+# obstruction over each lane keeps them to the band and the channels; it
+# also keeps top signal routes off the lanes' TopMetal1.
+set block [ord::get_db_block]
+set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "harq_lane"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $top_metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # Each lane's TopMetal1 straps are its supply pins; the top's TopMetal2
 # straps cross them and join them with vias only.
 define_pdn_grid -name lane -macro -cells harq_lane -voltage_domains CORE -grid_over_boundary

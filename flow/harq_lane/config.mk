@@ -14,7 +14,10 @@ export NUM_CORES      ?= 4
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
-export VERILOG_FILES ?= $(sort $(wildcard $(HARQ_ROOT)/rtl/*.sv))
+# The lane's own files, as designs/harq_lane.json lists them for sign-off.
+LANE_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
+              $(HARQ_ROOT)/designs/harq_lane.json)
+export VERILOG_FILES ?= $(addprefix $(HARQ_ROOT)/,$(LANE_RTL))
 export SDC_FILE       = $(HARQ_ROOT)/constraints/harq_lane.func.sdc
 export FLOW_TEST_PINS_FREE = 1
 
@@ -68,6 +71,7 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 export TNS_END_PERCENT        = 100
+export POST_GLOBAL_PLACE_TCL  = $(HARQ_ROOT)/flow/harq_lane/scan.tcl
 export PRE_DETAIL_PLACE_TCL   = $(HARQ_ROOT)/flow/lib/place_repair.tcl
 
 # ----------------------------------------------------------------------------
@@ -77,11 +81,12 @@ export PRE_DETAIL_PLACE_TCL   = $(HARQ_ROOT)/flow/lib/place_repair.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(HARQ_ROOT)/flow/harq_lane/clock_groups.tcl
 export POST_CTS_TCL           = $(HARQ_ROOT)/flow/harq_lane/clock.tcl
 export HARQ_SDC               = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL = $(HARQ_ROOT)/flow/lib/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HARQ_ROOT)/flow/harq_lane/global_route.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

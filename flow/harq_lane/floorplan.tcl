@@ -79,3 +79,11 @@ add_placement_blockage $core_x0 [expr {$y0 - $halo}] $east $y0
 add_placement_blockage $core_x0 $y0 $east [expr {$y1 + $sram_height + $halo}]
 add_placement_blockage $core_x0 [expr {$y2 - $halo}] $east $y2
 add_placement_blockage $core_x0 $y2 $east [expr {$y3 + $sram_height + $halo}]
+
+# The macros block Metal2 and Metal4, so every vertical route between the
+# channels runs in the strip east of the column: about 180 nets past M0 and
+# M1, 400 past M3. Cells beside the macros took enough of the strip that
+# global routing overflowed, so the strip holds no cells there.
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+add_placement_blockage $east $y0 $core_x1 [expr {$y1 + $sram_height}]
+add_placement_blockage $east $y2 $core_x1 [expr {$y3 + $sram_height}]

@@ -18,7 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Cell rows and lane pins
 # ----------------------------------------------------------------------------
 # The TopMetal1 straps are the lane's supply pins, which the top joins from
-# TopMetal2. The offset leaves the clock pin at x = 409.6 between two straps.
+# TopMetal2. The offset centres the 26 um gap between a VDD and a VSS strap
+# on the clock pin (x = 409.92), and the gap runs the lane's full height.
+# Of it, a clock window 20 um wide must stay clear of TopMetal1: the top's
+# leaf lands there from TopMetal2 and runs down to the pin on TopMetal1 at
+# double width and spacing (3.28 um each), with a TopVia2 and TopVia1 stack
+# onto the pin, and needs room to shift to its own TopMetal1 tracks at
+# whatever height its branch crosses the lane.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 33.0 -spacing 26.0

@@ -20,6 +20,7 @@ place_south_row [port_bits $south] Metal2 30.0 790.0
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
-# The top's H-tree lands on TopMetal1 at the lane's centre, in the shared
-# channel between M1 and M2, so the lane's own tree spans half its height.
-place_pin -pin_name clk -layer TopMetal1 -location {409.58 916.65} -pin_size {1.64 1.64}
+# Lane signals stop at Metal5, so the clock pin is a Metal5 pad at the lane
+# centre, in the shared channel between M1 and M2. The top drops its H-tree
+# leaf onto it from TopMetal1 through the strap window kept in pdn.tcl.
+place_pin -pin_name clk -layer Metal5 -location {409.92 916.44} -pin_size {2.0 2.0}

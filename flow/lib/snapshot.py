@@ -8,7 +8,8 @@ layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("snapshot")
 
-# Drawing order and colours: outline, keep-outs, macros, cells, pins
+# Drawing order and colours: outline, keep-outs, macros, cells, pins,
+# drawn clock wires
 styles = {
     "die":      ("#000000", 1, False),
     "core":     ("#808080", 1, False),
@@ -16,6 +17,7 @@ styles = {
     "macro":    ("#4060c0", 2, True),
     "cell":     ("#20a040", 0, True),
     "pin":      ("#d02020", 0, True),
+    "clock":    ("#e07000", 0, True),
 }
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(styles)}
 

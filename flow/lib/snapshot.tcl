@@ -27,6 +27,17 @@ foreach inst [$block getInsts] {
     emit cell [$inst getBBox]
   }
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          emit clock $box
+        }
+      }
+    }
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue

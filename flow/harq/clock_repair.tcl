@@ -1,0 +1,89 @@
+# ============================================================================
+# clock_repair.tcl : band tree balance and timing repair
+# ============================================================================
+source $::env(HARQ_ROOT)/flow/harq/htree_loads.tcl
+
+# The port budgets count from the registers' mean clock arrival, which only
+# exists once the tree is built, so the constraints are read again here and
+# timing is repaired against them (the flow's own repair after the tree is
+# skipped). SDC_FILE is gone by this stage; HARQ_SDC carries the path.
+set ::clock_tree_built 1
+read_sdc $::env(HARQ_SDC)
+set_htree_loads
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Band balance
+# ----------------------------------------------------------------------------
+# A lane register sees the lane pin's arrival plus the lane's own insertion,
+# which its slow view gives as the clock pin's max_clock_tree_path. Where
+# the band's registers come earlier than that by more than a buffer, buffers
+# are strung in at the band tap until they match.
+proc lane_insertion {view} {
+  set text [read [open $view]]
+  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
+    utl::error FLW 9511 "No clock insertion for pin clk in $view."
+  }
+  return $value
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc band_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend pins [get_pins [$inst getName]/CLK]
+    }
+  }
+  return $pins
+}
+
+set insertion [lane_insertion $::env(LANE_VIEWS)/harq_lane_slow.lib]
+set lane_pins [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}]
+set band_pins [band_clock_pins]
+
+set block [ord::get_db_block]
+set tap [$block findInst htree_band_tap]
+set added 0
+for {set round 0} {$round < 20} {incr round} {
+  set lane [expr {[mean_arrival $lane_pins] + $insertion}]
+  set band [mean_arrival $band_pins]
+  utl::info FLW 9512 [format "Band registers at %.3f ns, lane registers at %.3f ns (lane insertion %.3f ns)." \
+    $band $lane $insertion]
+  if {$lane - $band < 0.08} {
+    break
+  }
+  set net [[$tap findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set box [$tap getBBox]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $loads \
+    -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0 + 2.0}]] \
+    -buffer_name htree_band_delay_$added -net_name clk_band_delay_$added
+  incr added
+  estimate_parasitics -placement
+}
+if {$band - $lane > 0.08} {
+  utl::warn FLW 9513 [format "Band registers come %.3f ns after the lane registers." [expr {$band - $lane}]]
+}
+utl::info FLW 9514 "$added balance buffers at the band tap."
+
+# ----------------------------------------------------------------------------
+# Setup and hold
+# ----------------------------------------------------------------------------
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+detailed_placement
+check_placement
