@@ -9,28 +9,43 @@ Dessau-HARQ Runs
 1 Run Table
 -----------
 
-The following table lists every run that reached a stage of the flow. Placement
-runs are timed at the slow corner (1.08 V, 125 C) in functional mode with 5%
-derates, 0.25 ns setup uncertainty, ideal clocks and placement parasitics, by
-``flow/lib/placed_timing.tcl``. Hold at placement is read with ideal clocks and
-no repair. Overflow is the global placer's routability estimate (the share of
-congested tiles), because no run has been globally routed yet. Utilization
-counts cells and macros over the core. Inputs marked "working tree" were run
-before the files were committed.
+The following table lists every run that reached a stage of the flow, at
+the slow corner (1.08 V, 125 C) in functional mode with 5% derates and
+0.25 ns setup uncertainty. Placement runs are timed with ideal clocks and
+placement parasitics by ``flow/lib/placed_timing.tcl``, and their overflow
+is the global placer's routability estimate (the share of congested tiles).
+Clock-tree and global-route runs are timed with propagated clocks and
+placement parasitics, and their overflow is the global router's total.
+Routed (``routed``, ``final``) and repaired runs are timed on the flow's
+extraction by ``flow/lib/routed_timing.tcl``. Hold at placement is read with
+ideal clocks and no repair. Utilization counts cells and macros over the
+core. Inputs marked "working tree" were run before the files were
+committed; the stage ``repaired`` is the final database after the repair on
+extracted parasitics.
 
-======= =========== ========= ====== ====== ====== ======= === ======== ====== ==== ============
-Run     Time (UTC)  Level     Stage  WNS ns TNS ns Hold ns DRC Overflow Cells  Util Inputs
-======= =========== ========= ====== ====== ====== ======= === ======== ====== ==== ============
-lane-p1 12-25 05:51 harq_lane placed -1.574 -23.98 -0.420  n/a 27.6%    9,358  46%  working tree
-lane-p2 12-25 05:52 harq_lane placed -0.089 -0.09  -0.421  n/a 27.6%    9,356  46%  working tree
-lane-p3 12-25 05:56 harq_lane placed +0.053 0.00   -0.417  n/a 30.5%    9,324  52%  working tree
-top-p1  12-25 05:59 harq      placed -0.011 -0.01  +0.287  n/a 31.9%    28,894 84%  working tree
-lane-p4 12-25 06:08 harq_lane placed +0.038 0.00   -0.386  n/a 32.1%    9,293  52%  working tree
-top-p2  12-25 06:10 harq      placed -0.028 -0.05  +0.288  n/a 32.2%    29,658 84%  working tree
-top-p3  12-25 06:26 harq      placed +0.022 0.00   +0.288  n/a 31.9%    30,053 84%  working tree
-lane-p5 12-25 06:34 harq_lane placed +0.038 0.00   -0.386  n/a 32.1%    9,293  52%  working tree
-top-p4  12-25 06:36 harq      placed +0.044 0.00   +0.285  n/a 31.9%    29,764 84%  working tree
-======= =========== ========= ====== ====== ====== ======= === ======== ====== ==== ============
+======= =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
+Run     Time (UTC)  Level     Stage    WNS ns TNS ns Hold ns DRC      Overflow Cells  Util Inputs
+======= =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
+lane-p1 12-25 05:51 harq_lane placed   -1.574 -23.98 -0.420  n/a      27.6%    9,358  46%  working tree
+lane-p2 12-25 05:52 harq_lane placed   -0.089 -0.09  -0.421  n/a      27.6%    9,356  46%  working tree
+lane-p3 12-25 05:56 harq_lane placed   +0.053 0.00   -0.417  n/a      30.5%    9,324  52%  working tree
+top-p1  12-25 05:59 harq      placed   -0.011 -0.01  +0.287  n/a      31.9%    28,894 84%  working tree
+lane-p4 12-25 06:08 harq_lane placed   +0.038 0.00   -0.386  n/a      32.1%    9,293  52%  working tree
+top-p2  12-25 06:10 harq      placed   -0.028 -0.05  +0.288  n/a      32.2%    29,658 84%  working tree
+top-p3  12-25 06:26 harq      placed   +0.022 0.00   +0.288  n/a      31.9%    30,053 84%  working tree
+lane-p5 12-25 06:34 harq_lane placed   +0.038 0.00   -0.386  n/a      32.1%    9,293  52%  working tree
+top-p4  12-25 06:36 harq      placed   +0.044 0.00   +0.285  n/a      31.9%    29,764 84%  working tree
+lane-c1 12-25 06:47 harq_lane cts      -0.200 -0.524 +0.114  n/a      n/a      10,847 52%  working tree
+lane-g1 12-25 06:53 harq_lane grt-fail -0.113 -0.761 +0.114  n/a      4,514    10,844 52%  working tree
+lane-g2 12-25 06:58 harq_lane grt-fail -0.079 -0.265 +0.107  n/a      3,538    10,868 52%  working tree
+lane-r1 12-25 07:07 harq_lane routed   -0.607 -12.59 +0.068  0        0        11,574 52%  working tree
+lane-g3 12-25 07:37 harq_lane grt      +0.00  0.00   +0.098  n/a      0        11,246 52%  working tree
+lane-f1 12-25 07:47 harq_lane final    -0.042 -0.042 -0.192  0        0        11,488 52%  working tree
+lane-f2 12-25 08:19 harq_lane final    -0.256 -0.256 -0.046  0        0        11,579 52%  working tree
+lane-f3 12-25 08:35 harq_lane repaired +0.071 0.00   +0.234  0        0        11,585 52%  working tree
+lane-f4 12-25 09:06 harq_lane repaired +0.304 0.00   +0.303  6-shorts 0        11,658 52%  working tree
+lane-f5 12-25 09:17 harq_lane repaired +0.304 0.00   +0.303  0        0        11,658 52%  working tree
+======= =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
 alone holds about 557,000 um2 of cells, or 39% of its area.
@@ -49,4 +64,7 @@ Record                       Decision
                              placement against placed-lane views
 ``fifo-depth.rst``           crossbar FIFO depth 16 from the counted cells
 ``bench-mutants.rst``        first mutation run, survivors and their tests
+``lane-backend.rst``         strip buffers for routes past the macro column,
+                             repair on extracted parasitics, the lane's
+                             whole sign-off run (lane-s2)
 ============================ ================================================
