@@ -6,7 +6,7 @@ The plan was reviewed against the specification's limits by working concrete
 cases through it: sizes against the floorplan, budgets across boundaries and
 corners, the clock and power plans, and the design's own hazards. Every
 finding below was shown with a failing case, and the Specification and the
-Interface carry the fixes. Checks marked "to be run" belong to flow and
+Interface carry the fixes. Checks marked "open" belong to flow and
 sign-off steps that have not run yet.
 
 The findings are covered by the Protocol Models and by the runs of the
@@ -85,8 +85,10 @@ The findings of the first review are given in the following table.
      - The reset pipeline registers sit inside the reset wrappers, which pass
        the reset pin straight through in ``scan_mode`` at both levels.
        ``scan_en`` and ``scan_mode`` are not registered at the boundary.
-     - Scan shift simulation through every chain with a pattern of zeros and
-       ones (to be run).
+     - Scan shift simulation (``make scan_shift``) on the routed lane: both
+       chains (1,655 and 54 flops) flush a pattern of zeros and ones with the
+       resets held high: pass. The top's eight chains are stitched but not
+       yet simulated (open).
    * - 4
      - The top left reset at cycle T and raised ``rd_req_ready``, and the
        lanes left reset two edges later, so a request accepted at T was
@@ -127,7 +129,8 @@ The findings of the first review are given in the following table.
        reaches it. Lane routing stops at Metal5, so the pin is on Metal5
        under a window in the lane's TopMetal1 straps. Skew is budgeted as raw
        spread plus 10% of the unshared latency, 0.25 + 0.20 ns.
-     - Flat-timing skew script with derates, at each corner (to be run).
+     - Flat-timing skew script with derates, at each corner (written,
+       ``make clock_checks``; not yet run on the final databases, open).
    * - 8
      - One clock buffer for an SRAM clock pin and its 32 DOUT flops is 33 loads
        against a fanout limit of 8, and the DOUT margin is 0.3 ns, not 0.5 ns,
@@ -136,8 +139,10 @@ The findings of the first review are given in the following table.
      - Each SRAM's clock pins and DOUT registers form one skew group under a
        subtree of at most eight loads per buffer and 0.1 ns slew at the SRAM.
        DOUT goes straight into a flop.
-     - Placed and routed lane timing at the slow corner (to be run). Clock
-       slew check (to be run).
+     - Routed lane timing (run lane-s2, sign-off extraction): setup
+       +0.057 ns and hold +0.084 ns at the slow corner: pass. SRAM clock pins
+       at 0.067 to 0.075 ns slew (run lane-f5): pass. Sign-off clock slew at
+       the typical corner: one pin at 160.2 ps against 150 ps (open).
    * - 9
      - Four lanes of about 1:1.2 in one row need a block of about 3:1, and a
        2x2 arrangement puts two lanes between the top logic and the decoder
@@ -190,7 +195,8 @@ table.
        behind it. A request that waits, or is queued behind one that waits,
        is contended.
      - Testbench readout run (w = 0 then w = 4): pass. Port budgets in the
-       sign-off timing (to be run).
+       lane's sign-off timing (run lane-s2): pass. The top's whole sign-off
+       run has not yet run (open).
    * - 12
      - The clear lead time of 5N/64 + 64 cycles assumes an idle port A. While
        another tag combines, its writes take port A up to one cycle in four,

@@ -186,10 +186,11 @@ SDC        constraints for ``func`` and ``shift``
 9 Status
 ========
 
-The block is not signed off. The RTL passes every run of its testbench at
-commit e4abf52, and the rates are measured (Specification, section 14). The
-implementation flow is still being built. Both levels are synthesized and
-placed, but no routed or extracted result exists yet, so every delay in these
-notes is a planned estimate. RTL freeze has not been declared. The lane
+The block is not signed off. The RTL passes every run of its testbench, and
+RTL freeze is declared at commit 6bd243b (Specification, section 15). Both
+levels are routed to GDS. The lane's whole sign-off run passes all but one
+clock pin's slew at the typical corner and its run record, and the routed
+top misses setup by 0.300 ns at the slow corner. The lane's hand-off views
+are written from its routed database, one corner per session. The lane
 outline of about 1:2.23 is an open deviation from the specified 1:1.2
 (Specification, section 9.3), and it does not change the block outline.

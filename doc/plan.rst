@@ -5,9 +5,9 @@ Dessau-HARQ Specification
 :Level:       ``harq`` with four ``harq_lane`` partitions
 :Process:     IHP SG13G2
 :Core clock:  122.88 MHz (8.138 ns)
-:Status:      RTL freeze not yet declared. Cell counts are from the first
-              synthesis, rates from the throughput model and the testbench.
-              Timing figures are estimates until the first routed run.
+:Status:      RTL freeze declared at commit 6bd243b. Cell counts are from the
+              first synthesis, rates from the throughput model and the
+              testbench. Both levels are routed; the block is not signed off.
 
 
 1 Design
@@ -547,7 +547,7 @@ through TopVia1 onto the pin.
 10 Clock Tree
 =============
 
-The H-tree is planned as a scripted, equal-length tree. A root buffer at the clock pin drives
+The H-tree is a scripted, equal-length tree (``flow/harq/clock.tcl``). A root buffer at the clock pin drives
 a TopMetal1 trunk north in the channel between lanes 1 and 2 to the height of
 the lanes' clock pins, y = 446.7 + 916.4 = 1,363. TopMetal2 branches run from
 there to x = 860 and x = 2,580 in the outer channels, and on to the lane clock
@@ -557,17 +557,29 @@ and the two branch points, all in channels. Every lane leaf is
 own tree spans about 920 um rather than 1,830. A fifth leaf leaves the trunk
 top, returns south beside the trunk, and with a buffer at the same depth and a
 jog that makes it 2,653 um long, ends at the top logic's tap in the band.
-These lengths follow from the floorplan, and the tree is not yet built in the
-flow. Each lane builds its own tree from its pin, and the top's tree below its
-tap is balanced to the lanes' latency from their timing views.
+These lengths follow from the floorplan. As built (run top-f2), every tap is
+2,647.38 um from the clock pin: 11.53 um to the root, 1,342.57 um of trunk,
+853.19 um of branch and about 440 um of leaf. The tree wires are 2 um wide,
+below the 5 um at which TM2.bR applies, and the two TopMetal2 lines keep
+5.7 um from each other and from the straps. The tree nets are special nets
+with drawn wires and via stacks, which the router leaves alone. Each lane
+builds its own tree from its pin, and the top's tree below its tap is built
+with the tree builder on the band tap and balanced to the lanes' latency from
+their timing views, with two buffers added at the band tap. In run top-f2
+the lane taps arrive at 0.620 ns (slow) and 0.258 ns (fast), and the latest
+register at 3.325 ns (slow), inside the 5.1 ns limit. Because the timer sees
+the special nets only as a lumped load, the spread between the four lane
+taps is not measured, and it stays an open item.
 
 In the lane, each SRAM's two clock pins and its 64 DOUT flops (DOUT_B and
 DOUT_A) form one skew group of 66 sinks under a local subtree of at most eight
 loads per buffer, with at most 0.1 ns slew at the SRAM. ``ring_clk`` has an
 ordinary tree of its own at both levels.
 
-The clock budgets are given in the following table. Plan figures are
-estimates until the clock tree is built.
+The clock budgets are given in the following table. The plan figures were
+estimates made before the trees were built. The lane's own tree came out at
+0.74 to 2.56 ns at the slow corner (run lane-f5), longer than the 1.3 ns
+planned, so the unshared latency and the skew budget grow with it.
 
 ======================================  =======  ==============================
 Item                                    Limit    Plan
@@ -848,12 +860,20 @@ The open items are listed in the following table.
 Item                             State
 ===============================  ==============================================
 lane outline 1:2.23, not 1:1.2   deviation, section 9.3
-RTL freeze                       not yet declared
+RTL freeze                       declared at commit 6bd243b; later changes need
+                                 a reason from a report, a review or a failing
+                                 test
 cell counts, FIFO depth          counted at the first synthesis, depth 16 kept
                                  (section 3.1)
 throughput figures               from the throughput model and the workload
                                  run (section 14)
-H-tree                           planned, not yet built in the flow
-clock and port budgets           estimates until placed and routed timing and
-                                 the flat timing
+top setup                        routed top misses setup by 0.300 ns at the
+                                 slow corner (run top-f2); a repair stage on
+                                 extracted parasitics is the fix
+lane clock slew                  one clock pin at 160.2 ps at the typical
+                                 corner against 150 ps (run lane-s2)
+H-tree spread and skew           the H-tree is drawn as special nets that the
+                                 timer sees as a lumped load, so the spread at
+                                 the lane taps and the skew through the
+                                 hierarchy are not yet measured
 ===============================  ==============================================

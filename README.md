@@ -9,41 +9,46 @@ SRAMs. The turbo decoder reads the buffer in 128-bit words of 16 LLRs. The
 top level `harq` holds the top logic and places the hardened partition
 `harq_lane` four times.
 
-![Placed block: four lanes in one row over the top-logic band](runs/images/harq_placed.png)
+![Routed block: four lanes in one row over the top-logic band, with the H-tree](runs/images/harq_routed.png)
 
-The picture is the placed block of run top-p4 (lanes in blue, top-logic
-cells in green, pins in red).
+The picture is the routed block of run top-f2: the four lanes in blue, the
+top-logic cells in green, the pins in red, and the H-tree from the clock pin
+at the middle of the south edge to the four lane taps and the band's tap.
 
-**Status: not signed off.** Both levels are placed on their designed
-floorplans with positive slack at the slow corner. Clock trees, routing,
-GDS and the full sign-off are the next stage.
+**Status: not signed off.** Both levels are routed to GDS. The lane's whole
+sign-off run passes all but one clock pin's slew and its run record, and the
+routed top misses setup by 0.300 ns at the slow corner. RTL freeze is
+declared at commit `6bd243b`: later RTL changes need a reason from a report,
+a review or a failing test.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
 measured so far, with the run behind each figure. Bench figures come from
-commit `df4783c`, and placement figures from the runs named in `runs/runs.rst`.
+commit `6bd243b`. Layout runs are named in `runs/runs.rst`, which gives
+their inputs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 25,600-LLR subpacket, first beat to done | at most 8,700 cycles | 6,770 | bench workload |
 | Rate averaged over any subpacket | at least 3.0 LLRs/cycle | 3.23 (loaded first transmission with full-rate reads) | bench workload |
-| Rate over every supported size and offset, full-rate reads | at least 3.0 LLRs/cycle | 3.31 worst | throughput model sweep |
+| Rate over every supported size and offset, full-rate reads | at least 3.0 LLRs/cycle | 3.31 worst (estimate) | throughput model sweep |
 | Peak rate | 4.0 LLRs/cycle | 4.00 | bench workload |
 | Read latency, uncontended | at most 7 cycles | 5 | bench workload, readout |
 | Same-word accumulate on the next cycle | allowed | passes | bench rmw_hazards |
 | Unique cells (top + one lane) | about 29,000 | 28,516 at FIFO depth 16 | synth-depth-16 |
-| Lane starting utilization | 52% | 51.9% | lane-p5 |
-| Block outline | 1.5:1 | 3,440 x 2,300 um (1.50:1) | top-p4 |
+| Lane starting utilization | 52% | 52.1% | check_floorplan on the placed lane |
+| Block outline | 1.5:1 | 3,440 x 2,300 um (1.50:1) | top-f2 |
 | Partition outline | about 1:1.2 | 820 x 1,833 um (1:2.23), open | lane-p5 |
-| Channels between partitions | at most 40 um | 40 um | top-p4 |
-| Placed setup, slow corner, 5% OCV | WNS no worse than -0.41 ns | lane +0.038 ns, top +0.044 ns | lane-p5, top-p4 |
-| Spread of arrival at the lane taps | at most 80 ps | not built yet | |
-| Skew through the hierarchy | at most 0.7 ns | not built yet | |
-| Insertion delay | at most 5.1 ns | not built yet | |
-| Hold buffers | under 10% of cell area | not built yet | |
-| Static IR drop, lane / top | 2% / 1% of the supply | not run yet | |
-| Port budgets (3.7, 3.3, 4.1 ns; ring 40%) | met at sign-off | constrained, not yet timed with a tree | |
+| Channels between partitions | at most 40 um | 39.7 um | top-f2 |
+| Lane setup and hold, routed, slow corner | not negative | +0.666 / +0.226 ns (sign-off extraction +0.057 / +0.084 ns on lane-f5) | lane-f6, lane-s2 |
+| Top setup and hold, routed, slow corner | not negative | -0.300 / +0.202 ns, open | top-f2 |
+| Spread of arrival at the lane taps | at most 80 ps | taps drawn to equal length (2,647.38 um); not measured, open | top-f2 |
+| Skew through the hierarchy | at most 0.7 ns | not measured, open | |
+| Insertion delay | at most 5.1 ns | 3.325 ns slow (flow report) | top-f2 |
+| Hold buffers | under 10% of cell area | 4.96% in the lane; top not measured | lane-f5 |
+| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.10%; top not run | lane-s2 |
+| Clock-pin slew at the typical corner | at most 150 ps | 160.2 ps on one lane pin, open | lane-s2 |
 | Line and branch coverage | 90% | 99.2% / 98.6% (top), 99.4% / 97.9% (lane) | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 16 of 20 (top), 26 of 30 and 18 of 20 (lane) | signoff mutants, mut-2 |
 
@@ -59,10 +64,16 @@ main ones are these.
 - The lane outline is about 1:2.23 instead of 1:1.2. Four lanes in one row
   under a 1.5:1 block leave each lane tall and narrow, and a 2x2 arrangement
   would put lanes between the top logic and the decoder edge.
-- Scan chains are replaced but not yet stitched, the clock trees and the
-  H-tree are not yet built, and neither level is routed, so every check from
-  gate simulation onwards has not run.
-- RTL freeze is not yet declared.
+- The routed top misses setup by 0.300 ns at the slow corner on weak drivers
+  between the ring stop and the descriptor table. A repair stage on
+  extracted parasitics, as the lane has, is the fix.
+- One lane clock pin has 160.2 ps of slew at the typical corner against
+  150 ps, behind a strip buffer that drives a branch into the port band.
+- The H-tree is drawn as special nets, so the timer sees it as a lumped load:
+  the spread at the lane taps and the skew through the hierarchy are not
+  measured yet, and the top has had no whole sign-off run.
+- The project's flat timing, scan shift simulation of the top and TopMetal2
+  check have not yet run on the final databases.
 
 ## Building
 
@@ -73,18 +84,22 @@ and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` also needs rumur
 (Debian package `rumur`).
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-checks of the design, testbench, coverage and mutants at both levels, takes
-the lane through global placement, runs the early constraint checks at
-both levels and holds the placed lane to its floorplan and scan targets.
+checks of the design, testbench, coverage, mutants and goals at both levels,
+takes the lane through placement, runs the early constraint checks at both
+levels and holds the placed lane to its floorplan and scan targets. It took
+10 minutes on 15 cores.
 
 | Target | What it builds or runs |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | each level under `build/<level>/` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | the lane's later stages; the top's are `build/harq/cts.odb` to `build/harq/final.gds` |
+| `make lane_reports`, `make top_reports` | routed timing by mode and corner |
+| `make own_checks` | the project's own checks (`scripts/checks.mk`) |
 | `make views` | the lane's abstract and timing views for the top |
 | `make bench` | the testbench runs through `signoff` |
 | `make model` | the protocol models (rumur), outside CI |
 | `make ci` | the CI checks above |
-| `make signoff` | every level and the full sign-off run |
+| `make signoff` | every level to GDS, both sign-off runs and the own checks |
 
 Stages depend on the content of their inputs, not on file dates. `build/`
 is a scratch folder and is never committed.
