@@ -45,6 +45,16 @@ lane-f2 12-25 08:19 harq_lane final    -0.256 -0.256 -0.046  0        0        1
 lane-f3 12-25 08:35 harq_lane repaired +0.071 0.00   +0.234  0        0        11,585 52%  working tree
 lane-f4 12-25 09:06 harq_lane repaired +0.304 0.00   +0.303  6-shorts 0        11,658 52%  working tree
 lane-f5 12-25 09:17 harq_lane repaired +0.304 0.00   +0.303  0        0        11,658 52%  working tree
+top-s1  12-25 07:52 harq      placed   -0.376 -3.003 +0.286  n/a      n/a      30,803 84%  working tree
+top-c1  12-25 08:29 harq      cts      +0.033 0.00   +0.259  n/a      n/a      33,180 84%  working tree
+top-g1  12-25 08:34 harq      grt      +0.006 0.00   +0.290  n/a      0        33,785 84%  working tree
+top-c2  12-25 08:50 harq      cts      +0.033 0.00   +0.260  n/a      n/a      33,180 84%  working tree
+top-g2  12-25 08:54 harq      grt      +0.020 0.00   +0.292  n/a      0        33,774 84%  working tree
+top-f1  12-25 09:33 harq      final    -0.091 -0.091 +0.191  0        0        33,785 84%  working tree
+top-c3  12-25 09:41 harq      cts      +0.148 0.00   +0.286  n/a      n/a      n/a    84%  working tree
+top-g3  12-25 09:45 harq      grt      +0.172 0.00   +0.292  n/a      0        n/a    84%  working tree
+top-f2  12-25 10:16 harq      final    -0.300 -1.130 +0.202  0        0        n/a    84%  working tree
+lane-f6 12-25 10:17 harq_lane repaired +0.666 0.00   +0.226  0        0        n/a    52%  e1c1b9b
 ======= =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
@@ -67,4 +77,6 @@ Record                       Decision
 ``lane-backend.rst``         strip buffers for routes past the macro column,
                              repair on extracted parasitics, the lane's
                              whole sign-off run (lane-s2)
+``top-backend.rst``          H-tree spacing to the grid, balance of the band
+                             tap, the routed setup miss of the top
 ============================ ================================================
