@@ -94,6 +94,18 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 detailed_route -verbose 1 \
   -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt
+
+# Rerouted nets can break the antenna rules again (a new hold cell's input
+# net on Metal2 read a ratio of 710), so diodes go in and the router runs
+# again, as after the flow's own detailed route.
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 5} {
+  repair_antennas
+  detailed_route -verbose 1 \
+    -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt
+  incr antenna_round
+}
+
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 global_connect
 check_antennas
