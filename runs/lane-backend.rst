@@ -81,3 +81,29 @@ open:
 - gatesim: the corners run fails from random start seed 2, on the RTL as on
   both netlists, so it is not a layout fault.
 - record: no recorded run yet.
+
+6 Rebuild after the Reset Fix
+-----------------------------
+
+The reset fix of the RTL freeze commit changed the lane's saturation counter,
+so the lane was rebuilt from synthesis from committed files (run lane-f6,
+12 minutes on 6 threads to GDS). Its sign-off run (lane-s3) passed the gate
+simulation and the clock checks, with every clock pin inside 150 ps at the
+typical corner, and failed one antenna:
+
+::
+
+   fail nets: 1 nets break an antenna rule: g_macro[0].u_rmw.clear_busy on
+   Metal2 at hold4636/A (ratio 710.36, at most 200.00)
+
+The repair stage had rerouted the nets around a new hold cell without the
+flow's antenna loop. The stage now repairs antennas and routes again until
+none is left, and run lane-f7 has no antenna violation with unchanged slack.
+
+============================== ============== ==============
+Figure                         lane-f6        lane-f7
+============================== ============== ==============
+setup WNS slow / fast (ns)     +0.666/+2.774  +0.666/+2.774
+hold WNS slow / fast (ns)      +0.226/+0.102  +0.226/+0.102
+router violations / antennas   0 / 1          0 / 0
+============================== ============== ==============

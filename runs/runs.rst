@@ -55,6 +55,7 @@ top-c3  12-25 09:41 harq      cts      +0.148 0.00   +0.286  n/a      n/a      n
 top-g3  12-25 09:45 harq      grt      +0.172 0.00   +0.292  n/a      0        n/a    84%  working tree
 top-f2  12-25 10:16 harq      final    -0.300 -1.130 +0.202  0        0        n/a    84%  working tree
 lane-f6 12-25 10:17 harq_lane repaired +0.666 0.00   +0.226  0        0        n/a    52%  e1c1b9b
+lane-f7 12-25 10:38 harq_lane repaired +0.666 0.00   +0.226  0        0        n/a    52%  2d68c9b
 ======= =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
