@@ -56,10 +56,17 @@ top-g3  12-25 09:45 harq      grt      +0.172 0.00   +0.292  n/a      0        n
 top-f2  12-25 10:16 harq      final    -0.300 -1.130 +0.202  0        0        n/a    84%  working tree
 lane-f6 12-25 10:17 harq_lane repaired +0.666 0.00   +0.226  0        0        n/a    52%  e1c1b9b
 lane-f7 12-25 10:38 harq_lane repaired +0.666 0.00   +0.226  0        0        n/a    52%  2d68c9b
+top-f3  12-25 11:00 harq      final    -0.647 -2.026 +0.225  0        0        n/a    84%  e1c1b9b
+lane-s4 12-25 10:58 harq_lane signoff  +0.257 0.00   +0.001  0        n/a      11,524 55%  2d68c9b
 ======= =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
 alone holds about 557,000 um2 of cells, or 39% of its area.
+
+Sign-off runs (``signoff``) give the sign-off extraction's worst setup
+(slow corner) and hold (fast corner), its router check and its placed cells
+and utilization. Run lane-s4 was made with ``--record`` and wrote
+``runs/signoff.csv``, the figures that later sign-off runs are held to.
 
 2 Run Records
 -------------
