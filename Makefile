@@ -222,12 +222,15 @@ INPUTS.harq.grt = build/harq/cts.odb flow/harq/config.mk flow/harq/global_route.
                   flow/lib/fastroute.tcl
 
 INPUTS.harq.route = build/harq/grt.odb flow/harq/config.mk
-INPUTS.harq.final = build/harq/routed.odb flow/harq/config.mk build/harq_lane/final.gds
+INPUTS.harq.eco   = build/harq/routed.odb flow/harq/eco.tcl flow/harq/htree_loads.tcl flow/lib/extract.tcl \
+                    constraints/harq.func.sdc
+INPUTS.harq.final = build/harq/eco.odb flow/harq/config.mk build/harq_lane/final.gds
 
 build/harq/cts.sha: build/harq/placed.odb
 build/harq/grt.sha: build/harq/cts.odb
 build/harq/route.sha: build/harq/grt.odb
-build/harq/final.sha: build/harq/routed.odb
+build/harq/eco.sha: build/harq/routed.odb
+build/harq/final.sha: build/harq/eco.odb
 
 # Timing and clock taps at the slow and fast corners, one session each
 top_timing = for corner in slow fast; do \
@@ -261,8 +264,23 @@ build/harq/routed.odb: build/harq/route.sha
 	$(call orfs,harq) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
+# Repair on extracted parasitics, then only the touched nets routed again;
+# the stage's timing comes from a second extraction of its result.
+build/harq/eco.odb: build/harq/eco.sha
+	EXTRACT_ODB=$(CURDIR)/build/harq/routed.odb EXTRACT_SPEF=$(CURDIR)/build/harq/routed.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/lib/extract.tcl > build/harq/extract.log 2>&1
+	ECO_IN=$(CURDIR)/build/harq/routed.odb ECO_SPEF=$(CURDIR)/build/harq/routed.spef ECO_OUT=$(CURDIR)/$@ \
+	  ECO_SDC=$(CURDIR)/constraints/harq.func.sdc ECO_SLOW_LIBS="$(SLOW_LIBS.harq)" \
+	  ECO_FAST_LIBS="$(FAST_LIBS.harq)" HARQ_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	  openroad -no_init -exit flow/harq/eco.tcl > build/harq/eco.log 2>&1 || \
+	  { tail -20 build/harq/eco.log; exit 1; }
+	EXTRACT_ODB=$(CURDIR)/$@ EXTRACT_SPEF=$(CURDIR)/build/harq/eco.spef \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/lib/extract.tcl >> build/harq/extract.log 2>&1
+	$(call top_timing,$@,eco,$(CURDIR)/build/harq/eco.spef)
+	@echo "router violations after the repair: $$(grep -c 'violation type' build/harq/eco_drc.rpt || true)"
+
 build/harq/final.odb build/harq/final.gds build/harq/final.spef &: build/harq/final.sha
-	cp build/harq/routed.odb $(TOP_RESULTS)/5_route.odb
+	cp build/harq/eco.odb $(TOP_RESULTS)/5_route.odb
 	$(call orfs,harq) do-finish do-gds ADDITIONAL_GDS=$(CURDIR)/build/harq_lane/final.gds
 	cp $(TOP_RESULTS)/6_final.odb build/harq/final.odb
 	cp $(TOP_RESULTS)/6_final.spef build/harq/final.spef

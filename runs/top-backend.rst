@@ -68,3 +68,31 @@ lanes, LVS, the kit's FEOL, density and antenna tables, and the whole
 sign-off run were not run on the top. The tree's channel buffers sit off the
 rows, fixed in place and joined to the grid by drawn stubs, which LVS has not
 yet checked.
+
+6 Repair Stage
+--------------
+
+A repair stage on extracted parasitics (``flow/harq/eco.tcl``), in the manner
+of the lane's, was added between routing and the final stage. It extracts the
+routed top in a session of its own, repairs slew, capacitance, setup and hold
+with the H-tree's special nets and cells and the lanes held untouched,
+legalises only new and resized cells, reroutes only the nets whose pins
+changed, and repairs antennas with another route until none is left. On the
+routed database of run top-f2 (run top-e1) it added 33 buffers, mostly on the
+lanes' ``rs_data`` outputs, sized up three drivers on the ``reg_addr`` paths,
+added 34 hold buffers and routed 138 nets again. A first round left 31
+antenna violations between the lane pins and the new buffers, which the
+antenna loop then cleared with 35 diodes.
+
+======================= ============= ==============
+Figure                  top-f2        top-e1
+======================= ============= ==============
+setup WNS / TNS, slow   -0.300/-1.130 +0.105/0.000
+hold WNS, slow / fast   +0.202/+0.045 +0.302/+0.099
+router violations       0             0
+antenna violations      0             0
+======================= ============= ==============
+
+The stage took 22.5 minutes on four threads. It has not yet run on top-f3,
+the top rebuilt against the rebuilt lane, and the final stage, GDS and
+sign-off were not run from its result.

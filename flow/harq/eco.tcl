@@ -1,0 +1,125 @@
+# ============================================================================
+# eco.tcl : top timing repair on extracted parasitics after routing
+# ============================================================================
+# Environment: ECO_IN, ECO_SPEF (extracted from ECO_IN), ECO_OUT, ECO_SDC,
+# ECO_SLOW_LIBS, ECO_FAST_LIBS, PLATFORM_DIR, HARQ_ROOT, NUM_CORES.
+source $::env(HARQ_ROOT)/flow/harq/htree_loads.tcl
+
+# ----------------------------------------------------------------------------
+# Design and parasitics
+# ----------------------------------------------------------------------------
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+set_thread_count $::env(NUM_CORES)
+
+# As in the flow, scan_en and scan_mode stay free so that shift paths are
+# repaired too.
+set ::env(FLOW_TEST_PINS_FREE) 1
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_htree_loads
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+read_spef $::env(ECO_SPEF)
+
+# ----------------------------------------------------------------------------
+# H-tree
+# ----------------------------------------------------------------------------
+# The tree's nets are special wires drawn by hand and its buffers stand on
+# the vias, so neither may be resized, buffered or routed again.
+set block [ord::get_db_block]
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] eq "CLOCK"} {
+    lappend tree_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $tree_nets]
+set_dont_touch [get_cells htree_*]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The routed top missed setup at the slow corner where weak drivers (nor2_1,
+# o21ai_1, buf_1) met nets that grew in routing between the ring controller
+# and the descriptor table. Cells that existed before are held in place
+# while the new and resized ones are legalised.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Margins as in the flow's own repair: 0.1 ns for setup and for hold.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -verbose
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 9531 "[dict size $touched] nets to route again."
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+set route_args [list -verbose 1 -droute_end_iter 64 -output_drc [file rootname $::env(ECO_OUT)]_drc.rpt]
+detailed_route {*}$route_args
+
+# Slew repair buffers the lane outputs' long nets, and the new stretch from
+# the lane pin to its buffer has none of the boundary diodes, so the
+# antenna rule is repaired again as in the flow's routing step.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  if {![repair_antennas]} {
+    break
+  }
+  detailed_route {*}$route_args
+}
+
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+check_antennas
+write_db $::env(ECO_OUT)
