@@ -107,3 +107,11 @@ setup WNS slow / fast (ns)     +0.666/+2.774  +0.666/+2.774
 hold WNS slow / fast (ns)      +0.226/+0.102  +0.226/+0.102
 router violations / antennas   0 / 1          0 / 0
 ============================== ============== ==============
+
+The whole sign-off run on lane-f7 with ``--record`` (run lane-s4) passed
+every check but its stale record row, and wrote ``runs/signoff.csv``. With
+that row removed, the next whole run (lane-s5) ended ``SIGNOFF PASS
+harq_lane: 29 passed``, with setup +0.257 ns at the slow corner, hold
++0.001 ns at the fast corner, clock-pin slew 145.6 ps at the typical corner,
+static IR drop 0.069% and 12.3 mW on the workload. The hold slack of 1 ps is
+the smallest margin of the lane and leaves nothing for flat timing.

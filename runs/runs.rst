@@ -59,6 +59,7 @@ lane-f7 12-25 10:38 harq_lane repaired +0.666 0.00   +0.226  0        0        n
 top-f3  12-25 11:00 harq      final    -0.647 -2.026 +0.225  0        0        n/a    84%  e1c1b9b
 lane-s4 12-25 10:58 harq_lane signoff  +0.257 0.00   +0.001  0        n/a      11,524 55%  2d68c9b
 top-e1  12-25 11:05 harq      repaired +0.105 0.00   +0.099  0        0        n/a    84%  working tree
+lane-s5 12-25 11:19 harq_lane signoff  +0.257 0.00   +0.001  0        n/a      11,524 55%  ecfe28e
 ======= =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic

@@ -15,9 +15,9 @@ The picture is the routed block of run top-f2: the four lanes in blue, the
 top-logic cells in green, the pins in red, and the H-tree from the clock pin
 at the middle of the south edge to the four lane taps and the band's tap.
 
-**Status: not signed off.** Both levels are routed to GDS. The lane's whole
-sign-off run passes all but one clock pin's slew and its run record, and the
-routed top misses setup by 0.300 ns at the slow corner. RTL freeze is
+**Status: not signed off.** The lane `harq_lane` passes its whole sign-off
+run (run lane-s5), and the routed top misses setup at the slow corner and
+has had no whole sign-off run, so the block is not signed off. RTL freeze is
 declared at commit `6bd243b`: later RTL changes need a reason from a report,
 a review or a failing test.
 
@@ -41,16 +41,16 @@ their inputs.
 | Block outline | 1.5:1 | 3,440 x 2,300 um (1.50:1) | top-f2 |
 | Partition outline | about 1:1.2 | 820 x 1,833 um (1:2.23), open | lane-p5 |
 | Channels between partitions | at most 40 um | 39.7 um | top-f2 |
-| Lane setup and hold, routed, slow corner | not negative | +0.666 / +0.226 ns (sign-off extraction +0.057 / +0.084 ns on lane-f5) | lane-f6, lane-s2 |
-| Top setup and hold, routed, slow corner | not negative | -0.300 / +0.202 ns, open | top-f2 |
+| Lane setup and hold, routed, every mode and corner | not negative | setup +0.257 ns (slow), hold +0.001 ns (fast), sign-off extraction | lane-f7, lane-s4 |
+| Top setup and hold, routed | not negative | after the repair stage on top-f2: setup +0.105 ns (slow), hold +0.099 ns (fast), flow extraction; the top rebuilt against the rebuilt lane (top-f3) reads -0.647 ns before repair, open | top-e1, top-f3 |
 | Spread of arrival at the lane taps | at most 80 ps | taps drawn to equal length (2,647.38 um); not measured, open | top-f2 |
 | Skew through the hierarchy | at most 0.7 ns | not measured, open | |
-| Insertion delay | at most 5.1 ns | 3.325 ns slow (flow report) | top-f2 |
-| Hold buffers | under 10% of cell area | 4.96% in the lane; top not measured | lane-f5 |
-| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.10%; top not run | lane-s2 |
-| Clock-pin slew at the typical corner | at most 150 ps | 160.2 ps on one lane pin, open | lane-s2 |
-| Line and branch coverage | 90% | 99.2% / 98.6% (top), 99.4% / 97.9% (lane) | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 16 of 20 (top), 26 of 30 and 18 of 20 (lane) | signoff mutants, mut-2 |
+| Insertion delay | at most 5.1 ns | 3.349 ns slow (flow report) | top-f3 |
+| Hold buffers | under 10% of cell area | 4.96% in the lane (lane-f5); top not measured | lane-f5 |
+| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.069% (VDD); top not run | lane-s4 |
+| Clock-pin slew at the typical corner | at most 150 ps | lane 145.6 ps; top not run | lane-s4 |
+| Line and branch coverage | 90% | 99.2% / 98.6% (top), 99.4% / 97.9% (lane) | CI run on commit `ab6b25a` |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 16 of 20 (top), 27 of 30 and 19 of 20 (lane) | CI run on commit `ab6b25a` |
 
 The runs are listed in `runs/runs.rst`, with records of the runs that
 decided something. The bench figures are printed by the workload run of
@@ -64,14 +64,18 @@ main ones are these.
 - The lane outline is about 1:2.23 instead of 1:1.2. Four lanes in one row
   under a 1.5:1 block leave each lane tall and narrow, and a 2x2 arrangement
   would put lanes between the top logic and the decoder edge.
-- The routed top misses setup by 0.300 ns at the slow corner on weak drivers
-  between the ring stop and the descriptor table. A repair stage on
-  extracted parasitics, as the lane has, is the fix.
-- One lane clock pin has 160.2 ps of slew at the typical corner against
-  150 ps, behind a strip buffer that drives a branch into the port band.
+- The routed top misses setup at the slow corner before repair (-0.647 ns
+  after the lane rebuild, run top-f3) on weak drivers between the ring stop
+  and the descriptor table. The new repair stage on extracted parasitics
+  brought the earlier routed top from -0.300 to +0.105 ns (run top-e1), but
+  it has not yet run on top-f3, and the top's final GDS has not been
+  rebuilt from a repaired database.
 - The H-tree is drawn as special nets, so the timer sees it as a lumped load:
   the spread at the lane taps and the skew through the hierarchy are not
   measured yet, and the top has had no whole sign-off run.
+- The lane's hold slack at the fast corner is 1 ps. Flat timing reads hold
+  inside a block a few picoseconds worse than the block alone, so the lane
+  needs more hold margin before flat timing can pass.
 - The project's flat timing, scan shift simulation of the top and TopMetal2
   check have not yet run on the final databases.
 
@@ -87,7 +91,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 checks of the design, testbench, coverage, mutants and goals at both levels,
 takes the lane through placement, runs the early constraint checks at both
 levels and holds the placed lane to its floorplan and scan targets. It took
-10 minutes on 15 cores.
+9 minutes on 15 cores from a clean checkout.
 
 | Target | What it builds or runs |
 |---|---|
