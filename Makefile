@@ -8,7 +8,10 @@ PDK_ROOT     ?= /opt/pdk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM         := RM_IHPSG13_2P_512x32_c2_bm_bist
-NUM_CORES    ?= 4
+# Threads a level's runs use. Runs repeat exactly only at a fixed count: the
+# lane's databases were made with 4, the top's with 8.
+NUM_CORES.harq_lane ?= 4
+NUM_CORES.harq      ?= 8
 
 LEVELS        := harq_lane harq
 RTL           := $(sort $(wildcard rtl/*.sv))
@@ -21,7 +24,7 @@ PLACE_LIB     := flow/lib/place_repair.tcl flow/lib/scan.tcl
 # One flow run per level, each in its own work folder
 orfs    = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
           DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
-          NUM_CORES=$(NUM_CORES)
+          NUM_CORES=$(NUM_CORES.$(1))
 results = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
 LANE_VIEWS = build/harq_lane/views/harq_lane.lef \
@@ -174,7 +177,7 @@ build/harq_lane/eco.odb: build/harq_lane/eco.sha
 	ECO_IN=$(CURDIR)/build/harq_lane/routed.odb ECO_SPEF=$(CURDIR)/build/harq_lane/routed.spef ECO_OUT=$(CURDIR)/$@ \
 	  ECO_SDC=$(CURDIR)/constraints/harq_lane.func.sdc ECO_SLOW_LIBS="$(SLOW_LIBS.harq_lane)" \
 	  ECO_FAST_LIBS="$(FAST_LIBS.harq_lane)" ECO_REPORT=$(CURDIR)/$(LANE_REPORTS)/eco_timing.rpt \
-	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES.harq_lane) \
 	  openroad -no_init -exit flow/harq_lane/eco.tcl > build/harq_lane/eco.log 2>&1 || \
 	  { tail -20 build/harq_lane/eco.log; exit 1; }
 
@@ -224,7 +227,7 @@ INPUTS.harq.grt = build/harq/cts.odb flow/harq/config.mk flow/harq/global_route.
 INPUTS.harq.route = build/harq/grt.odb flow/harq/config.mk
 INPUTS.harq.eco   = build/harq/routed.odb flow/harq/eco.tcl flow/harq/htree_loads.tcl flow/lib/extract.tcl \
                     constraints/harq.func.sdc
-INPUTS.harq.final = build/harq/eco.odb flow/harq/config.mk build/harq_lane/final.gds
+INPUTS.harq.final = build/harq/eco.odb flow/harq/config.mk flow/harq/htree_wires.tcl build/harq_lane/final.gds
 
 build/harq/cts.sha: build/harq/placed.odb
 build/harq/grt.sha: build/harq/cts.odb
@@ -271,7 +274,7 @@ build/harq/eco.odb: build/harq/eco.sha
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/lib/extract.tcl > build/harq/extract.log 2>&1
 	ECO_IN=$(CURDIR)/build/harq/routed.odb ECO_SPEF=$(CURDIR)/build/harq/routed.spef ECO_OUT=$(CURDIR)/$@ \
 	  ECO_SDC=$(CURDIR)/constraints/harq.func.sdc ECO_SLOW_LIBS="$(SLOW_LIBS.harq)" \
-	  ECO_FAST_LIBS="$(FAST_LIBS.harq)" HARQ_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) \
+	  ECO_FAST_LIBS="$(FAST_LIBS.harq)" HARQ_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES.harq) \
 	  openroad -no_init -exit flow/harq/eco.tcl > build/harq/eco.log 2>&1 || \
 	  { tail -20 build/harq/eco.log; exit 1; }
 	EXTRACT_ODB=$(CURDIR)/$@ EXTRACT_SPEF=$(CURDIR)/build/harq/eco.spef \
@@ -279,8 +282,12 @@ build/harq/eco.odb: build/harq/eco.sha
 	$(call top_timing,$@,eco,$(CURDIR)/build/harq/eco.spef)
 	@echo "router violations after the repair: $$(grep -c 'violation type' build/harq/eco_drc.rpt || true)"
 
+# The H-tree's special nets become signal wiring, shape for shape, so that
+# extraction gives the tree its resistance and capacitance.
 build/harq/final.odb build/harq/final.gds build/harq/final.spef &: build/harq/final.sha
-	cp build/harq/eco.odb $(TOP_RESULTS)/5_route.odb
+	mkdir -p $(TOP_REPORTS)
+	WIRES_IN=$(CURDIR)/build/harq/eco.odb WIRES_OUT=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
+	  WIRES_REPORT=$(CURDIR)/$(TOP_REPORTS)/htree_wires.rpt openroad -no_init -exit flow/harq/htree_wires.tcl
 	$(call orfs,harq) do-finish do-gds ADDITIONAL_GDS=$(CURDIR)/build/harq_lane/final.gds
 	cp $(TOP_RESULTS)/6_final.odb build/harq/final.odb
 	cp $(TOP_RESULTS)/6_final.spef build/harq/final.spef

@@ -90,55 +90,46 @@ tm2_spacing:
 # Clock checks
 # ----------------------------------------------------------------------------
 # Each level from its database, then the block flat from the final
-# netlists with each lane's parasitics read under its instance.
+# netlists with each lane's parasitics read under its instance. Netlists and
+# parasitics are the ones that the levels' sign-off runs wrote from the final
+# layouts, one extraction a corner (maximum RC at slow, minimum at fast), so
+# the sign-off runs of both levels come first.
+SIGNOFF_OUT     ?= build/signoff
+CORNER_NAME.slow = slow_1p08V_125C
+CORNER_NAME.fast = fast_1p32V_m40C
 CLOCK_LANE_ODB  ?= build/harq_lane/final.odb
-CLOCK_LANE_SPEF ?= build/harq_lane/final.spef
 CLOCK_TOP_ODB   ?= build/harq/final.odb
-CLOCK_TOP_SPEF  ?= build/harq/final.spef
-FLAT_LANE_ODB   ?= build/harq_lane/final.odb
-FLAT_TOP_ODB    ?= build/harq/final.odb
-FLAT_LANE_SPEF  ?= build/harq_lane/final.spef
-FLAT_TOP_SPEF   ?= build/harq/final.spef
-FLAT_NETLISTS    = $(CHECKS_DIR)/netlists/harq.v $(CHECKS_DIR)/netlists/harq_lane.v
-FLAT_INSTANCES   = $(if $(FLAT_LANE_SPEF),$(foreach instance,$(LANE_INSTANCES),$(instance) $(FLAT_LANE_SPEF)))
-
-# Netlists for the flat sessions, written afresh from the final databases
-.PHONY: flat_netlists
-flat_netlists:
-	@$(call need_tools,openroad); \
-	status=0; \
-	mkdir -p $(CHECKS_DIR)/netlists; \
-	for pair in harq:$(FLAT_TOP_ODB) harq_lane:$(FLAT_LANE_ODB); do \
-	  log=$(CHECKS_DIR)/netlists/$${pair%%:*}.log; \
-	  NETLIST_ODB=$${pair#*:} NETLIST_OUT=$(CHECKS_DIR)/netlists/$${pair%%:*}.v \
-	    openroad -no_init -exit -threads 2 scripts/write_netlist.tcl > $$log 2>&1 \
-	    || { grep -E "^(FAIL|Error)" $$log; status=1; }; \
-	done; \
-	exit $$status
+LANE_SPEF.slow  ?= $(SIGNOFF_OUT)/harq_lane/parasitics/$(CORNER_NAME.slow).spef
+LANE_SPEF.fast  ?= $(SIGNOFF_OUT)/harq_lane/parasitics/$(CORNER_NAME.fast).spef
+TOP_SPEF.slow   ?= $(SIGNOFF_OUT)/harq/parasitics/$(CORNER_NAME.slow).spef
+TOP_SPEF.fast   ?= $(SIGNOFF_OUT)/harq/parasitics/$(CORNER_NAME.fast).spef
+FLAT_NETLISTS   ?= $(SIGNOFF_OUT)/harq/layout/final.v $(SIGNOFF_OUT)/harq_lane/layout/final.v
+flat_instances   = $(foreach instance,$(LANE_INSTANCES),$(instance) $(1))
 
 clock_checks:
 	@$(call need_tools,openroad sta); \
 	status=0; \
-	$(MAKE) --no-print-directory flat_netlists || status=1; \
 	mkdir -p $(CHECKS_DIR)/clock_checks; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    log=$(CHECKS_DIR)/clock_checks/$${mode}_$$corner; \
 	    case $$corner in \
-	      slow) lane_libs="$(SLOW_LIBS.harq_lane)"; top_libs="$(SLOW_LIBS.harq)" ;; \
-	      fast) lane_libs="$(FAST_LIBS.harq_lane)"; top_libs="$(FAST_LIBS.harq)" ;; \
+	      slow) lane_libs="$(SLOW_LIBS.harq_lane)"; top_libs="$(SLOW_LIBS.harq)"; \
+	            lane_spef=$(LANE_SPEF.slow); top_spef=$(TOP_SPEF.slow) ;; \
+	      fast) lane_libs="$(FAST_LIBS.harq_lane)"; top_libs="$(FAST_LIBS.harq)"; \
+	            lane_spef=$(LANE_SPEF.fast); top_spef=$(TOP_SPEF.fast) ;; \
 	    esac; \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/harq_lane.$$mode.sdc \
-	      CLOCK_LIBS="$$lane_libs" CLOCK_ODB=$(CLOCK_LANE_ODB) CLOCK_SPEF=$(CLOCK_LANE_SPEF) \
+	      CLOCK_LIBS="$$lane_libs" CLOCK_ODB=$(CLOCK_LANE_ODB) CLOCK_SPEF=$$lane_spef \
 	      PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit -threads 2 scripts/clock_checks.tcl \
 	      $(call verdict,$${log}_lane.log) || status=1; \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/harq.$$mode.sdc \
-	      CLOCK_LIBS="$$top_libs" CLOCK_ODB=$(CLOCK_TOP_ODB) CLOCK_SPEF=$(CLOCK_TOP_SPEF) \
+	      CLOCK_LIBS="$$top_libs" CLOCK_ODB=$(CLOCK_TOP_ODB) CLOCK_SPEF=$$top_spef \
 	      PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit -threads 2 scripts/clock_checks.tcl \
 	      $(call verdict,$${log}_top.log) || status=1; \
 	    CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/harq.$$mode.sdc \
 	      CLOCK_LIBS="$$lane_libs" CLOCK_NETLISTS="$(FLAT_NETLISTS)" CLOCK_TOP=harq \
-	      CLOCK_SPEF=$(FLAT_TOP_SPEF) CLOCK_INSTANCE_SPEF="$(FLAT_INSTANCES)" \
+	      CLOCK_SPEF=$$top_spef CLOCK_INSTANCE_SPEF="$(call flat_instances,$$lane_spef)" \
 	      sta -no_init -exit -threads 2 scripts/clock_checks.tcl $(call verdict,$${log}_flat.log) || status=1; \
 	  done; \
 	done; \
@@ -150,18 +141,17 @@ clock_checks:
 flat_timing:
 	@$(call need_tools,sta); \
 	status=0; \
-	$(MAKE) --no-print-directory flat_netlists || status=1; \
 	mkdir -p $(CHECKS_DIR)/flat_timing; \
 	printf "%-6s%-6s %-6s %10s %10s %10s %10s\n" "" mode corner setup_wns setup_tns hold_wns hold_tns; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    case $$corner in \
-	      slow) libs="$(SLOW_LIBS.harq_lane)" ;; \
-	      fast) libs="$(FAST_LIBS.harq_lane)" ;; \
+	      slow) libs="$(SLOW_LIBS.harq_lane)"; lane_spef=$(LANE_SPEF.slow); top_spef=$(TOP_SPEF.slow) ;; \
+	      fast) libs="$(FAST_LIBS.harq_lane)"; lane_spef=$(LANE_SPEF.fast); top_spef=$(TOP_SPEF.fast) ;; \
 	    esac; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/harq.$$mode.sdc FLAT_LIBS="$$libs" \
-	      FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP=harq FLAT_SPEF=$(FLAT_TOP_SPEF) \
-	      FLAT_INSTANCE_SPEF="$(FLAT_INSTANCES)" FLAT_REPORT=$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.rpt \
+	      FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_TOP=harq FLAT_SPEF=$$top_spef \
+	      FLAT_INSTANCE_SPEF="$(call flat_instances,$$lane_spef)" FLAT_REPORT=$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.rpt \
 	      sta -no_init -exit -threads 2 scripts/flat_timing.tcl \
 	      $(call verdict,$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log,^(      [fs]|FAIL|Error)) || status=1; \
 	  done; \
