@@ -225,9 +225,10 @@ INPUTS.harq.grt = build/harq/cts.odb flow/harq/config.mk flow/harq/global_route.
                   flow/lib/fastroute.tcl
 
 INPUTS.harq.route = build/harq/grt.odb flow/harq/config.mk
-INPUTS.harq.eco   = build/harq/routed.odb flow/harq/eco.tcl flow/harq/htree_loads.tcl flow/lib/extract.tcl \
+INPUTS.harq.eco   = build/harq/routed.odb flow/harq/eco.tcl flow/harq/htree_loads.tcl flow/lib/extract_corners.tcl \
                     constraints/harq.func.sdc
-INPUTS.harq.final = build/harq/eco.odb flow/harq/config.mk flow/harq/htree_wires.tcl build/harq_lane/final.gds
+INPUTS.harq.final = build/harq/eco.odb flow/harq/config.mk flow/harq/htree_wires.tcl flow/lib/extract_corners.tcl \
+                    build/harq_lane/final.gds
 
 build/harq/cts.sha: build/harq/placed.odb
 build/harq/grt.sha: build/harq/cts.odb
@@ -235,14 +236,16 @@ build/harq/route.sha: build/harq/grt.odb
 build/harq/eco.sha: build/harq/routed.odb
 build/harq/final.sha: build/harq/eco.odb
 
-# Timing and clock taps at the slow and fast corners, one session each
+# Timing and clock taps at the slow and fast corners, one session each. The
+# parasitics are placement, global_routing, or a SPEF file name in which
+# CORNER stands for the corner.
 top_timing = for corner in slow fast; do \
 	  case $$corner in \
 	    slow) libs="$(SLOW_LIBS.harq)" ;; \
 	    fast) libs="$(FAST_LIBS.harq)" ;; \
 	  esac; \
 	  TIMING_ODB=$(CURDIR)/$(1) TIMING_SDC=$(CURDIR)/constraints/harq.func.sdc TIMING_LIBS="$$libs" \
-	    TIMING_CORNER=$$corner TIMING_PARASITICS=$(3) LANE_VIEW=$(CURDIR)/build/harq_lane/views/harq_lane_$$corner.lib \
+	    TIMING_CORNER=$$corner TIMING_PARASITICS=$$(echo $(3) | sed "s/CORNER/$$corner/") LANE_VIEW=$(CURDIR)/build/harq_lane/views/harq_lane_$$corner.lib \
 	    TIMING_REPORT=$(CURDIR)/$(TOP_REPORTS)/$(2)_timing_$$corner.rpt HARQ_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -no_init -exit flow/harq/timing.tcl | tail -1 || exit 1; \
 	done
@@ -269,17 +272,20 @@ build/harq/routed.odb: build/harq/route.sha
 
 # Repair on extracted parasitics, then only the touched nets routed again;
 # the stage's timing comes from a second extraction of its result.
+top_extract = EXTRACT_ODB=$(CURDIR)/$(1) EXTRACT_SLOW_SPEF=$(CURDIR)/$(2)_slow.spef \
+	  EXTRACT_FAST_SPEF=$(CURDIR)/$(2)_fast.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -exit flow/lib/extract_corners.tcl
+
 build/harq/eco.odb: build/harq/eco.sha
-	EXTRACT_ODB=$(CURDIR)/build/harq/routed.odb EXTRACT_SPEF=$(CURDIR)/build/harq/routed.spef \
-	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/lib/extract.tcl > build/harq/extract.log 2>&1
-	ECO_IN=$(CURDIR)/build/harq/routed.odb ECO_SPEF=$(CURDIR)/build/harq/routed.spef ECO_OUT=$(CURDIR)/$@ \
+	$(call top_extract,build/harq/routed.odb,build/harq/routed) > build/harq/extract.log 2>&1
+	ECO_IN=$(CURDIR)/build/harq/routed.odb ECO_SLOW_SPEF=$(CURDIR)/build/harq/routed_slow.spef \
+	  ECO_FAST_SPEF=$(CURDIR)/build/harq/routed_fast.spef ECO_OUT=$(CURDIR)/$@ \
 	  ECO_SDC=$(CURDIR)/constraints/harq.func.sdc ECO_SLOW_LIBS="$(SLOW_LIBS.harq)" \
 	  ECO_FAST_LIBS="$(FAST_LIBS.harq)" HARQ_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES.harq) \
 	  openroad -no_init -exit flow/harq/eco.tcl > build/harq/eco.log 2>&1 || \
 	  { tail -20 build/harq/eco.log; exit 1; }
-	EXTRACT_ODB=$(CURDIR)/$@ EXTRACT_SPEF=$(CURDIR)/build/harq/eco.spef \
-	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit flow/lib/extract.tcl >> build/harq/extract.log 2>&1
-	$(call top_timing,$@,eco,$(CURDIR)/build/harq/eco.spef)
+	$(call top_extract,$@,build/harq/eco) >> build/harq/extract.log 2>&1
+	$(call top_timing,$@,eco,$(CURDIR)/build/harq/eco_CORNER.spef)
 	@echo "router violations after the repair: $$(grep -c 'violation type' build/harq/eco_drc.rpt || true)"
 
 # The H-tree's special nets become signal wiring, shape for shape, so that
@@ -292,11 +298,12 @@ build/harq/final.odb build/harq/final.gds build/harq/final.spef &: build/harq/fi
 	cp $(TOP_RESULTS)/6_final.odb build/harq/final.odb
 	cp $(TOP_RESULTS)/6_final.spef build/harq/final.spef
 	cp $(TOP_RESULTS)/6_final.gds build/harq/final.gds
+	$(call top_extract,build/harq/final.odb,build/harq/final) >> build/harq/extract.log 2>&1
 
 # Routed timing and clock taps with the flow's extraction
 .PHONY: top_reports
 top_reports: build/harq/final.odb
-	$(call top_timing,build/harq/final.odb,routed,$(CURDIR)/build/harq/final.spef)
+	$(call top_timing,build/harq/final.odb,routed,$(CURDIR)/build/harq/final_CORNER.spef)
 
 # ----------------------------------------------------------------------------
 # Pictures

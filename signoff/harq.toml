@@ -3,6 +3,9 @@
 # ============================================================================
 include = "signoff/harq.limits.toml"
 design  = "designs/harq.json"
+# The top's decks read the four lanes' layouts too: each lane's DRC took
+# 15 to 19 minutes alone.
+patience = 4
 
 [files]
 synth = "build/harq/synth.v"
@@ -36,10 +39,41 @@ name = "shift"
 sdc  = ["constraints/harq.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# The top's ring stop meets the core as each lane's does: a four-phase
+# request and acknowledge on two-flop synchronizers, with the data held until
+# the acknowledge.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_ctrl.u_stop.acknowledge", "u_ring_ctrl.u_stop.request"]
+reason = "request and acknowledge of the four-phase handshake, each through harq_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_ring_ctrl.u_stop.core_alive"]
+reason = "falls with the core reset and reaches the ring only through harq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_ctrl.u_stop.frame"]
+to     = ["u_ring_ctrl.u_stop.reg_addr", "u_ring_ctrl.u_stop.reg_wdata", "u_ring_ctrl.u_stop.reg_write"]
+reason = "frame fields are held from the request until the acknowledge, and taken when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_ctrl.u_stop.response_data", "u_ring_ctrl.u_stop.response_hit"]
+to     = ["u_ring_ctrl.u_stop.frame"]
+reason = "response held until the request falls, and taken when the synchronized acknowledge arrives"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+# The RTL ties each lane's scan inputs low; the flow stitches them into the
+# top's chains, where they drive only the lane flops' scan data, which
+# scan_en = 0 leaves unused. They are compared at the RTL's value.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the flow swaps in scan flops and stitches the chains; the RTL ties scan_out low"
+reason = "the flow swaps in scan flops and stitches the chains through the lanes' scan inputs, which the RTL ties low; the RTL ties scan_out low"

@@ -3,14 +3,21 @@
 # ============================================================================
 # The flow sources this file inside a procedure; the procedures below
 # share these.
-global a_x0 a_x1 a_y block cell_height cell_width dbu fingers master stack_layers stub_width tech tm1_spacing tm1_straps tm1_taken tm2_straps vias wire_width
+global a_x0 a_x1 a_y block cell_height cell_width dbu fingers grid lanes master pin_via stack_layers stub_width tech tm1_spacing tm1_straps tm1_taken tm2_straps vias wire_width
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
+# Every coordinate lands on the manufacturing grid: the lengths that match
+# the leaves are not round numbers, and a shape off the grid breaks the
+# kit's rules.
+set grid [$tech getManufacturingGrid]
+if {$grid <= 0} {
+  set grid 1
+}
 proc to_dbu {value} {
-  return [expr {round($value * $::dbu)}]
+  return [expr {$::grid * round($value * $::dbu / $::grid)}]
 }
 
 proc to_um {value} {
@@ -55,6 +62,18 @@ foreach {cut bottom size top} $via_sizes {
   }
   lappend vias $via
   incr level
+}
+
+# The lane's clock pin is a 2 um Metal5 pad, and a via onto Metal5 wider than
+# 1.4 um needs two cuts (the layer's MINIMUMCUT rule): the leaf lands on it
+# through two TopVia1 cuts side by side along y, with the kit's 0.1 um
+# enclosure in Metal5 and 0.42 um in TopMetal1.
+set pin_via [odb::dbVia_create $block htree_topvia1_pin]
+foreach layer {Metal5 TopVia1 TopVia1 TopMetal1} box {
+  {-0.31 -0.73 0.31 0.73} {-0.21 -0.63 0.21 -0.21} {-0.21 0.21 0.21 0.63} {-0.63 -1.05 0.63 1.05}
+} {
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $pin_via [$tech findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
 }
 
 # ----------------------------------------------------------------------------
@@ -311,6 +330,39 @@ stack $branch $east_input $y_branch Metal1 TopMetal2
 # ----------------------------------------------------------------------------
 # Lane leaves
 # ----------------------------------------------------------------------------
+# The grid's TopMetal1 obstruction over each lane keeps the top's straps and
+# routes off the lane. The leaf's own landing is cut out of it: its drop,
+# the TopVia2 pad above and the pin via below, with TopMetal1's 1.64 um
+# spacing around them.
+proc open_clock_window {index pin_x pin_y y_leaf} {
+  set lane [dict get $::lanes $index]
+  set lane_box [$lane getBBox]
+  set x0 [to_dbu [expr {$pin_x - 1.0 - 1.64}]]
+  set x1 [to_dbu [expr {$pin_x + 1.0 + 1.64}]]
+  set y0 [to_dbu [expr {min($pin_y - 1.05, $y_leaf - 1.0) - 1.64}]]
+  set y1 [to_dbu [expr {max($pin_y + 1.05, $y_leaf + 1.0) + 1.64}]]
+  set layer [$::tech findLayer TopMetal1]
+  set cut 0
+  foreach obstruction [$::block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $layer || [$box xMin] > $x0 || [$box xMax] < $x1 || [$box yMin] > $y0 || [$box yMax] < $y1} {
+      continue
+    }
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] bx0 by0 bx1 by1
+    odb::dbObstruction_destroy $obstruction
+    foreach piece [list [list $bx0 $by0 $bx1 $y0] [list $bx0 $y1 $bx1 $by1] [list $bx0 $y0 $x0 $y1] [list $x1 $y0 $bx1 $y1]] {
+      lassign $piece px0 py0 px1 py1
+      if {$px1 > $px0 && $py1 > $py0} {
+        odb::dbObstruction_create $::block $layer $px0 $py0 $px1 $py1
+      }
+    }
+    incr cut
+  }
+  if {$cut != 1} {
+    utl::error FLW 9507 "Lane $index: $cut TopMetal1 obstructions cover the clock landing, not 1."
+  }
+}
+
 # Each leaf climbs to the leaf line, runs to its lane's pin, drops onto
 # TopMetal1 in the lane's clock window and, for a Metal5 pin, on through
 # TopVia1.
@@ -324,9 +376,13 @@ foreach side {west east} buffer_x [list $west_x $east_x] split_x [list $x_west $
     set leaf [run $swire TopMetal2 $split_x $y_leaf $pin_x $y_leaf]
     stack $swire $pin_x $y_leaf TopMetal1 TopMetal2
     set leaf [expr {$leaf + [run $swire TopMetal1 $pin_x $y_leaf $pin_x $pin_y]}]
-    if {$pin_layer ne "TopMetal1"} {
+    if {$pin_layer eq "Metal5"} {
+      odb::dbSBox_create $swire $pin_via [to_dbu $pin_x] [to_dbu $pin_y] NONE
+      lappend tm1_taken [list [expr {$pin_x - 0.63}] [expr {$pin_y - 1.05}] [expr {$pin_x + 0.63}] [expr {$pin_y + 1.05}]]
+    } elseif {$pin_layer ne "TopMetal1"} {
       stack $swire $pin_x $pin_y $pin_layer TopMetal1
     }
+    open_clock_window $index $pin_x $pin_y $y_leaf
     set length(leaf_$index) [expr {$shared + $leaf}]
     $iterm disconnect
     $iterm connect [$swire getNet]

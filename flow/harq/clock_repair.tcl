@@ -16,15 +16,21 @@ estimate_parasitics -placement
 # Band balance
 # ----------------------------------------------------------------------------
 # A lane register sees the lane pin's arrival plus the lane's own insertion,
-# which its slow view gives as the clock pin's max_clock_tree_path. Where
-# the band's registers come earlier than that by more than a buffer, buffers
-# are strung in at the band tap until they match.
+# which its slow view gives as the clock pin's min_clock_tree_path and
+# max_clock_tree_path. The lanes' registers at their ports sit near the
+# lane's mean latency, so the band is balanced to the middle of the two, not
+# to the latest register. Where the band's registers come earlier than that
+# by more than a buffer, buffers are strung in at the band tap until they
+# match.
 proc lane_insertion {view} {
   set text [read [open $view]]
-  if {![regexp {pin\("clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    utl::error FLW 9511 "No clock insertion for pin clk in $view."
+  foreach kind {min max} {
+    set pattern [format {pin\("clk"\).*?%s_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value($kind)]} {
+      utl::error FLW 9511 "No $kind clock insertion for pin clk in $view."
+    }
   }
-  return $value
+  return [expr {($value(min) + $value(max)) / 2.0}]
 }
 
 proc mean_arrival {pins} {

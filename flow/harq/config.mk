@@ -78,9 +78,13 @@ export PRE_DETAIL_PLACE_TCL   = $(HARQ_ROOT)/flow/lib/place_repair.tcl
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# Liberty's fanout limit of 8 binds the tree's leaves as well.
+# Liberty's fanout limit of 8 binds the tree's leaves as well. The band's
+# tree runs up to 1,700 um from its tap: with a buffer every 100 um it took
+# 16 levels of buf_16 at 0.12 ns each and put the band's registers 0.7 ns
+# after the lanes' (run top-e1 in sign-off), so the buffers stand 200 um
+# apart.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(HARQ_ROOT)/flow/harq/clock.tcl
 export POST_CTS_TCL           = $(HARQ_ROOT)/flow/harq/clock_repair.tcl

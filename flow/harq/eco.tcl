@@ -1,7 +1,8 @@
 # ============================================================================
 # eco.tcl : top timing repair on extracted parasitics after routing
 # ============================================================================
-# Environment: ECO_IN, ECO_SPEF (extracted from ECO_IN), ECO_OUT, ECO_SDC,
+# Environment: ECO_IN, ECO_SLOW_SPEF and ECO_FAST_SPEF (extracted from ECO_IN
+# at each corner's RC), ECO_OUT, ECO_SDC,
 # ECO_SLOW_LIBS, ECO_FAST_LIBS, PLATFORM_DIR, HARQ_ROOT, NUM_CORES.
 source $::env(HARQ_ROOT)/flow/harq/htree_loads.tcl
 
@@ -31,7 +32,8 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-read_spef $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_SLOW_SPEF)
+read_spef -corner fast $::env(ECO_FAST_SPEF)
 
 # ----------------------------------------------------------------------------
 # H-tree
