@@ -220,12 +220,13 @@ TOP_REPORTS    = build/harq/reports
 FAST_LIBS.harq = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib build/harq_lane/views/harq_lane_fast.lib
 
 INPUTS.harq.cts = build/harq/placed.odb flow/harq/config.mk flow/harq/clock.tcl flow/harq/clock_repair.tcl \
-                  flow/harq/htree_loads.tcl constraints/harq.func.sdc $(LANE_VIEWS)
+                  flow/harq/htree_loads.tcl flow/lib/rebuffer_chains.tcl constraints/harq.func.sdc $(LANE_VIEWS)
 INPUTS.harq.grt = build/harq/cts.odb flow/harq/config.mk flow/harq/global_route.tcl flow/lib/global_route.tcl \
                   flow/lib/fastroute.tcl
 
 INPUTS.harq.route = build/harq/grt.odb flow/harq/config.mk
 INPUTS.harq.eco   = build/harq/routed.odb flow/harq/eco.tcl flow/harq/htree_loads.tcl flow/lib/extract_corners.tcl \
+                    flow/lib/rebuffer_chains.tcl \
                     constraints/harq.func.sdc
 INPUTS.harq.final = build/harq/eco.odb flow/harq/config.mk flow/harq/htree_wires.tcl flow/lib/extract_corners.tcl \
                     build/harq_lane/final.gds

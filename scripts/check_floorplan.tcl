@@ -3,6 +3,8 @@
 # ============================================================================
 # openroad -no_init -exit scripts/check_floorplan.tcl, with CHECK_LEVEL
 # (harq_lane or harq) and CHECK_ODB (a placed database) in the environment.
+# CHECK_STAGE=final holds a finished database to the same targets, with the
+# lane's starting utilization reported rather than judged.
 
 set failures 0
 
@@ -182,13 +184,16 @@ if {[llength $plain]} {
   pass "scan: all $flops flops are scan flops"
 }
 
-# Nets reached from a net through buffers, the net itself first
+# Nets reached from a net through buffers and hold delay cells, the net
+# itself first
 proc buffered_nets {net} {
   set reached [list $net]
   for {set index 0} {$index < [llength $reached]} {incr index} {
     foreach iterm [[lindex $reached $index] getITerms] {
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set master [[$inst getMaster] getName]
+      if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])
+          && [[$iterm getMTerm] getName] eq "A"} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL" && $output ni $reached} {
           lappend reached $output
@@ -201,7 +206,11 @@ proc buffered_nets {net} {
 
 # Clock port of a flop, back through buffers and clock gates
 proc clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
+  return [net_port [[$inst findITerm CLK] getNet]]
+}
+
+# Port that drives a clock net, back through buffers and clock gates
+proc net_port {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
@@ -237,8 +246,10 @@ if {$stitched == 0} {
     set clocks {}
     set last ""
     set reached_out 0
+    set lanes {}
     while {$net ne "NULL" && $length <= $flops} {
       set next ""
+      set lane_in ""
       foreach branch [buffered_nets $net] {
         if {$out ne "NULL" && [$out getNet] eq $branch} {
           set reached_out 1
@@ -246,8 +257,21 @@ if {$stitched == 0} {
         foreach iterm [$branch getITerms] {
           if {[[$iterm getMTerm] getName] eq "SCD"} {
             set next [$iterm getInst]
+          } elseif {[[[$iterm getInst] getMaster] getName] eq "harq_lane"
+                    && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> lane_chain]} {
+            set lane_in $iterm
           }
         }
+      }
+      # A lane's chain 0 shifts on clk and chain 1 on ring_clk; the lane's
+      # own check traces its inside.
+      if {$next eq "" && $lane_in ne ""} {
+        set lane [$lane_in getInst]
+        lappend lanes "[$lane getName]/$lane_chain"
+        set lane_clock [$lane findITerm [expr {$lane_chain == 0 ? "clk" : "ring_clk"}]]
+        dict set clocks [net_port [$lane_clock getNet]] 1
+        set net [[$lane findITerm "scan_out\[$lane_chain\]"] getNet]
+        continue
       }
       if {$next eq ""} {
         break
@@ -257,14 +281,15 @@ if {$stitched == 0} {
       dict set clocks [clock_port $next] 1
       set net [[$next findITerm Q] getNet]
     }
-    if {$length == 0 || !$reached_out} {
-      fail "scan: chain $index does not reach scan_out\[$index\] ($length flops traced)"
+    set through [expr {[llength $lanes] ? " and lane chains [join $lanes {, }]" : ""}]
+    if {($length == 0 && ![llength $lanes]) || !$reached_out} {
+      fail "scan: chain $index does not reach scan_out\[$index\] ($length flops$through traced)"
     } elseif {[dict size $clocks] != 1} {
       fail "scan: chain $index mixes clocks ([dict keys $clocks])"
     } elseif {[string match *_sync.stage1* [$last getName]] || [string match *_reset.stage* [$last getName]]} {
       fail "scan: chain $index ends on the synchronizer flop [$last getName]"
     } else {
-      pass "scan: chain $index holds $length flops on [dict keys $clocks]"
+      pass "scan: chain $index holds $length flops$through on [dict keys $clocks]"
     }
   }
 }
@@ -272,8 +297,11 @@ if {$stitched == 0} {
 # ----------------------------------------------------------------------------
 # Combiner lane
 # ----------------------------------------------------------------------------
+set final_stage [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"}]
 if {$level eq "harq_lane"} {
-  if {abs($utilization - 52.0) <= 3.0} {
+  if {$final_stage} {
+    puts [format "NOTE  utilization %.1f%% at the final stage; the 52%% target is the placed lane's, held in CI" $utilization]
+  } elseif {abs($utilization - 52.0) <= 3.0} {
     pass [format "utilization %.1f%% (52%% planned)" $utilization]
   } else {
     fail [format "utilization %.1f%%, not within 3 points of 52%%" $utilization]
@@ -511,8 +539,8 @@ if {$level eq "harq"} {
 }
 
 if {$failures} {
-  puts "check_floorplan: $failures failures"
+  puts "FAIL  check_floorplan: $failures failures"
   exit 1
 }
-puts "check_floorplan: all passed"
+puts "PASS  check_floorplan: all passed"
 exit 0

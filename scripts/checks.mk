@@ -6,7 +6,7 @@
 # input fails its check.
 
 CHECKS_DIR := build/checks
-OWN_CHECKS := xcheck scan_shift hold_share tm2_spacing clock_checks flat_timing
+OWN_CHECKS := xcheck scan_shift hold_share tm2_spacing clock_checks flat_timing final_floorplan
 
 .PHONY: own_checks $(OWN_CHECKS)
 
@@ -155,5 +155,24 @@ flat_timing:
 	      sta -no_init -exit -threads 2 scripts/flat_timing.tcl \
 	      $(call verdict,$(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log,^(      [fs]|FAIL|Error)) || status=1; \
 	  done; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets on the final layouts
+# ----------------------------------------------------------------------------
+FINAL_LANE_ODB ?= build/harq_lane/final.odb
+FINAL_TOP_ODB  ?= build/harq/final.odb
+
+final_floorplan:
+	@$(call need_tools,openroad); \
+	status=0; \
+	mkdir -p $(CHECKS_DIR)/final_floorplan; \
+	for pair in harq_lane:$(FINAL_LANE_ODB) harq:$(FINAL_TOP_ODB); do \
+	  level=$${pair%%:*}; odb=$${pair#*:}; \
+	  [ -r "$$odb" ] || { echo "FAIL  $$odb is missing"; status=1; continue; }; \
+	  CHECK_STAGE=final CHECK_LEVEL=$$level CHECK_ODB=$$(realpath $$odb) \
+	    openroad -no_init -exit -threads 2 scripts/check_floorplan.tcl \
+	    $(call verdict,$(CHECKS_DIR)/final_floorplan/$$level.log,^(PASS|FAIL|NOTE)) || status=1; \
 	done; \
 	exit $$status

@@ -2,6 +2,7 @@
 # clock_repair.tcl : band tree balance and timing repair
 # ============================================================================
 source $::env(HARQ_ROOT)/flow/harq/htree_loads.tcl
+source $::env(HARQ_ROOT)/flow/lib/rebuffer_chains.tcl
 
 # The port budgets count from the registers' mean clock arrival, which only
 # exists once the tree is built, so the constraints are read again here and
@@ -89,6 +90,9 @@ utl::info FLW 9514 "$added balance buffers at the band tap."
 # Setup and hold
 # ----------------------------------------------------------------------------
 repair_timing_helper -setup
+if {[remove_rebuffer_chains]} {
+  repair_timing_helper -setup
+}
 repair_timing_helper -hold
 
 detailed_placement

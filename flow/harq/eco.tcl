@@ -5,6 +5,7 @@
 # at each corner's RC), ECO_OUT, ECO_SDC,
 # ECO_SLOW_LIBS, ECO_FAST_LIBS, PLATFORM_DIR, HARQ_ROOT, NUM_CORES.
 source $::env(HARQ_ROOT)/flow/harq/htree_loads.tcl
+source $::env(HARQ_ROOT)/flow/lib/rebuffer_chains.tcl
 
 # ----------------------------------------------------------------------------
 # Design and parasitics
@@ -58,13 +59,22 @@ set_dont_touch [get_cells htree_*]
 # and the descriptor table. Cells that existed before are held in place
 # while the new and resized ones are legalised.
 set before {}
+set before_nets {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict set before_nets [$inst getName] $nets
 }
 
 # Margins as in the flow's own repair: 0.1 ns for setup and for hold.
 remove_fillers
 global_route -start_incremental
+remove_rebuffer_chains
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
@@ -94,6 +104,19 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
+    }
+  }
+}
+# A removed buffer joins its two nets into one, whose wires no longer reach
+# its pins: the nets of every removed cell are routed again too.
+dict for {name nets} $before_nets {
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched $net_name $net
     }
   }
 }
