@@ -3,7 +3,7 @@
 # ============================================================================
 # The flow sources this file inside a procedure; the procedures below
 # share these.
-global a_x0 a_x1 a_y block cell_height cell_width dbu fingers grid lanes master pin_via stack_layers stub_width tech tm1_spacing tm1_straps tm1_taken tm2_straps vias wire_width
+global a_x0 a_x1 a_y block cell_height cell_width dbu delay_a delay_master delay_width delay_x fingers grid lanes master pin_via stack_layers stub_width tech tm1_spacing tm1_straps tm1_taken tm2_straps vias wire_width
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -324,8 +324,60 @@ lassign [tree_buffer htree_branch_west R0 $west_input $y_branch $branch_finger] 
 lassign [tree_buffer htree_branch_east MY $east_input $y_branch $branch_finger] east east_x east_y
 set length(branch_west) [run $branch TopMetal2 $top_x $y_branch $west_input $y_branch]
 set length(branch_east) [run $branch TopMetal2 $top_x $y_branch $east_input $y_branch]
-stack $branch $west_input $y_branch Metal1 TopMetal2
-stack $branch $east_input $y_branch Metal1 TopMetal2
+
+# Lane delay: the band's own tree, with its clock gates, is about 0.6 ns
+# deeper than a lane's below its tap (band registers at 2.40 ns, lane
+# registers at 1.90 ns, slow corner, run top-f4 after the tree), which puts
+# the skew between lane and band registers on crossing paths over 0.7 ns.
+# Each branch buffer is therefore fed through a delay cell (0.54 ns at the
+# slow corner, 0.24 ns at the fast) that stands just below it, flipped so
+# that the two share their VSS rail. The branch drops from TopMetal2 to
+# TopMetal1 at the buffer's input, runs down to the delay cell's input, and
+# a Metal2 connection takes the delay cell's output back up to the buffer's
+# input on the side away from the output fingers.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay_width  [to_um [$delay_master getWidth]]
+set delay_a  {0.60 1.745}
+set delay_x  {3.84 2.62}
+set metal2_width 0.48
+proc delay_cell {name side input_x buffer} {
+  set oy [to_um [lindex [$buffer getLocation] 1]]
+  lassign $::delay_a ax ay
+  lassign $::delay_x xx xy
+  set inst [odb::dbInst_create $::block $::delay_master $name]
+  if {$side eq "west"} {
+    $inst setOrient MX
+    set origin_x [expr {$input_x - $ax}]
+    set out_x [expr {$origin_x + $xx}]
+  } else {
+    $inst setOrient R180
+    set origin_x [expr {$input_x - ($::delay_width - $ax)}]
+    set out_x [expr {$origin_x + $::delay_width - $xx}]
+  }
+  set origin_y [expr {$oy - $::cell_height}]
+  $inst setLocation [to_dbu $origin_x] [to_dbu $origin_y]
+  $inst setPlacementStatus FIRM
+  $inst setSourceType NETLIST
+  set in_y  [expr {$origin_y + $::cell_height - $ay}]
+  set out_y [expr {$origin_y + $::cell_height - $xy}]
+  return [list $inst $in_y $out_x $out_y]
+}
+foreach side {west east} input_x [list $west_input $east_input] buffer [list $west $east] {
+  lassign [delay_cell htree_delay_$side $side $input_x $buffer] delay in_y out_x out_y
+  set delay_cells($side) $delay
+  stack $branch $input_x $y_branch TopMetal1 TopMetal2
+  set jog [run $branch TopMetal1 $input_x $y_branch $input_x $in_y]
+  set length(branch_$side) [expr {$length(branch_$side) + $jog}]
+  stack $branch $input_x $in_y Metal1 TopMetal1
+  [$delay findITerm A] connect [$branch getNet]
+  set swire [tree_net htree_delay_$side]
+  stack $swire $out_x $out_y Metal1 Metal2
+  run $swire Metal2 $out_x $out_y $out_x $y_branch $metal2_width
+  run $swire Metal2 $out_x $y_branch $input_x $y_branch $metal2_width
+  stack $swire $input_x $y_branch Metal1 Metal2
+  [$delay findITerm X] connect [$swire getNet]
+  [$buffer findITerm A] connect [$swire getNet]
+}
 
 # ----------------------------------------------------------------------------
 # Lane leaves
@@ -391,8 +443,6 @@ foreach side {west east} buffer_x [list $west_x $east_x] split_x [list $x_west $
 }
 [$trunk_top findITerm A] connect [$block findNet htree_trunk]
 [$trunk_top findITerm X] connect [$branch getNet]
-[$west findITerm A] connect [$branch getNet]
-[$east findITerm A] connect [$branch getNet]
 [$root findITerm A] connect [$clock_port getNet]
 [$root findITerm X] connect [$block findNet htree_trunk]
 
@@ -486,7 +536,8 @@ proc supply_buffer {inst} {
   set x0 [to_um [$box xMin]]
   set x1 [to_um [$box xMax]]
   set y0 [to_um [$box yMin]]
-  foreach net_name {VSS VDD} rail_y [list $y0 [expr {$y0 + $::cell_height}]] {
+  set nets [expr {[$inst getOrient] in {MX R180} ? {VDD VSS} : {VSS VDD}}]
+  foreach net_name $nets rail_y [list $y0 [expr {$y0 + $::cell_height}]] {
     set swire [odb::dbSWire_create [$::block findNet $net_name] ROUTED]
     set done 0
     foreach strap $::tm1_straps {
@@ -532,7 +583,7 @@ proc supply_buffer {inst} {
   }
 }
 
-foreach inst [list $trunk_top $west $east $depth] {
+foreach inst [list $trunk_top $west $east $depth $delay_cells(west) $delay_cells(east)] {
   supply_buffer $inst
 }
 
