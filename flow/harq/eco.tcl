@@ -73,8 +73,32 @@ foreach inst [$block getInsts] {
 
 # Margins as in the flow's own repair: 0.1 ns for setup and for hold.
 remove_fillers
-global_route -start_incremental
+# Chains go before the incremental router starts: it has no routes of its
+# own on a routed database, and stops (GRT-0703) when a removal asks for
+# them. Each net that a removal joined is then reconnected at its driver so
+# that the incremental router takes it up.
 remove_rebuffer_chains
+set rejoined {}
+dict for {name nets} $before_nets {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach net_name $nets {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+        dict set rejoined $net_name $net
+      }
+    }
+  }
+}
+global_route -start_incremental
+dict for {name net} $rejoined {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
