@@ -26,6 +26,12 @@ set ::env(FLOW_TEST_PINS_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_htree_loads
+# A slew bound for this session's repair alone, under Liberty's: weak
+# drivers on nets that grew in routing are buffered by repair_design where
+# setup repair leaves them (an a221oi_1 at 1.44 ns of slew into 0.071 pF on
+# the path from rd_req_addr[1] to u_readout.rd_req_ready, -0.058 ns after
+# the first repair of run top-f5).
+set_max_transition 1.0 [current_design]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
