@@ -557,19 +557,35 @@ and the two branch points, all in channels. Every lane leaf is
 own tree spans about 920 um rather than 1,830. A fifth leaf leaves the trunk
 top, returns south beside the trunk, and with a buffer at the same depth and a
 jog that makes it 2,653 um long, ends at the top logic's tap in the band.
-These lengths follow from the floorplan. As built (run top-f2), every tap is
-2,647.38 um from the clock pin: 11.53 um to the root, 1,342.57 um of trunk,
-853.19 um of branch and about 440 um of leaf. The tree wires are 2 um wide,
-below the 5 um at which TM2.bR applies, and the two TopMetal2 lines keep
-5.7 um from each other and from the straps. The tree nets are special nets
-with drawn wires and via stacks, which the router leaves alone. Each lane
-builds its own tree from its pin, and the top's tree below its tap is built
-with the tree builder on the band tap and balanced to the lanes' latency from
-their timing views, with two buffers added at the band tap. In run top-f2
-the lane taps arrive at 0.620 ns (slow) and 0.258 ns (fast), and the latest
-register at 3.325 ns (slow), inside the 5.1 ns limit. Because the timer sees
-the special nets only as a lumped load, the spread between the four lane
-taps is not measured, and it stays an open item.
+These lengths follow from the floorplan. As built (run top-f5), every tap is
+2,650.81 um from the clock pin: 11.53 um to the root, 1,342.57 um of trunk,
+856.56 um of branch and about 440 um of leaf. All coordinates lie on the
+kit's 5 nm manufacturing grid. The tree wires are 2 um wide, below the 5 um
+at which TM2.bR applies, and the two TopMetal2 lines keep 5.7 um from each
+other and from the straps. Each leaf lands on its lane's 2 um Metal5 pin
+through two TopVia1 cuts, as the layer's minimum-cut rule asks of a via onto
+metal wider than 1.4 um, and the landing is cut out of the grid's TopMetal1
+obstruction over the lane.
+
+The band's tree below its tap is about 0.6 ns deeper than a lane's below its
+pin, because it spans 3,440 um from one tap and most of its registers sit
+behind clock gates. Each branch buffer is therefore fed through a delay cell
+(``sg13g2_dlygate4sd3_1``, flipped just below it on a shared VSS rail), which
+brings the lane taps from 0.61 to 1.35 ns at the slow corner, so that lane
+and band registers arrive together: in run top-f5 the band registers average
+2.46 ns and the lanes' registers (tap plus the middle of the lane view's
+minimum and maximum clock tree path) 2.64 ns. The top's tree buffers stand
+200 um apart; at 100 um the band took 16 levels of buffers.
+
+The tree nets are drawn as special nets with wires and via stacks, which the
+router leaves alone. Once routing and repair are done,
+``flow/harq/htree_wires.tcl`` writes each of them again, shape for shape, as
+the net's signal wiring, so that extraction (the flow's and sign-off's)
+annotates the tree and the timer sees each tap's arrival through the drawn
+wires. Each lane builds its own tree from its pin, and the top's tree below
+its tap is built with the tree builder on the band tap and balanced to the
+middle of the lanes' latency from their timing views, with buffers added at
+the band tap where the band comes early (one in run top-f5).
 
 In the lane, each SRAM's two clock pins and its 64 DOUT flops (DOUT_B and
 DOUT_A) form one skew group of 66 sinks under a local subtree of at most eight

@@ -290,6 +290,12 @@ foreach net [$block getNets] {
   }
   $net clearSpecial
   $net setWireOrdered 1
+  # A net may not share its name with a cell in a Verilog netlist: a delay
+  # cell's output net is drawn under the cell's name.
+  if {[$block findInst $name] ne "NULL"} {
+    set name "${name}_out"
+    $net rename $name
+  }
 
   # --------------------------------------------------------------------------
   # Check: every encoded shape lies inside a drawn one on its layer, and
@@ -334,7 +340,7 @@ foreach net [$block getNets] {
     lassign $run layer width dir x0 y0 x1 y1
     set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
   }
-  lappend report [format "%-16s %3d runs %4d segments %3d vias %2d pins %9.2f um centreline" $name \
+  lappend report [format "%-22s %3d runs %4d segments %3d vias %2d pins %9.2f um centreline" $name \
     $drawn_rects $encoded_wires $encoded_vias [llength $terminals] [expr {double($length) / $dbu}]]
   incr converted
 }
