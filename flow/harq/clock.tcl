@@ -3,7 +3,7 @@
 # ============================================================================
 # The flow sources this file inside a procedure; the procedures below
 # share these.
-global a_x0 a_x1 a_y block cell_height cell_width dbu delay_a delay_master delay_width delay_x fingers grid lanes master pin_via stack_layers stub_width tech tm1_spacing tm1_straps tm1_taken tm2_straps vias wire_width
+global a_x0 a_x1 a_y block m2_taken cell_height cell_width dbu delay_a delay_master delay_width delay_x fingers grid lanes master pin_via stack_layers stub_width tech tm1_spacing tm1_straps tm1_taken tm2_straps vias wire_width
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -67,10 +67,11 @@ foreach {cut bottom size top} $via_sizes {
 # The lane's clock pin is a 2 um Metal5 pad, and a via onto Metal5 wider than
 # 1.4 um needs two cuts (the layer's MINIMUMCUT rule): the leaf lands on it
 # through two TopVia1 cuts side by side along y, with the kit's 0.1 um
-# enclosure in Metal5 and 0.42 um in TopMetal1.
+# enclosure in Metal5 and at least 0.42 um in TopMetal1, where the pad is as
+# wide as the 2 um drop so that no narrower sliver stands beyond it.
 set pin_via [odb::dbVia_create $block htree_topvia1_pin]
 foreach layer {Metal5 TopVia1 TopVia1 TopMetal1} box {
-  {-0.31 -0.73 0.31 0.73} {-0.21 -0.63 0.21 -0.21} {-0.21 0.21 0.21 0.63} {-0.63 -1.05 0.63 1.05}
+  {-0.31 -0.73 0.31 0.73} {-0.21 -0.63 0.21 -0.21} {-0.21 0.21 0.21 0.63} {-1.0 -1.05 1.0 1.05}
 } {
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $pin_via [$tech findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
@@ -113,9 +114,25 @@ proc tm1_free {x0 y0 x1 y1} {
   return 1
 }
 
+# Metal2 drawn so far (the delay cells' connections and the via pads), which
+# the supply stubs' vias keep clear of.
+set m2_taken {}
+proc m2_free {x y} {
+  set reach [expr {0.24 + 0.25}]
+  foreach box $::m2_taken {
+    lassign $box bx0 by0 bx1 by1
+    if {$x - $reach < $bx1 && $x + $reach > $bx0 && $y - $reach < $by1 && $y + $reach > $by0} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc rect {swire layer x0 y0 x1 y1} {
   if {$layer eq "TopMetal1"} {
     lappend ::tm1_taken [list $x0 $y0 $x1 $y1]
+  } elseif {$layer eq "Metal2"} {
+    lappend ::m2_taken [list $x0 $y0 $x1 $y1]
   }
   odb::dbSBox_create $swire [$::tech findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1] NONE
 }
@@ -137,6 +154,9 @@ proc stack {swire x y from to} {
   set last  [lsearch $::stack_layers $to]
   for {set level $first} {$level < $last} {incr level} {
     odb::dbSBox_create $swire [lindex $::vias $level] [to_dbu $x] [to_dbu $y] NONE
+  }
+  if {$first <= 1 && $last >= 1} {
+    lappend ::m2_taken [list [expr {$x - 0.24}] [expr {$y - 0.24}] [expr {$x + 0.24}] [expr {$y + 0.24}]]
   }
   if {$first <= 5 && $last >= 5} {
     set half [expr {$last == 6 ? 1.0 : 0.82}]
@@ -430,7 +450,7 @@ foreach side {west east} buffer_x [list $west_x $east_x] split_x [list $x_west $
     set leaf [expr {$leaf + [run $swire TopMetal1 $pin_x $y_leaf $pin_x $pin_y]}]
     if {$pin_layer eq "Metal5"} {
       odb::dbSBox_create $swire $pin_via [to_dbu $pin_x] [to_dbu $pin_y] NONE
-      lappend tm1_taken [list [expr {$pin_x - 0.63}] [expr {$pin_y - 1.05}] [expr {$pin_x + 0.63}] [expr {$pin_y + 1.05}]]
+      lappend tm1_taken [list [expr {$pin_x - 1.0}] [expr {$pin_y - 1.05}] [expr {$pin_x + 1.0}] [expr {$pin_y + 1.05}]]
     } elseif {$pin_layer ne "TopMetal1"} {
       stack $swire $pin_x $pin_y $pin_layer TopMetal1
     }
@@ -543,7 +563,7 @@ proc supply_buffer {inst} {
     foreach strap $::tm1_straps {
       lassign $strap strap_net strap_x strap_y0 strap_y1
       if {$strap_net eq $net_name && $strap_x > $x0 - 8 && $strap_x < $x1 + 8
-          && $rail_y > $strap_y0 && $rail_y < $strap_y1} {
+          && $rail_y > $strap_y0 && $rail_y < $strap_y1 && [m2_free $strap_x $rail_y]} {
         rect $swire Metal1 [expr {min($x0, $strap_x - 0.3)}] [expr {$rail_y - 0.22}] \
           [expr {max($x1, $strap_x + 0.3)}] [expr {$rail_y + 0.22}]
         stack $swire $strap_x $rail_y Metal1 TopMetal1
@@ -567,7 +587,7 @@ proc supply_buffer {inst} {
     set centre [expr {($x0 + $x1) / 2.0}]
     for {set step 0} {$step < 120} {incr step} {
       set x [expr {$centre + ($step % 2 ? -1 : 1) * ($step / 2) * 0.24}]
-      if {[tm1_free [expr {$x - $half}] $stub_y0 [expr {$x + $half}] $stub_y1]} {
+      if {[tm1_free [expr {$x - $half}] $stub_y0 [expr {$x + $half}] $stub_y1] && [m2_free $x $rail_y]} {
         rect $swire Metal1 [expr {min($x0, $x - 0.3)}] [expr {$rail_y - 0.22}] \
           [expr {max($x1, $x + 0.3)}] [expr {$rail_y + 0.22}]
         stack $swire $x $rail_y Metal1 TopMetal1

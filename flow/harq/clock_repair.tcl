@@ -14,6 +14,64 @@ set_htree_loads
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 holds for the tree's buffers too. With its
+# buffers 200 um apart, the tree builder drove the 16 to 32 registers of
+# some small gated nets from one buffer (u_desc_table.u_engine.clk_work at
+# 32, run top-f5). Such a buffer's loads are split by position into equal
+# groups of at most 8, each behind a new buffer at its centre, so that
+# every register of the net keeps the same number of levels.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] ok x y
+        lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} {
+      continue
+    }
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lsort -real -index 0 $loads]
+    for {set first 0} {$first < $count} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sx 0.0
+      set sy 0.0
+      foreach load $group {
+        lassign $load x y load_inst pin
+        lappend pins [get_pins [$load_inst getName]/$pin]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins \
+        -location [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]] \
+        -buffer_name clksplit_$added -net_name clksplit_net_$added
+      incr added
+    }
+  }
+  utl::info FLW 9515 "$added buffers split clock nets over $limit loads."
+}
+split_clock_fanout 8
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Band balance
 # ----------------------------------------------------------------------------
 # A lane register sees the lane pin's arrival plus the lane's own insertion,

@@ -32,6 +32,9 @@ set_htree_loads
 # the path from rd_req_addr[1] to u_readout.rd_req_ready, -0.058 ns after
 # the first repair of run top-f5).
 set_max_transition 1.0 [current_design]
+# Liberty's fanout limit, which sign-off holds every net to, set here so that
+# repair_design keeps to it after buffers are removed.
+set_max_fanout 8 [current_design]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
