@@ -370,11 +370,18 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Every level from a clean checkout to GDS, the sign-off runs, then the
-# project's own checks; a failing level still lets the others run.
-signoff: build/harq_lane/final.gds build/harq/final.gds
-	$(MAKE) --no-print-directory lane_reports top_reports
-	status=0; \
-	signoff run signoff/harq_lane.toml --out build/signoff/harq_lane || status=1; \
+# project's own checks; a failing level still lets the others run. The
+# lane's run, which the top's reads, goes first: with make -j2 it runs
+# while the top is built.
+.PHONY: signoff_lane
+signoff_lane: build/harq_lane/final.gds
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory lane_reports
+	signoff run signoff/harq_lane.toml --out build/signoff/harq_lane; echo $$? > build/signoff/harq_lane.status
+
+signoff: signoff_lane build/harq/final.gds
+	$(MAKE) --no-print-directory top_reports
+	status=$$(cat build/signoff/harq_lane.status); \
 	signoff run signoff/harq.toml --out build/signoff/harq || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
