@@ -21,8 +21,9 @@ FLOORPLAN_LIB := flow/lib/tracks.tcl flow/lib/fastroute.tcl flow/lib/scan.tcl fl
                  flow/lib/pins.tcl flow/lib/pdn_check.tcl
 PLACE_LIB     := flow/lib/place_repair.tcl flow/lib/scan.tcl
 
-# One flow run per level, each in its own work folder
-orfs    = TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# One flow run per level, each in its own work folder; the flow's steps run
+# one at a time even under make -j.
+orfs    = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
           DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
           NUM_CORES=$(NUM_CORES.$(1))
 results = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
