@@ -6,7 +6,7 @@
 # input fails its check.
 
 CHECKS_DIR := build/checks
-OWN_CHECKS := xcheck scan_shift hold_share tm2_spacing clock_checks flat_timing final_floorplan
+OWN_CHECKS := xcheck scan_shift hold_share tm2_spacing clock_checks flat_timing final_floorplan pin_landing
 
 .PHONY: own_checks $(OWN_CHECKS)
 
@@ -176,3 +176,16 @@ final_floorplan:
 	    $(call verdict,$(CHECKS_DIR)/final_floorplan/$$level.log,^(PASS|FAIL|NOTE)) || status=1; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Cuts of the H-tree's landing on the lane clock pins
+# ----------------------------------------------------------------------------
+# Stands in for sign-off's router check, which marks every cut of a via onto
+# the lanes' 2 um Metal5 clock pins whatever their number.
+LANDING_ODB ?= build/harq/final.odb
+
+pin_landing:
+	@$(call need_tools,openroad); \
+	mkdir -p $(CHECKS_DIR)/pin_landing; \
+	LANDING_ODB=$(LANDING_ODB) openroad -no_init -exit -threads 2 scripts/pin_landing.tcl \
+	  $(call verdict,$(CHECKS_DIR)/pin_landing/harq.log,^(PASS|FAIL))
