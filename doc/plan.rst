@@ -557,7 +557,7 @@ and the two branch points, all in channels. Every lane leaf is
 own tree spans about 920 um rather than 1,830. A fifth leaf leaves the trunk
 top, returns south beside the trunk, and with a buffer at the same depth and a
 jog that makes it 2,653 um long, ends at the top logic's tap in the band.
-These lengths follow from the floorplan. As built (run top-f5), every tap is
+These lengths follow from the floorplan. As built (run top-f6), every tap is
 2,650.81 um from the clock pin: 11.53 um to the root, 1,342.57 um of trunk,
 856.56 um of branch and about 440 um of leaf. All coordinates lie on the
 kit's 5 nm manufacturing grid. The tree wires are 2 um wide, below the 5 um
@@ -572,10 +572,11 @@ pin, because it spans 3,440 um from one tap and most of its registers sit
 behind clock gates. Each branch buffer is therefore fed through a delay cell
 (``sg13g2_dlygate4sd3_1``, flipped just below it on a shared VSS rail), which
 brings the lane taps from 0.61 to 1.35 ns at the slow corner, so that lane
-and band registers arrive together: in run top-f5 the band registers average
-2.46 ns and the lanes' registers (tap plus the middle of the lane view's
-minimum and maximum clock tree path) 2.64 ns. The top's tree buffers stand
-200 um apart; at 100 um the band took 16 levels of buffers.
+and band registers arrive together on average: after the tree of run top-f6
+(stage top-c7) the band registers average 2.59 ns and the lanes' registers
+(tap plus the middle of the lane view's minimum and maximum clock tree path)
+2.64 ns. The top's tree buffers stand 200 um apart; at 100 um the band took
+16 levels of buffers.
 
 The tree nets are drawn as special nets with wires and via stacks, which the
 router leaves alone. Once routing and repair are done,
@@ -585,7 +586,7 @@ annotates the tree and the timer sees each tap's arrival through the drawn
 wires. Each lane builds its own tree from its pin, and the top's tree below
 its tap is built with the tree builder on the band tap and balanced to the
 middle of the lanes' latency from their timing views, with buffers added at
-the band tap where the band comes early (one in run top-f5).
+the band tap where the band comes early (one in run top-f6).
 
 In the lane, each SRAM's two clock pins and its 64 DOUT flops (DOUT_B and
 DOUT_A) form one skew group of 66 sinks under a local subtree of at most eight
@@ -606,6 +607,15 @@ insertion, pin to register              5.1 ns   H-tree 0.9 ns + lane 1.3 ns
                                                  = 2.2 ns
 skew through the hierarchy, 5% OCV      0.7 ns   0.25 + 0.20 = 0.45 ns
 ======================================  =======  ==============================
+
+Measured on the final databases of run top-f6 (flat, with each level's
+sign-off extraction), the spread at the lane taps is 0 ps at both corners,
+the insertion 3.414 ns at the slow corner, and the skew through the
+hierarchy 1.238 ns at the slow corner (0.566 ns fast), over its 0.7 ns
+limit. The worst path runs from a lane register into one of the band's
+clock gates, which take their clock at 1.85 to 1.97 ns while the band's
+registers behind them come at 2.25 to 2.87 ns: the band tree's own spread
+between gates and registers, not the taps, sets the skew.
 
 Skew is budgeted as the raw spread of arrivals plus 10% of the clock latency
 that two registers do not share, because a 5% late derate on one path and a 5%
@@ -768,8 +778,9 @@ flat timing checks the crossings between H-tree branches against 5% OCV. The
 ring ports of the lane take 40% of the ring period and all lane ports take 40%
 of the shift period, as at the block. The lane's sign-off configuration holds
 these budgets: 4.0 ns in and 4.0 ns out on ``clk``, and 40% of the ring period
-on the ring ports and the ring chain. They are rebudgeted once from flat
-timing (to be run).
+on the ring ports and the ring chain. Flat timing of run top-f6 across both
+levels reads setup +0.031 ns (slow) and hold +0.023 ns (fast) in both modes,
+so the budgets stand.
 
 13.5 Hold Across the Boundary
 -----------------------------
@@ -883,13 +894,19 @@ cell counts, FIFO depth          counted at the first synthesis, depth 16 kept
                                  (section 3.1)
 throughput figures               from the throughput model and the workload
                                  run (section 14)
-top setup                        routed top misses setup by 0.300 ns at the
-                                 slow corner (run top-f2); a repair stage on
-                                 extracted parasitics is the fix
-lane clock slew                  one clock pin at 160.2 ps at the typical
-                                 corner against 150 ps (run lane-s2)
-H-tree spread and skew           the H-tree is drawn as special nets that the
-                                 timer sees as a lumped load, so the spread at
-                                 the lane taps and the skew through the
-                                 hierarchy are not yet measured
+top setup                        met after the repair stage on sign-off's
+                                 corner RC: +0.031 ns slow, +0.023 ns hold
+                                 fast (run top-f6); sign-off slack passes
+                                 (run top-s5)
+lane clock slew                  145.6 ps at the typical corner (run lane-s6)
+skew through the hierarchy       1.238 ns at the slow corner against 0.7 ns
+                                 (run top-f6); set by the band tree's spread
+                                 between clock gates and registers
+router minimum-cut markers       sign-off's router check marks every cut of
+                                 the two-cut landing on the lane clock pins;
+                                 open as a tool item, the own check
+                                 pin_landing counts the cuts
+contact spacing at the west      14 Cnt.b where the delay cell shares its VSS
+delay cell                       rail with the branch buffer off the site
+                                 grid (run top-s4)
 ===============================  ==============================================

@@ -60,6 +60,21 @@ top-f3  12-25 11:00 harq      final    -0.647 -2.026 +0.225  0        0        n
 lane-s4 12-25 10:58 harq_lane signoff  +0.257 0.00   +0.001  0        n/a      11,524 55%  2d68c9b
 top-e1  12-25 11:05 harq      repaired +0.105 0.00   +0.099  0        0        n/a    84%  working tree
 lane-s5 12-25 11:19 harq_lane signoff  +0.257 0.00   +0.001  0        n/a      11,524 55%  ecfe28e
+top-c4  12-25 11:47 harq      cts      -0.486 -1.465 +0.276  n/a      n/a      33,320 84%  working tree
+top-w1  12-25 12:05 harq      wires    +0.105 0.00   +0.056  n/a      n/a      n/a    84%  working tree
+top-s2  12-25 12:07 harq      signoff  -0.449 -1.974 +0.054  n/a      n/a      n/a    84%  working tree
+top-c5  12-25 12:07 harq      cts      -0.484 -1.059 +0.243  n/a      n/a      32,973 84%  6a6f0ee
+top-g5  12-25 12:09 harq      grt      -0.545 -1.083 +0.301  n/a      0        n/a    84%  6a6f0ee
+top-f4  12-25 12:35 harq      routed   n/a    n/a    n/a     0        0        n/a    84%  6a6f0ee
+top-c6  12-25 12:21 harq      cts      -0.016 -0.037 +0.216  n/a      n/a      n/a    84%  7d89ba2
+top-g6  12-25 12:25 harq      grt      +0.147 0.00   +0.298  n/a      0        n/a    84%  7d89ba2
+top-e2  12-25 12:54 harq      stopped  n/a    n/a    n/a     n/a      n/a      n/a    84%  8c1982e
+top-e3  12-25 13:08 harq      repaired -0.058 -0.072 +0.100  0        0        n/a    84%  8c1982e
+top-s4  12-25 13:16 harq      signoff  -0.048 -0.052 n/a     13       n/a      n/a    84%  8c1982e
+lane-s6 12-25 14:19 harq_lane signoff  +0.257 0.00   +0.001  0        n/a      11,524 55%  5bc2a33
+top-c7  12-25 13:34 harq      cts      -0.016 -0.037 +0.216  n/a      n/a      32,966 84%  5bc2a33
+top-g7  12-25 13:39 harq      grt      +0.123 0.00   +0.298  n/a      0        33,667 84%  5bc2a33
+top-f6  12-25 14:24 harq      repaired +0.031 0.00   +0.023  0        0        n/a    84%  5bc2a33
 ======= =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
@@ -67,7 +82,16 @@ alone holds about 557,000 um2 of cells, or 39% of its area.
 
 Sign-off runs (``signoff``) give the sign-off extraction's worst setup
 (slow corner) and hold (fast corner), its router check and its placed cells
-and utilization. Run lane-s4 was made with ``--record`` and wrote
+and utilization. From run top-c5 on, the top's routed and repaired figures
+are timed on the extraction scaled to sign-off's corner RC (1.12 and 0.88
+times the nominal capacitance, ``flow/lib/extract_corners.tcl``), and the
+stage ``wires`` is the repaired top with the H-tree written as signal
+wiring. Run top-s4's DRC column counts the router check's 13 markers on the
+tree (section 5 of ``top-signoff.rst``); the kit's deck ran only in part.
+Run top-e2 tested the repair stage's new order on top-f4 and was stopped in
+its antenna loop; top-f4's own repair had stopped with GRT-0703. Runs
+top-c7 to top-f6 and lane-s6 are the build and lane sign-off of one
+``make -j2 signoff`` at commit 5bc2a33. Run lane-s4 was made with ``--record`` and wrote
 ``runs/signoff.csv``, the figures that later sign-off runs are held to.
 
 2 Run Records
@@ -89,4 +113,9 @@ Record                       Decision
                              whole sign-off run (lane-s2)
 ``top-backend.rst``          H-tree spacing to the grid, balance of the band
                              tap, the routed setup miss of the top
+``top-signoff.rst``          the tree as signal wiring, corner RC in repair,
+                             the delayed lane taps, rebuffer chains, the
+                             rehearsal and the first whole sign-off run of
+                             the top (top-s5), own checks on the final
+                             databases
 ============================ ================================================

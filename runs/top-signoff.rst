@@ -23,9 +23,9 @@ corner and 0.256 ns at the fast one through the extracted wires.
 2 First Sign-off Reading
 ------------------------
 
-A sign-off run on top-w1 without DRC, LVS and the bench (run top-s2) took
-15 minutes and failed six groups. The table gives what each showed and what
-changed.
+A sign-off run on top-w1 without DRC, LVS, the bench, gatesim and mutants
+(run top-s2) took about five minutes and failed six groups. The table gives
+what each showed and what changed.
 
 =========== ============================================ ==========================================
 Group       Reading on top-w1                            Change
@@ -122,3 +122,79 @@ cuts instead, and the item stays open as a tool row. Of top-s4's other
 checks, lock, design, size, placement, antenna, grid, macros, corners,
 constraints, exceptions, clocks, sdc, bench, coverage, mutants and LVS
 passed.
+
+6 The End-to-End Run
+--------------------
+
+``make -j2 signoff`` ran from the lane's final database at commit 5bc2a33. It
+wrote the lane's timing views afresh (one corner a session; they differ
+from the earlier ones by 10 fs at most, because the lane's final database
+had gained its antenna diodes after they were written), and built the top
+from synthesis against them while the lane's sign-off run went beside it
+(run lane-s6, SIGNOFF PASS harq_lane, 29 passed, the same figures as
+lane-s5). The top's stages are runs top-c7 to top-f6.
+
+======================== ============= ============= =============
+Figure, top              tree (c7)     global (g7)   final (f6)
+======================== ============= ============= =============
+setup WNS slow (ns)      -0.016        +0.123        +0.031
+hold WNS fast (ns)       +0.064        +0.101        +0.023
+lane taps slow / fast    1.351 / 0.573 1.351 / 0.573 1.348 / 0.552
+band mean / latest slow  2.591 / 3.172 2.502 / 2.990 2.483 / 2.955
+router violations        n/a           n/a           0
+======================== ============= ============= =============
+
+The routed and final figures are on the extraction scaled to sign-off's
+corner RC. The tree stage split six tree buffers with 14 new ones, added
+one balance buffer at the band tap and removed 34 rebuffer cells; the repair
+stage removed 8 more, sized up 10 cells, added 52 hold buffers and routed
+2,059 nets again, with no router or antenna violation left.
+
+The top's sign-off run in that make stopped itself only on its pending
+rows: every check that had the old row "no whole sign-off run yet" passed
+and was failed as "remove the row". The run was stopped, the rows brought up
+to date (commit cf658ae), and the top's sign-off run repeated on the same
+databases (run top-s5, ``--out build/signoff/harq_final``). The own checks
+of the make ran to the end (section 7).
+
+7 Own Checks on the Final Databases
+-----------------------------------
+
+The own checks ran in the make above on the final databases of run top-f6
+and lane-f7, with the netlists and per-corner SPEF files of the sign-off
+runs. ``pin_landing`` was added after the make and ran on the same top
+database.
+
+=============== ========================================================= ======
+Check           Figure                                                    Result
+=============== ========================================================= ======
+xcheck          no control output unknown in 400 cycles after reset       pass
+scan_shift      lane chains of 1,655 and 54 flops; top chains of 1,719    pass
+                (four, a lane each), 1,717 (three) and 297 flops (ring),
+                1,783 bits shifted through each
+hold_share      lane 3.45%, top 1.95% of cell area (limit 10%)            pass
+tm2_spacing     no TopMetal2 within 5 um of a wide line, both GDS         pass
+clock_checks    tap spread 0 ps slow and fast (taps 1.400 and 0.594 ns);  pass
+                insertion 3.414 ns slow, flat (limit 5.1 ns)
+clock_checks    skew through the hierarchy 1.238 ns slow (limit 0.7),     fail
+                0.566 ns fast
+flat_timing     setup +0.031 ns slow, hold +0.023 ns fast, both modes     pass
+final_floorplan both levels to the floorplan and scan targets             pass
+pin_landing     two TopVia1 cuts onto each lane clock pin                 pass
+=============== ========================================================= ======
+
+The clock-path slew is not limited in the SDC, so the clock checks note it
+(worst 200 ps slow at a band leaf buffer) and do not judge it; sign-off's
+clocks check holds it at the typical corner and passed.
+
+The skew through the hierarchy is missed. Its worst path runs from
+``u_lane3/u_readout.rs_valid`` into the clock gate of
+``u_readout.g_group[2]``: the band's clock gates take their clock at 1.85
+to 1.97 ns (slow), the band's registers at 2.25 to 2.87 ns (10th to 90th
+percentile) and the lanes' registers at about 2.2 to 3.2 ns. Before the
+delay cells (run top-w1) the worst path ran the other way, from an early
+lane register into a late band register, at 1.057 ns. The band's own
+spread between its clock gates and the registers behind them is the cause;
+moving the lanes as a whole cannot close it. Balancing the band's gated and
+ungated branches, or feeding the band from more than one tap, is the next
+step.

@@ -9,24 +9,32 @@ SRAMs. The turbo decoder reads the buffer in 128-bit words of 16 LLRs. The
 top level `harq` holds the top logic and places the hardened partition
 `harq_lane` four times.
 
-![Routed block: four lanes in one row over the top-logic band, with the H-tree](runs/images/harq_routed.png)
+![Routed block: four lanes in one row over the top-logic band](runs/images/harq_routed.png)
 
-The picture is the routed block of run top-f2: the four lanes in blue, the
-top-logic cells in green, the pins in red, and the H-tree from the clock pin
-at the middle of the south edge to the four lane taps and the band's tap.
+The picture is the final block of run top-f6: the four lanes in blue, the
+top-logic cells in green and the pins in red. The H-tree, which runs on
+TopMetal1 and TopMetal2 from the clock pin at the middle of the south edge
+to the four lane clock pins and the band's tap, is not drawn in it.
 
 **Status: not signed off.** The lane `harq_lane` passes its whole sign-off
-run (run lane-s5), and the routed top misses setup at the slow corner and
-has had no whole sign-off run, so the block is not signed off. RTL freeze is
-declared at commit `6bd243b`: later RTL changes need a reason from a report,
-a review or a failing test.
+run (run lane-s6, SIGNOFF PASS). `make -j2 signoff` has run end to end at
+commit `5bc2a33`: every level from the lane's final database to GDS, both
+sign-off runs and the project's own checks. The top's sign-off run in it
+failed only on pending rows that had become stale, and was repeated on the
+same databases at commit `cf658ae` (run top-s5); its state is given below.
+The top misses the skew target through the hierarchy (1.238 ns against
+0.7 ns), and two sign-off items stay open: a router-check marker that the
+project reads as the tool's, and contact spacing at one delay cell of the
+H-tree. RTL freeze is declared at commit `6bd243b`: later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured so far, with the run behind each figure. Bench figures come from
-commit `6bd243b`. Layout runs are named in `runs/runs.rst`, which gives
-their inputs.
+measured, with the run behind each figure. Bench figures come from commit
+`6bd243b` and were read again by runs lane-s6 and top-s5. Layout runs are
+named in `runs/runs.rst`, which gives their inputs; the own checks are in
+`runs/top-signoff.rst`, section 7.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,17 +46,20 @@ their inputs.
 | Same-word accumulate on the next cycle | allowed | passes | bench rmw_hazards |
 | Unique cells (top + one lane) | about 29,000 | 28,516 at FIFO depth 16 | synth-depth-16 |
 | Lane starting utilization | 52% | 52.1% | check_floorplan on the placed lane |
-| Block outline | 1.5:1 | 3,440 x 2,300 um (1.50:1) | top-f2 |
+| Block outline | 1.5:1 | 3,440 x 2,300 um (1.50:1) | top-f6 |
 | Partition outline | about 1:1.2 | 820 x 1,833 um (1:2.23), open | lane-p5 |
-| Channels between partitions | at most 40 um | 39.7 um | top-f2 |
-| Lane setup and hold, routed, every mode and corner | not negative | setup +0.257 ns (slow), hold +0.001 ns (fast), sign-off extraction | lane-f7, lane-s4 |
-| Top setup and hold, routed | not negative | after the repair stage on top-f2: setup +0.105 ns (slow), hold +0.099 ns (fast), flow extraction; the top rebuilt against the rebuilt lane (top-f3) reads -0.647 ns before repair, open | top-e1, top-f3 |
-| Spread of arrival at the lane taps | at most 80 ps | taps drawn to equal length (2,647.38 um); not measured, open | top-f2 |
-| Skew through the hierarchy | at most 0.7 ns | not measured, open | |
-| Insertion delay | at most 5.1 ns | 3.349 ns slow (flow report) | top-f3 |
-| Hold buffers | under 10% of cell area | 4.96% in the lane (lane-f5); top not measured | lane-f5 |
-| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.069% (VDD); top not run | lane-s4 |
-| Clock-pin slew at the typical corner | at most 150 ps | lane 145.6 ps; top not run | lane-s4 |
+| Channels between partitions | at most 40 um | 39.7 um | top-f6 |
+| Lane setup and hold, every mode and corner | not negative | setup +0.257 ns (slow), hold +0.001 ns (fast), sign-off extraction | lane-s6 |
+| Top setup and hold, every mode and corner | not negative | sign-off slack passes all 42 items; setup +0.031 ns (slow), hold +0.023 ns (fast) on the extraction scaled to sign-off's corner RC | top-s5, top-f6 |
+| Flat timing, both levels, both modes | not negative | setup +0.031 ns (slow), hold +0.023 ns (fast) | flat_timing on top-f6 |
+| Spread of arrival at the lane taps | at most 80 ps | 0 ps at both corners (taps at 1.400 and 0.594 ns, extracted tree) | clock_checks on top-f6 |
+| Skew through the hierarchy | at most 0.7 ns | 1.238 ns slow, 0.566 ns fast, missed | clock_checks on top-f6 |
+| Insertion delay | at most 5.1 ns | 3.414 ns slow (flat) | clock_checks on top-f6 |
+| Hold buffers | under 10% of cell area | lane 3.45%, top 1.95% | hold_share on lane-f7, top-f6 |
+| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.069% (VDD); top: sign-off's ir check passes | lane-s6, top-s5 |
+| Clock-pin slew at the typical corner | at most 150 ps | lane 145.6 ps; top: sign-off's clocks check passes | lane-s6, top-s5 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation in either GDS | tm2_spacing on lane-f7, top-f6 |
+| Scan chains shift | every chain | lane 2 and top 8 chains shift 1,783 bits | scan_shift on lane-f7, top-f6 |
 | Line and branch coverage | 90% | 99.2% / 98.6% (top), 99.4% / 97.9% (lane) | CI run on commit `ab6b25a` |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 16 of 20 (top), 27 of 30 and 19 of 20 (lane) | CI run on commit `ab6b25a` |
 
@@ -61,28 +72,31 @@ decided something. The bench figures are printed by the workload run of
 Open items stand in `signoff/pending`, each with its figure and reason. The
 main ones are these.
 
+- Skew through the hierarchy: 1.238 ns at the slow corner against 0.7 ns.
+  The worst path runs from a lane register into one of the band's clock
+  gates, which take their clock about 0.6 ns before the registers behind
+  them. Balancing the band's gated and ungated branches, or feeding the band
+  from more than one tap, is the next step (`runs/top-signoff.rst`,
+  section 7).
+- Routing (tool row): sign-off's router check marks each cut of the two-cut
+  TopVia1 that lands on every lane's 2 um Metal5 clock pin as "Minimum Cut".
+  One-, two- and four-cut landings were marked alike, so the marker does not
+  follow the cut count. The own check `pin_landing`
+  (`scripts/pin_landing.tcl`) stands in and counts two cuts at every pin.
+- DRC: the kit's deck found 14 contact-spacing errors (Cnt.b) where the
+  H-tree's west delay cell shares its VSS rail with the branch buffer above
+  it off the site grid (rehearsal run top-s4, same placement). The delay
+  cell needs a rail of its own or the buffer's site phase.
 - The lane outline is about 1:2.23 instead of 1:1.2. Four lanes in one row
   under a 1.5:1 block leave each lane tall and narrow, and a 2x2 arrangement
   would put lanes between the top logic and the decoder edge.
-- The routed top misses setup at the slow corner before repair (-0.647 ns
-  after the lane rebuild, run top-f3) on weak drivers between the ring stop
-  and the descriptor table. The new repair stage on extracted parasitics
-  brought the earlier routed top from -0.300 to +0.105 ns (run top-e1), but
-  it has not yet run on top-f3, and the top's final GDS has not been
-  rebuilt from a repaired database.
-- The H-tree is drawn as special nets, so the timer sees it as a lumped load:
-  the spread at the lane taps and the skew through the hierarchy are not
-  measured yet, and the top has had no whole sign-off run.
-- The lane's hold slack at the fast corner is 1 ps. Flat timing reads hold
-  inside a block a few picoseconds worse than the block alone, so the lane
-  needs more hold margin before flat timing can pass.
-- The project's flat timing, scan shift simulation of the top and TopMetal2
-  check have not yet run on the final databases.
+- The lane's hold slack at the fast corner is 1 ps, on input ports against
+  their budgets; flat timing reads +0.023 ns across the hierarchy.
 
 ## Building
 
 The required tools are the installed `signoff` command (the project's
-sign-off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
+sign-off; only its SIGNOFF PASS signs a level off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 its slang front end, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy,
 and the IHP SG13G2 PDK in `$PDK_ROOT`. `make model` also needs rumur
 (Debian package `rumur`).
@@ -103,7 +117,7 @@ levels and holds the placed lane to its floorplan and scan targets. It took
 | `make bench` | the testbench runs through `signoff` |
 | `make model` | the protocol models (rumur), outside CI |
 | `make ci` | the CI checks above |
-| `make signoff` | every level to GDS, both sign-off runs and the own checks |
+| `make -j2 signoff` | every level to GDS, both sign-off runs and the own checks; with `-j2` the lane's sign-off run goes while the top is built |
 
 Stages depend on the content of their inputs, not on file dates. `build/`
 is a scratch folder and is never committed.
