@@ -129,8 +129,12 @@ The findings of the first review are given in the following table.
        reaches it. Lane routing stops at Metal5, so the pin is on Metal5
        under a window in the lane's TopMetal1 straps. Skew is budgeted as raw
        spread plus 10% of the unshared latency, 0.25 + 0.20 ns.
-     - Flat-timing skew script with derates, at each corner (written,
-       ``make clock_checks``; not yet run on the final databases, open).
+     - Flat-timing skew script with derates, at each corner
+       (``make clock_checks``), run on the final databases of run top-f6:
+       1.238 ns at the slow corner and 0.566 ns at the fast one, so the fault
+       is not yet fixed (open). The worst path now runs from a lane register
+       into one of the band's clock gates; the band tree's own spread between
+       its gates and the registers behind them sets it.
    * - 8
      - One clock buffer for an SRAM clock pin and its 32 DOUT flops is 33 loads
        against a fanout limit of 8, and the DOUT margin is 0.3 ns, not 0.5 ns,
@@ -142,7 +146,8 @@ The findings of the first review are given in the following table.
      - Routed lane timing (run lane-s2, sign-off extraction): setup
        +0.057 ns and hold +0.084 ns at the slow corner: pass. SRAM clock pins
        at 0.067 to 0.075 ns slew (run lane-f5): pass. Sign-off clock slew at
-       the typical corner: one pin at 160.2 ps against 150 ps (open).
+       the typical corner on the rebuilt lane: 145.6 ps against 150 ps (runs
+       lane-s5 and lane-s6): pass.
    * - 9
      - Four lanes of about 1:1.2 in one row need a block of about 3:1, and a
        2x2 arrangement puts two lanes between the top logic and the decoder
@@ -195,8 +200,9 @@ table.
        behind it. A request that waits, or is queued behind one that waits,
        is contended.
      - Testbench readout run (w = 0 then w = 4): pass. Port budgets in the
-       lane's sign-off timing (run lane-s2): pass. The top's whole sign-off
-       run has not yet run (open).
+       lane's sign-off timing (run lane-s2): pass. The top's sign-off slack
+       and clocks checks (run top-s5), which hold the top's port budgets:
+       pass.
    * - 12
      - The clear lead time of 5N/64 + 64 cycles assumes an idle port A. While
        another tag combines, its writes take port A up to one cycle in four,

@@ -20,8 +20,9 @@ to the four lane clock pins and the band's tap, is not drawn in it.
 run (run lane-s6, SIGNOFF PASS). `make -j2 signoff` has run end to end at
 commit `5bc2a33`: every level from the lane's final database to GDS, both
 sign-off runs and the project's own checks. The top's sign-off run in it
-failed only on pending rows that had become stale, and was repeated on the
-same databases at commit `cf658ae` (run top-s5); its state is given below.
+showed failures only under pending rows that had become stale and was
+stopped; it was repeated on the same databases at commit `cf658ae` with the
+rows brought up to date (run top-s5), and its state is given below.
 The top misses the skew target through the hierarchy (1.238 ns against
 0.7 ns), and two sign-off items stay open: a router-check marker that the
 project reads as the tool's, and contact spacing at one delay cell of the
