@@ -75,6 +75,7 @@ lane-s6 12-25 14:19 harq_lane signoff  +0.257 0.00   +0.001  0        n/a      1
 top-c7  12-25 13:34 harq      cts      -0.016 -0.037 +0.216  n/a      n/a      32,966 84%  5bc2a33
 top-g7  12-25 13:39 harq      grt      +0.123 0.00   +0.298  n/a      0        33,667 84%  5bc2a33
 top-f6  12-25 14:24 harq      repaired +0.031 0.00   +0.023  0        0        n/a    84%  5bc2a33
+top-s5  12-25 14:32 harq      signoff  pass   pass   pass    see text n/a      n/a    84%  cf658ae
 ======= =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
@@ -89,7 +90,10 @@ stage ``wires`` is the repaired top with the H-tree written as signal
 wiring. Run top-s4's DRC column counts the router check's 13 markers on the
 tree (section 5 of ``top-signoff.rst``); the kit's deck ran only in part.
 Run top-e2 tested the repair stage's new order on top-f4 and was stopped in
-its antenna loop; top-f4's own repair had stopped with GRT-0703. Runs
+its antenna loop; top-f4's own repair had stopped with GRT-0703. Run top-s5
+is the top's whole sign-off run on top-f6; its slack check passes all 42
+items (the figures are those of top-f6 on sign-off's corner RC), and its
+DRC is given in section 6 of ``top-signoff.rst``. Runs
 top-c7 to top-f6 and lane-s6 are the build and lane sign-off of one
 ``make -j2 signoff`` at commit 5bc2a33. Run lane-s4 was made with ``--record`` and wrote
 ``runs/signoff.csv``, the figures that later sign-off runs are held to.

@@ -157,6 +157,16 @@ to date (commit cf658ae), and the top's sign-off run repeated on the same
 databases (run top-s5, ``--out build/signoff/harq_final``). The own checks
 of the make ran to the end (section 7).
 
+Run top-s5 passed lock, design, size, structure, placement, antenna,
+crossings, grid, parasitics, equiv, rtl, electrical, slack (all 42 items),
+corners, macros, constrained, clocks, exceptions, sdc, bench, coverage,
+power, IR, gatesim, mutants and LVS. Routing stayed open under its tool row:
+8 Minimum Cut markers, one on each cut of the four landings. The kit's deck
+found 14 Cnt.b at the west delay cell in its FEOL tables and nothing in its
+BEOL, well and other tables; its NWell and LU.c latch-up tables had run for
+over two hours without finishing when the run was stopped at the end of the
+session, so the run has no verdict and DRC is not complete.
+
 7 Own Checks on the Final Databases
 -----------------------------------
 
