@@ -163,9 +163,10 @@ corners, macros, constrained, clocks, exceptions, sdc, bench, coverage,
 power, IR, gatesim, mutants and LVS. Routing stayed open under its tool row:
 8 Minimum Cut markers, one on each cut of the four landings. The kit's deck
 found 14 Cnt.b at the west delay cell in its FEOL tables and nothing in its
-BEOL, well and other tables; its NWell and LU.c latch-up tables had run for
-over two hours without finishing when the run was stopped at the end of the
-session, so the run has no verdict and DRC is not complete.
+BEOL, well and other tables; its NWell tables took 2 h 9 min and found
+nothing, and its LU.c latch-up table had not finished when the run was
+stopped at the end of the session, so the run has no verdict and DRC is not
+complete.
 
 7 Own Checks on the Final Databases
 -----------------------------------

@@ -25,9 +25,9 @@ stopped; it was repeated on the same databases at commit `cf658ae` with the
 rows brought up to date (run top-s5), and its state is given below.
 In top-s5 every check passes but routing and DRC: routing is open under
 a row that reads a router-check marker as the tool's, and the kit's deck
-found contact spacing at one delay cell of the H-tree, while its NWell and
-latch-up tables had not finished after two hours when the run was stopped,
-so top-s5 has no verdict. The top also misses the skew target through the
+found contact spacing at one delay cell of the H-tree; its NWell tables
+found nothing in 2 h 9 min, and its latch-up table (LU.c) had not finished
+when the run was stopped, so top-s5 has no verdict. The top also misses the skew target through the
 hierarchy (1.238 ns against 0.7 ns). RTL freeze is declared at commit `6bd243b`: later RTL changes need a
 reason from a report, a review or a failing test.
 
@@ -89,9 +89,9 @@ main ones are these.
 - DRC: the kit's deck found 14 contact-spacing errors (Cnt.b) where the
   H-tree's west delay cell shares its VSS rail with the branch buffer above
   it off the site grid (runs top-s4 and top-s5). The delay cell needs a rail
-  of its own or the buffer's site phase. The deck's NWell and latch-up
-  (LU.c) tables take over two hours on the top and had not finished in
-  top-s5, so the top's DRC is not complete.
+  of its own or the buffer's site phase. The deck's NWell tables took
+  2 h 9 min on the top and found nothing; its latch-up table (LU.c) had not
+  finished in top-s5, so the top's DRC is not complete.
 - The lane outline is about 1:2.23 instead of 1:1.2. Four lanes in one row
   under a 1.5:1 block leave each lane tall and narrow, and a 2x2 arrangement
   would put lanes between the top logic and the decoder edge.
