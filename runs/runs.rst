@@ -75,7 +75,7 @@ lane-s6 12-25 14:19 harq_lane signoff  +0.257 0.00   +0.001  0        n/a      1
 top-c7  12-25 13:34 harq      cts      -0.016 -0.037 +0.216  n/a      n/a      32,966 84%  5bc2a33
 top-g7  12-25 13:39 harq      grt      +0.123 0.00   +0.298  n/a      0        33,667 84%  5bc2a33
 top-f6  12-25 14:24 harq      repaired +0.031 0.00   +0.023  0        0        n/a    84%  5bc2a33
-top-s5  12-25 14:32 harq      signoff  pass   pass   pass    see text n/a      n/a    84%  cf658ae
+top-s5  12-25 14:32 harq      signoff  +0.031 0.00   +0.023  14       n/a      34,536 85%  cf658ae
 ======= =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic

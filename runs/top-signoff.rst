@@ -162,11 +162,12 @@ crossings, grid, parasitics, equiv, rtl, electrical, slack (all 42 items),
 corners, macros, constrained, clocks, exceptions, sdc, bench, coverage,
 power, IR, gatesim, mutants and LVS. Routing stayed open under its tool row:
 8 Minimum Cut markers, one on each cut of the four landings. The kit's deck
-found 14 Cnt.b at the west delay cell in its FEOL tables and nothing in its
-BEOL, well and other tables; its NWell tables took 2 h 9 min and found
-nothing, and its LU.c latch-up table had not finished when the run was
-stopped at the end of the session, so the run has no verdict and DRC is not
-complete.
+found the 14 Cnt.b at the west delay cell and nothing else, in 2 h 20 min
+(its NWell and LU.c latch-up tables took over two hours each). The run ends
+SIGNOFF FAIL on one item: record, since runs/signoff.csv has no row for the
+top yet (the first whole top run was not made with ``--record``). Its
+figures: 34,536 placed cells at 85.3%, 75.9 mW on the workload, static IR
+drop 0.41% against 1%, setup +0.031 ns and hold +0.023 ns.
 
 7 Own Checks on the Final Databases
 -----------------------------------

@@ -23,11 +23,11 @@ sign-off runs and the project's own checks. The top's sign-off run in it
 showed failures only under pending rows that had become stale and was
 stopped; it was repeated on the same databases at commit `cf658ae` with the
 rows brought up to date (run top-s5), and its state is given below.
-In top-s5 every check passes but routing and DRC: routing is open under
-a row that reads a router-check marker as the tool's, and the kit's deck
-found contact spacing at one delay cell of the H-tree; its NWell tables
-found nothing in 2 h 9 min, and its latch-up table (LU.c) had not finished
-when the run was stopped, so top-s5 has no verdict. The top also misses the skew target through the
+Run top-s5 ends SIGNOFF FAIL on one item, record (runs/signoff.csv has no
+row for the top yet), with 28 checks passed and two open: routing, under a
+row that reads a router-check marker as the tool's, and DRC, where the
+kit's deck found 14 contact-spacing errors at one delay cell of the H-tree
+and nothing else (2 h 20 min). The top also misses the skew target through the
 hierarchy (1.238 ns against 0.7 ns). RTL freeze is declared at commit `6bd243b`: later RTL changes need a
 reason from a report, a review or a failing test.
 
@@ -59,7 +59,7 @@ named in `runs/runs.rst`, which gives their inputs; the own checks are in
 | Skew through the hierarchy | at most 0.7 ns | 1.238 ns slow, 0.566 ns fast, missed | clock_checks on top-f6 |
 | Insertion delay | at most 5.1 ns | 3.414 ns slow (flat) | clock_checks on top-f6 |
 | Hold buffers | under 10% of cell area | lane 3.45%, top 1.95% | hold_share on lane-f7, top-f6 |
-| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.069% (VDD); top: sign-off's ir check passes | lane-s6, top-s5 |
+| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.069%, top 0.41% (VDD) | lane-s6, top-s5 |
 | Clock-pin slew at the typical corner | at most 150 ps | lane 145.6 ps; top: sign-off's clocks check passes | lane-s6, top-s5 |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation in either GDS | tm2_spacing on lane-f7, top-f6 |
 | Scan chains shift | every chain | lane 2 and top 8 chains shift 1,783 bits | scan_shift on lane-f7, top-f6 |
@@ -89,9 +89,10 @@ main ones are these.
 - DRC: the kit's deck found 14 contact-spacing errors (Cnt.b) where the
   H-tree's west delay cell shares its VSS rail with the branch buffer above
   it off the site grid (runs top-s4 and top-s5). The delay cell needs a rail
-  of its own or the buffer's site phase. The deck's NWell tables took
-  2 h 9 min on the top and found nothing; its latch-up table (LU.c) had not
-  finished in top-s5, so the top's DRC is not complete.
+  of its own or the buffer's site phase. The deck found nothing else on the
+  top (2 h 20 min, most of it in the NWell and LU.c tables).
+- Record: runs/signoff.csv has no row for the top; the next whole top run
+  is to be made with `--record`.
 - The lane outline is about 1:2.23 instead of 1:1.2. Four lanes in one row
   under a 1.5:1 block leave each lane tall and narrow, and a 2x2 arrangement
   would put lanes between the top logic and the decoder edge.
