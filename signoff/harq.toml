@@ -21,6 +21,16 @@ lef  = "build/harq_lane/views/harq_lane.lef"
 gds  = "build/harq_lane/final.gds"
 lib  = { slow = "build/harq_lane/views/harq_lane_slow.lib", typical = "build/harq_lane/views/harq_lane_typ.lib", fast = "build/harq_lane/views/harq_lane_fast.lib" }
 
+# The lane's views as the top reads them are committed; make handoff builds
+# them again from the final lane.
+[[rebuilt]]
+committed = "views/harq_lane/harq_lane.lef"
+built     = "build/handoff/harq_lane/harq_lane.lef"
+
+[[rebuilt]]
+committed = "views/harq_lane/harq_lane_*.lib"
+built     = "build/handoff/harq_lane/harq_lane_*.lib"
+
 # The kit's model returns the old word when one port reads the row that the
 # other writes at the same edge; the project's model returns X there.
 [[macro]]

@@ -39,7 +39,8 @@ set band_latest 0.0
 set band_total 0.0
 set band_count 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  # Spare flops have their clock tied.
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
     set band_latest [expr {max($band_latest, $arrival)}]
     set band_total [expr {$band_total + $arrival}]
