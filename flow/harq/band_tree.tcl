@@ -42,6 +42,9 @@ proc band_region {x} {
 set band_x0 1e9
 set band_x1 -1e9
 foreach row [$block getRows] {
+  if {[string match ROW_htree_* [$row getName]]} {
+    continue
+  }
   set box [$row getBBox]
   set band_x0 [expr {min($band_x0, [to_um [$box xMin]])}]
   set band_x1 [expr {max($band_x1, [to_um [$box xMax]])}]

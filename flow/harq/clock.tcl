@@ -3,7 +3,7 @@
 # ============================================================================
 # The flow sources this file inside a procedure; the procedures below
 # share these.
-global a_x0 a_x1 a_y block m2_taken cell_height cell_width dbu fingers grid lanes master pad_x pad_y stack_layers stub_width tech tm1_spacing tm1_straps tm1_taken tm2_straps vias wire_width
+global a_x0 a_x1 a_y block channel_rows m2_taken cell_height cell_width dbu fingers grid lanes master pad_x pad_y row_site row_x row_y site stack_layers stub_width tech tm1_spacing tm1_straps tm1_taken tm2_straps vias wire_width
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -187,21 +187,53 @@ foreach mpin [[$master findMTerm X] getMPins] {
 }
 set fingers [lsort -real -decreasing $fingers]
 
-proc finger_offset {finger} {
-  return [expr {($::a_x0 + $::a_x1) / 2.0 - [lindex $::fingers $finger]}]
+# Channel rows
+# The channels have no rows of their own. Each tree buffer there gets a row
+# exactly its width on the core's row and site grid, so that it stands on a
+# legal site and nothing else can be placed beside it. Rows alternate R0 and
+# MX upwards from the core's first row, as the core's do.
+set channel_rows {}
+proc channel_row {pin_y} {
+  set best ""
+  set base [expr {int(floor(($pin_y - $::row_y) / $::cell_height))}]
+  foreach index [list [expr {$base - 1}] $base [expr {$base + 1}]] {
+    set y [expr {$::row_y + $index * $::cell_height}]
+    set orient [expr {$index % 2 ? "MX" : "R0"}]
+    set a [expr {$orient eq "R0" ? $y + $::a_y : $y + $::cell_height - $::a_y}]
+    if {$best eq "" || abs($a - $pin_y) < abs([lindex $best 2] - $pin_y)} {
+      set best [list $y $orient $a]
+    }
+  }
+  return $best
 }
 
-# Places a buffer by its input via (x, y) and returns the output via.
-proc tree_buffer {name orient x y finger} {
+proc snap_site {x} {
+  return [expr {$::row_x + round(($x - $::row_x) / $::site) * $::site}]
+}
+
+# Places a buffer at a site origin in a channel row of its own. A buffer
+# facing west (input east of its output) stands in R0 or MX, one facing
+# east in MY or R180.
+proc channel_buffer {name facing origin_x row} {
+  lassign $row row_y row_orient
+  set orient [dict get {R0,west R0 R0,east MY MX,west MX MX,east R180} $row_orient,$facing]
   set inst [odb::dbInst_create $::block $::master $name]
   $inst setOrient $orient
-  set a [expr {($::a_x0 + $::a_x1) / 2.0}]
-  set origin_x [expr {$orient eq "R0" ? $x - $a : $x - ($::cell_width - $a)}]
-  $inst setLocation [to_dbu $origin_x] [to_dbu [expr {$y - $::a_y}]]
+  $inst setLocation [to_dbu $origin_x] [to_dbu $row_y]
   $inst setPlacementStatus FIRM
   $inst setSourceType NETLIST
-  set offset [finger_offset $finger]
-  return [list $inst [expr {$orient eq "R0" ? $x - $offset : $x + $offset}] $y]
+  set sites [expr {round($::cell_width / $::site)}]
+  set row [odb::dbRow_create $::block ROW_$name $::row_site [to_dbu $origin_x] [to_dbu $row_y] $row_orient \
+    HORIZONTAL $sites [to_dbu $::site]]
+  dict set ::channel_rows $name $row
+  return $inst
+}
+
+# Input via range of a buffer along x, from its output finger
+proc input_reach {finger} {
+  set half [expr {0.21 / 2.0}]
+  set output [lindex $::fingers $finger]
+  return [list [expr {$::a_x0 + $half - $output}] [expr {$::a_x1 - $half - $output}]]
 }
 
 # ----------------------------------------------------------------------------
@@ -261,8 +293,18 @@ foreach net_name {VDD VSS} {
   }
 }
 set space [expr {($gap_high - $gap_low - 2 * $wire_width) / 3.0}]
-set y_branch [expr {$gap_low + $space + $wire_width / 2.0}]
-set y_leaf   [expr {$y_branch + $wire_width + $space}]
+set band_rows [$block getRows]
+set first_row [lindex $band_rows 0]
+set row_site [$first_row getSite]
+set row_x [to_um [lindex [$first_row getOrigin] 0]]
+set row_y [to_um [lindex [$first_row getOrigin] 1]]
+set site  [to_um [$row_site getWidth]]
+
+# The branch line moves to the A pins of the nearest channel row, by at
+# most half a row.
+set branch_row [channel_row [expr {$gap_low + $space + $wire_width / 2.0}]]
+set y_branch [lindex $branch_row 2]
+set y_leaf   [expr {$gap_low + 2 * $space + 1.5 * $wire_width}]
 
 # ----------------------------------------------------------------------------
 # Root and trunk
@@ -274,10 +316,6 @@ set clock_port [$block findBTerm clk]
 set port_box [$clock_port getBBox]
 set x_port [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 
-set first_row [lindex [$block getRows] 0]
-set row_x [to_um [lindex [$first_row getOrigin] 0]]
-set row_y [to_um [lindex [$first_row getOrigin] 1]]
-set site  [to_um [[$first_row getSite] getWidth]]
 set a_mirror [expr {$cell_width - ($a_x0 + $a_x1) / 2.0}]
 set origin_x [expr {$row_x + round(($x_port - $a_mirror - $row_x) / $site) * $site}]
 set root [odb::dbInst_create $block $master htree_root]
@@ -296,33 +334,54 @@ stack $swire $root_input_x $root_y Metal1 TopMetal1
 set y_port [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 set length(port) [expr {abs($root_input_x - $x_port) + $root_y - $y_port}]
 
-# Trunk top: the output finger lands on x_centre, so that both branches are
-# the same length.
-set x_trunk [expr {$x_centre + [finger_offset 5]}]
+# Trunk top: the output finger lands within half a site of x_centre; the
+# branch buffers' input vias make up the difference.
+set top_origin [snap_site [expr {$x_centre - [lindex $fingers 5]}]]
+set top_x [expr {$top_origin + [lindex $fingers 5]}]
+set top_y $y_branch
+set x_trunk [expr {$top_origin + ($a_x0 + $a_x1) / 2.0}]
 set swire [tree_net htree_trunk]
 stack $swire $root_x $root_y Metal1 TopMetal1
 set length(trunk) [run $swire TopMetal1 $root_x $root_y $x_trunk $root_y]
 set length(trunk) [expr {$length(trunk) + [run $swire TopMetal1 $x_trunk $root_y $x_trunk $y_branch]}]
-lassign [tree_buffer htree_trunk_top R0 $x_trunk $y_branch 5] trunk_top top_x top_y
+set trunk_top [channel_buffer htree_trunk_top west $top_origin $branch_row]
 stack $swire $x_trunk $y_branch Metal1 TopMetal1
 
 # ----------------------------------------------------------------------------
 # Branches
 # ----------------------------------------------------------------------------
-# The branch buffers face each other (R0 west, MY east) so that both inputs
-# lie the same distance from the trunk top. Their output vias stand off the
-# branch point, towards the trunk, by the least distance (and output finger)
-# that keeps both buffers' vias clear of the TopMetal1 straps in their
-# channels, and a jog of that length joins each to its leaf line.
+# The branch buffers face each other so that both inputs lie the same
+# distance from the trunk top. Their output vias stand off the branch point,
+# towards the trunk, by the least number of sites (and output finger) that
+# keeps all four vias clear of the TopMetal1 straps in their channels. Each
+# path's length from the trunk top to its split point is then the split
+# distance less the via's reach from output to input, so the inputs shift
+# by the trunk top's offset from x_centre, in opposite directions.
 proc pad_free {x y} {
   return [tm1_free [expr {$x - 1.0}] [expr {$y - 1.0}] [expr {$x + 1.0}] [expr {$y + 1.0}]]
 }
+set offset [expr {$top_x - $x_centre}]
 set branch_finger ""
 foreach finger {0 1 2 3 4 5} {
-  for {set jog 0.0} {$jog < 10.0} {set jog [expr {$jog + 0.02}]} {
-    set offset [finger_offset $finger]
-    if {[pad_free [expr {$x_west + $jog}] $y_branch] && [pad_free [expr {$x_west + $jog + $offset}] $y_branch]
-        && [pad_free [expr {$x_east - $jog}] $y_branch] && [pad_free [expr {$x_east - $jog - $offset}] $y_branch]} {
+  lassign [input_reach $finger] reach_min reach_max
+  set reach [expr {($reach_min + $reach_max) / 2.0}]
+  set reach_west [expr {$reach + $offset}]
+  set reach_east [expr {$reach - $offset}]
+  if {min($reach_west, $reach_east) < $reach_min || max($reach_west, $reach_east) > $reach_max} {
+    continue
+  }
+  set output [lindex $fingers $finger]
+  set west_start [expr {$row_x + ceil(($x_west - $output - $row_x) / $site - 1e-6) * $site}]
+  set east_start [expr {$row_x + floor(($x_east - ($cell_width - $output) - $row_x) / $site + 1e-6) * $site}]
+  for {set step 0} {$step < 40} {incr step} {
+    set west_origin [expr {$west_start + $step * $site}]
+    set east_origin [expr {$east_start - $step * $site}]
+    set west_x [expr {$west_origin + $output}]
+    set east_x [expr {$east_origin + $cell_width - $output}]
+    set west_input [expr {$west_x + $reach_west}]
+    set east_input [expr {$east_x - $reach_east}]
+    if {[pad_free $west_x $y_branch] && [pad_free $west_input $y_branch]
+        && [pad_free $east_x $y_branch] && [pad_free $east_input $y_branch]} {
       set branch_finger $finger
       break
     }
@@ -334,13 +393,13 @@ foreach finger {0 1 2 3 4 5} {
 if {$branch_finger eq ""} {
   utl::error FLW 9507 "No room for the branch buffers' vias."
 }
+set west_y $y_branch
+set east_y $y_branch
 set branch [tree_net htree_branch]
 stack $branch $top_x $top_y Metal1 TopMetal2
 
-set west_input [expr {$x_west + $jog + [finger_offset $branch_finger]}]
-set east_input [expr {$x_east - $jog - [finger_offset $branch_finger]}]
-lassign [tree_buffer htree_branch_west R0 $west_input $y_branch $branch_finger] west west_x west_y
-lassign [tree_buffer htree_branch_east MY $east_input $y_branch $branch_finger] east east_x east_y
+set west [channel_buffer htree_branch_west west $west_origin $branch_row]
+set east [channel_buffer htree_branch_east east $east_origin $branch_row]
 set length(branch_west) [run $branch TopMetal2 $top_x $y_branch $west_input $y_branch]
 set length(branch_east) [run $branch TopMetal2 $top_x $y_branch $east_input $y_branch]
 
@@ -425,16 +484,20 @@ foreach side {west east} buffer_x [list $west_x $east_x] split_x [list $x_west $
 # from there the leaf runs as long as a lane leaf, down into the band and
 # east along a TopMetal2 gap to the tap buffer, which drives the band's own
 # tree.
-set y_depth [expr {$y_branch - $length(branch_west)}]
+set depth_row [channel_row [expr {$y_branch - $length(branch_west)}]]
+set y_depth [lindex $depth_row 2]
 set length(return) [run $branch TopMetal1 $top_x $y_branch $top_x $y_depth]
-lassign [tree_buffer htree_band_depth MY $top_x $y_depth 0] depth depth_x depth_y
+set depth_origin [snap_site [expr {$top_x - ($cell_width - ($a_x0 + $a_x1) / 2.0)}]]
+set depth [channel_buffer htree_band_depth east $depth_origin $depth_row]
+set depth_x [expr {$depth_origin + $cell_width - [lindex $fingers 0]}]
+set depth_y $y_depth
 stack $branch $top_x $y_depth Metal1 TopMetal1
 [$depth findITerm A] connect [$branch getNet]
 
 # Tap row: an R0 row whose A pins lie nearest the middle of a TopMetal2 gap
 # near the band's mid-height.
 set band_top 0
-foreach row [$block getRows] {
+foreach row $band_rows {
   set band_top [expr {max($band_top, [to_um [[$row getBBox] yMax]])}]
 }
 set target [expr {($row_y + $band_top) / 2.0}]
@@ -450,7 +513,7 @@ foreach low [lrange $gaps 0 end-1] high [lrange $gaps 1 end] {
   }
 }
 set tap_row ""
-foreach row [$block getRows] {
+foreach row $band_rows {
   if {[$row getOrient] ne "R0"} {
     continue
   }
@@ -462,10 +525,11 @@ foreach row [$block getRows] {
 }
 
 # The leaf's horizontal part makes up what the drop leaves of a lane
-# leaf's length. The tap buffer sits on the site grid, and the via moves
-# within its A pin to end the run exactly there.
+# leaf's length, and what the depth row's offset took from the return. The
+# tap buffer sits on the site grid, and the via moves within its A pin to
+# end the run exactly there.
 set lane_leaf $length(leaf_0)
-set tap_input [expr {$depth_x + $lane_leaf - ($y_depth - $tap_y)}]
+set tap_input [expr {$depth_x + $lane_leaf + $length(branch_west) - $length(return) - ($y_depth - $tap_y)}]
 set a [expr {($a_x0 + $a_x1) / 2.0}]
 set origin_x [expr {$row_x + round(($tap_input - $a - $row_x) / $site) * $site}]
 set tap [odb::dbInst_create $block $master htree_band_tap]
@@ -483,13 +547,13 @@ stack $swire $tap_input $tap_y Metal1 TopMetal2
 [$tap findITerm A] connect [$swire getNet]
 
 # ----------------------------------------------------------------------------
-# Supplies of the channel buffers
+# Channel row rails
 # ----------------------------------------------------------------------------
-# The channels have no rows, so each channel buffer's rails are joined to
-# the grid by hand: to a TopMetal1 strap of the same net where one crosses
-# the rail near the cell, otherwise by a TopMetal1 stub to the nearest
-# TopMetal2 strap of that net. A rail is drawn on past the cell's edge where
-# the via or stub lies outside it.
+# The grid was built before these rows existed, so each row's Metal1 rails
+# are drawn here and joined to the grid: to a TopMetal1 strap of the same
+# net where one crosses the rail near the row, otherwise by a TopMetal1 stub
+# to the nearest TopMetal2 strap of that net. A rail is drawn on past the
+# row's end where the via or stub lies outside it.
 set tm1_straps {}
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -502,12 +566,12 @@ foreach net_name {VDD VSS} {
   }
 }
 
-proc supply_buffer {inst} {
-  set box [$inst getBBox]
+proc join_row_rails {row} {
+  set box [$row getBBox]
   set x0 [to_um [$box xMin]]
   set x1 [to_um [$box xMax]]
   set y0 [to_um [$box yMin]]
-  set nets [expr {[$inst getOrient] in {MX R180} ? {VDD VSS} : {VSS VDD}}]
+  set nets [expr {[$row getOrient] eq "MX" ? {VDD VSS} : {VSS VDD}}]
   foreach net_name $nets rail_y [list $y0 [expr {$y0 + $::cell_height}]] {
     set swire [odb::dbSWire_create [$::block findNet $net_name] ROUTED]
     set done 0
@@ -549,14 +613,15 @@ proc supply_buffer {inst} {
       }
     }
     if {!$done} {
-      utl::error FLW 9501 "No room to join [$inst getName] to $net_name."
+      utl::error FLW 9501 "No room to join [$row getName] to $net_name."
     }
   }
 }
 
 foreach inst [list $trunk_top $west $east $depth] {
-  supply_buffer $inst
+  join_row_rails [dict get $channel_rows [$inst getName]]
 }
+
 
 # ----------------------------------------------------------------------------
 # Lengths

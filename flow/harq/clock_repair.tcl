@@ -163,3 +163,27 @@ repair_timing_helper -hold
 
 detailed_placement
 check_placement
+
+# ----------------------------------------------------------------------------
+# H-tree buffers
+# ----------------------------------------------------------------------------
+# The placement checker passes over fixed cells, so the tree's buffers are
+# checked as placed cells and fixed again.
+set tree_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match htree_* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    lappend tree_buffers $inst
+  }
+}
+if {[llength $tree_buffers] != 6} {
+  utl::error FLW 9517 "Found [llength $tree_buffers] fixed H-tree buffers, not 6."
+}
+foreach inst $tree_buffers {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $tree_buffers {
+  $inst setPlacementStatus FIRM
+}
+utl::info FLW 9518 "H-tree buffers on legal sites: [join [lmap inst $tree_buffers {$inst getName}] {, }]."
+

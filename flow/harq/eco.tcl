@@ -117,6 +117,9 @@ source $::env(HARQ_ROOT)/flow/lib/clock_balance.tcl
 set band_x0 1e9
 set band_x1 -1e9
 foreach row [$block getRows] {
+  if {[string match ROW_htree_* [$row getName]]} {
+    continue
+  }
   set box [$row getBBox]
   set band_x0 [expr {min($band_x0, [$box xMin])}]
   set band_x1 [expr {max($band_x1, [$box xMax])}]

@@ -23,6 +23,9 @@ foreach mterm [$master getMTerms] {
 }
 set band_top 0
 foreach row [$block getRows] {
+  if {[string match ROW_htree_* [$row getName]]} {
+    continue
+  }
   set band_top [expr {max($band_top, [[$row getBBox] yMax])}]
 }
 

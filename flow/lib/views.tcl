@@ -1,8 +1,8 @@
 # ============================================================================
-# views.tcl : lane abstract and one-corner timing view
+# views.tcl : block abstract and one-corner timing view
 # ============================================================================
 # Environment: VIEW_ODB, VIEW_SDC, VIEW_LIBS, VIEW_CORNER, VIEW_DIR,
-# PLATFORM_DIR, and VIEW_SPEF for a routed lane. One corner a session: with
+# PLATFORM_DIR, and VIEW_SPEF for a routed block. One corner a session: with
 # several loaded, every view would take the slow corner's clock-to-output.
 
 foreach lib $::env(VIEW_LIBS) {
@@ -32,13 +32,16 @@ if {$corner ne "typ"} {
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-# The bloated abstract covers every layer the block uses. Two holes are cut
-# so that the parent's clock can land: TopMetal1 holds only the supply
+# The bloated abstract covers every layer the block uses. In the lane's, two
+# holes are cut so that the parent's clock can land: TopMetal1 holds only the supply
 # straps, which stand in the abstract as pins, so its cover goes; and the
 # Metal5 cover leaves out exactly the clock pin's pad, which takes the
 # parent's via from above.
 set lef $::env(VIEW_DIR)/$name.lef
 write_abstract_lef -bloat_occupied_layers $lef
+if {$name ne "harq_lane"} {
+  exit 0
+}
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
