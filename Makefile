@@ -423,6 +423,7 @@ $(HANDOFF_DIR)/%.done: $(HANDOFF_DIR)/%.sha
 	  done; \
 	fi
 	if [ $* = harq ]; then \
+	  mkdir -p $(HANDOFF_DIR)/harq.views; \
 	  for corner in slow typ fast; do \
 	    case $$corner in \
 	      slow) libs="$(SLOW_LIBS.harq)" ;; \
