@@ -268,8 +268,8 @@ table, and ``runs/clock-trees.rst`` gives the runs.
        its buffer (14 Cnt.b in run top-s5).
      - high
      - Fixed. The delay cells are removed, and the lanes and band are
-       matched in the band's tree. The tree's channel buffers still stand
-       off the site grid on drawn rails, without rows in the channels.
+       matched in the band's tree. The channel buffers stand on rows of
+       their own (item 21).
      - Tap spread 0 ps on top-f10; DRC of the top's sign-off run top-s7:
        pass, nothing found.
    * - 16
@@ -302,9 +302,10 @@ table, and ``runs/clock-trees.rst`` gives the runs.
        data leaves by the east pins.
      - low
      - None needed. The easternmost band region holds 2 of 2,234 clock
-       sinks, but every stage of the read path closes with at least
+       sinks, but the band's stages of the read path close with at least
        0.58 ns at the slow corner, lane 3's response with 2.0 ns, so no
-       region keeps the readout registers under their lane.
+       region keeps the readout registers under their lane. The lane's own
+       stages close with at least 0.279 ns.
      - Flat read-path timing on top-f10 (``runs/clock-trees.rst``,
        section 7).
    * - 20
@@ -312,4 +313,16 @@ table, and ``runs/clock-trees.rst`` gives the runs.
      - medium
      - Fixed. About 1% of each level's cells are placed as tied spares in
        clusters after the scan chains.
-     - Runs lane-f10 (96 spares) and top-f10 (300 spares).
+     - Runs lane-f10 (96 spares in 16 clusters) and top-f10 (264 in 44),
+       listed by name and place in the hand-off views.
+   * - 21
+     - The H-tree's four channel buffers stood off the site grid on drawn
+       rails, since the channels have no rows, and the placement check
+       passes over fixed cells.
+     - medium
+     - Fixed. Each stands on a row of its own width on the core's row and
+       site grid, with the row's rails joined to the grid, and the tree
+       stage checks all six tree buffers as placed cells.
+     - The check flags the four buffers of top-f10 (DPL-0006); runs top-x3
+       and top-f12 pass it, and sign-off's placement and DRC checks pass on
+       top-r1 and top-s9.

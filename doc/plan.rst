@@ -557,9 +557,9 @@ and the two branch points, all in channels. Every lane leaf is
 own tree spans about 920 um rather than 1,830. A fifth leaf leaves the trunk
 top, returns south beside the trunk, and with a buffer at the same depth and a
 jog that makes it 2,653 um long, ends at the top logic's tap in the band.
-These lengths follow from the floorplan. As built (run top-f10), every tap
-is 2,647.38 um from the clock pin: 11.53 um to the root, 1,342.57 um of trunk,
-853.13 um of branch and about 440 um of leaf. All coordinates lie on the
+These lengths follow from the floorplan. As built (run top-f12), every tap
+is 2,647.38 um from the clock pin: 11.53 um to the root, 1,343.04 um of trunk,
+853.23 and 853.07 um of branch and about 440 um of leaf. All coordinates lie on the
 kit's 5 nm manufacturing grid. The tree wires are 2 um wide, below the 5 um
 at which TM2.bR applies, and the two TopMetal2 lines keep 5.7 um from each
 other and from the straps. Every tree buffer is a ``buf_16``, and the tree
@@ -567,6 +567,17 @@ holds no delay cell. The lane's clock pin is a 1.2 x 2.0 um Metal5 pad,
 narrower than the 1.4 um from which Metal5 asks for two cuts, and each leaf
 lands on it through two TopVia1 cuts of a via built from the kit's generate
 rule, cut out of the grid's TopMetal1 obstruction over the lane.
+
+The root and the band tap buffer stand in the band's rows. The channels
+have none, so each of the other four buffers gets a row of its own, exactly
+its width, on the core's row and site grid, and the tree script draws that
+row's Metal1 rails and joins them to a crossing TopMetal1 strap or, through a
+TopMetal1 stub, to the nearest TopMetal2 strap. The branch line moves to
+the A pins of the nearest row (by at most half a row), and the trunk-top
+buffer's output lies within half a site of the centre line, which the
+branch buffers' input vias make up within their A pins, so that every tap
+keeps the same length. The tree stage checks all six buffers with
+``check_placement`` and fails if one is illegal.
 
 The tree nets are drawn as special nets with wires and via stacks, which the
 router leaves alone. Once routing and repair are done,
@@ -597,7 +608,7 @@ The clock budgets are given in the following table. The plan figures were
 estimates made before the trees were built. As built, the lane's registers
 arrive 1.571 to 1.796 ns below its pin at the slow corner (run lane-f10),
 longer than the 1.3 ns planned, and the skew through the hierarchy reads
-0.447 ns at the slow corner (run top-f10).
+0.493 ns at the slow corner (run top-f12).
 
 ======================================  =======  ==============================
 Item                                    Limit    Plan
@@ -609,14 +620,15 @@ insertion, pin to register              5.1 ns   H-tree 0.9 ns + lane 1.3 ns
 skew through the hierarchy, 5% OCV      0.7 ns   0.25 + 0.20 = 0.45 ns
 ======================================  =======  ==============================
 
-Measured on the final databases of run top-f10 (flat, with each level's
-sign-off extraction and reconvergence pessimism removed), the spread at the
-lane taps is 0 ps at both corners, the insertion 2.534 ns at the slow
-corner, and the skew through the hierarchy 0.447 ns at the slow corner
-(0.193 ns fast). The lanes' clock sinks arrive at 1.849 to 2.388 ns (mean
-2.273 ns) and the band's at 2.007 to 2.534 ns (mean 2.393 ns), both ranges
-holding the gate clones' clock pins, which come about 0.3 ns before the
-registers behind them.
+Measured on the final databases of the release, run top-f12 (flat, with
+each level's sign-off extraction and reconvergence pessimism removed), the
+spread at the lane taps is 0 ps at both corners and 55 ps over all five
+taps at the slow corner, the insertion 2.540 ns at the slow corner, and the
+skew through the hierarchy 0.493 ns at the slow corner (0.229 ns fast). The
+lanes' registers arrive at 2.163 to 2.387 ns (mean 2.338 ns) and the band's
+at 2.262 to 2.540 ns (mean 2.411 ns), 72 ps apart in the mean; the gate
+clones' clock pins come about 0.3 ns before the registers behind them
+(Clock Report, section 3).
 
 Skew is budgeted as the raw spread of arrivals plus 10% of the clock latency
 that two registers do not share, because a 5% late derate on one path and a 5%
@@ -779,10 +791,11 @@ flat timing checks the crossings between H-tree branches against 5% OCV. The
 ring ports of the lane take 40% of the ring period and all lane ports take 40%
 of the shift period, as at the block. The lane's sign-off configuration holds
 these budgets: 4.0 ns in and 4.0 ns out on ``clk``, and 40% of the ring period
-on the ring ports and the ring chain. Flat timing of run top-f10 across both
-levels reads setup +0.159 ns (slow) and hold +0.096 ns (fast) in both modes,
+on the ring ports and the ring chain. Flat timing of run top-f12 across both
+levels reads setup +0.159 ns (slow) and hold +0.089 ns (fast) in both modes,
 so the budgets stand. They were not derived again from flat timing after the
-trees were rebuilt.
+trees were rebuilt; the Top-Level Timing report, section 5, gives how much
+of each the top takes (``rs_*`` 124% of its 4.0 ns outside lane 3).
 
 13.5 Hold Across the Boundary
 -----------------------------
@@ -896,15 +909,16 @@ cell counts, FIFO depth          counted at the first synthesis, depth 16 kept
                                  (section 3.1)
 throughput figures               from the throughput model and the workload
                                  run (section 14)
-top setup                        +0.323 ns slow, +0.096 ns hold fast at
-                                 sign-off (run top-s7)
+top setup                        +0.166 ns slow, +0.089 ns hold fast at
+                                 sign-off (release run top-r1)
 lane outline                     1:2.23, not about 1:1.2 (pending row
                                  lane_outline)
 lane insertion                   1.75 ns at the slow corner, where about 1 ns
                                  would serve its size; the tree stage's
                                  estimate of the strip trunk asked for root
                                  buffers that routing did not need
-H-tree buffers off the rows      the channel buffers stand off the site grid
-                                 on drawn rails; there are no rows in the
-                                 channels
+H-tree buffer rows               the four channel buffers stand on rows of
+                                 their own width, whose rails the tree script
+                                 draws, since the grid is built before the
+                                 tree's places are known
 ===============================  ==============================================

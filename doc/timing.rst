@@ -1,0 +1,217 @@
+..
+   ============================================================================
+   timing.rst : top-level timing report, flat across both levels
+   ============================================================================
+
+============================
+Dessau-HARQ Top-Level Timing
+============================
+
+Dessau-HARQ runs on ``clk`` at 122.88 MHz (8.138 ns), with the register ring
+on ``ring_clk`` at 30.72 MHz, and is timed in two modes, ``func`` and
+``shift``. The top level ``harq`` holds the top logic in a band along the
+south edge and four instances of the hardened lane ``harq_lane`` in a row
+along the north edge. Each level is signed off alone against its own
+constraints, and the lane sees the top only through the budgets set at its
+ports. This report times the two levels together, as one flat design, and
+gives the block's worst paths, the read path stage by stage, the hold margin
+of the traffic between the lanes and the band, and the lane's port budgets
+as flat timing uses them.
+
+Every figure below names its run. The tables are written by
+``make timing_report`` into a generated file and included here, so that a
+new build gives a new report without edits to this text. The readings in the
+paragraphs after the tables are those of the run they name.
+
+
+1 Analysis
+==========
+
+Both final netlists are read flat in ``sta``, the top's with the sign-off
+extraction of the top and each lane instance with the sign-off extraction of
+the lane, read under its instance. The netlists and the parasitics are the
+ones that the sign-off runs wrote from the final databases, and the report
+fails when the sign-off's copy of a database differs from the database.
+Each mode and corner is timed in a session of its own, with the block's own
+constraints of that mode. The corners are given in the following table.
+
+======  ====================  ====================  ====================  ===============
+Corner  Standard cells        SRAM                  Extraction            Checks reported
+======  ====================  ====================  ====================  ===============
+slow    ``slow_1p08V_125C``   ``slow_1p08V_125C``   ``slow_1p08V_125C``   setup and hold
+fast    ``fast_1p32V_m40C``   ``fast_1p32V_m55C``   ``fast_1p32V_m40C``   hold
+======  ====================  ====================  ====================  ===============
+
+The constraints put a 5% early and late derate on cell and net delay, 0.25 ns
+of setup and 0.05 ns of hold uncertainty on both clocks, and propagated
+clocks through the H-tree and both levels' trees. Reconvergence pessimism is
+removed. In ``shift`` mode ``scan_en`` and ``scan_mode`` are held high, every
+reset synchronizer passes its pin straight through, and both clocks run at
+40 ns. The timer still checks the functional data pins of the scan flops in
+that mode, so the functional classes have shift figures too.
+
+The lane's budgets are read from the lane's own constraints of each mode,
+linked on the lane alone, as the timer resolves them. The inputs and run
+names are make variables, given in the following table with their values for
+the signed-off databases, so that the report can be made for another build.
+
+=========================  ====================================================
+Variable                   Value for run top-f12
+=========================  ====================================================
+``TIMING_TOP_ODB``         ``build/harq/final.odb``
+``TIMING_LANE_ODB``        ``build/harq_lane/final.odb``
+``TIMING_TOP_SIGNOFF``     ``build/signoff/harq_release`` (netlist and
+                           extraction of the release run)
+``TIMING_LANE_SIGNOFF``    ``build/signoff/harq_lane``
+``TIMING_CONSTRAINTS``     ``constraints`` (both levels' SDC of each mode)
+``TIMING_LIBS.slow``       ``SLOW_LIBS.harq_lane`` of the Makefile
+``TIMING_LIBS.fast``       ``FAST_LIBS.harq_lane`` of the Makefile
+``TIMING_REPORT_DIR``      ``build/reports/timing`` (session logs, data, CSV)
+``TIMING_TABLES``          ``doc/timing_tables.rst``
+``TOP_RUN_NAME``           ``top-f12``
+``LANE_RUN_NAME``          ``lane-f12``
+``TOP_SIGNOFF_RUN_NAME``   ``top-r1``
+``LANE_SIGNOFF_RUN_NAME``  ``lane-s12``
+=========================  ====================================================
+
+
+2 Worst Paths by Class
+======================
+
+The classes are sets of paths through the block's ports, the lanes' ports
+and the reset logic. They are defined in the following table.
+
+=================================  ================================================
+Class                              Paths
+=================================  ================================================
+``dm_*`` inputs                    from the demapper input pins
+``dm_ready``                       to the pin
+link, lane to band                 through the lanes' output link pins
+                                   (``cl_done``, ``xb_credit``, ``xb_fence_done``,
+                                   ``rs_*``)
+link, band to lane                 through the lanes' input link pins (``cl_*``,
+                                   ``xb_*``, ``rq_*``)
+``rd_req_*`` inputs                from the request pins
+``rd_resp_*``, ``rd_req_ready``    to the response and ready pins
+``done_*``                         to the done pins
+``ring_in_*``, ``ring_out_*``      from and to the block's ring pins
+ring, stop to stop                 through the lanes' ring pins
+``scan_in*``, ``scan_out*``        from and to the scan pins
+scan chains                        from any register to a scan input (SCD)
+``rst_n``, ``ring_rst_n``          from the reset pins
+synchronizer outputs               from the last stage of every reset
+                                   synchronizer, at both levels
+recovery and removal               every recovery and removal check
+=================================  ================================================
+
+.. include:: timing_tables.rst
+   :start-after: .. begin classes
+   :end-before: .. end classes
+
+On run top-f12 the least setup margin is on the ``rd_req_*`` inputs, which
+close with 0.32 ns after their 3.3 ns budget. The least hold margin is a
+scan chain step inside the band (+0.089 ns at the fast corner), the figure
+that flat timing reports for the whole block. The ``scan_in*`` pins have
+0.41 ns of setup in ``func`` mode, where the test
+pins take the 3.3 ns budget of the core inputs, and the chains that start in
+a lane carry the pin's arrival across the band to the lane's first flop.
+
+
+3 Read Path
+===========
+
+A read request is accepted at edge e, issued to all four lanes at once, read
+from one SRAM in each lane and steered back to the pin registers, and its
+response is on the pins in the cycle after edge e+5, against a limit of
+7 cycles. The stages are those of the readout pipeline (Specification,
+section 6). A request that waits in the request buffer issues from it
+at a later edge, and its stage is timed from the buffer's registers.
+
+.. include:: timing_tables.rst
+   :start-after: .. begin read path
+   :end-before: .. end read path
+
+On run top-f12 the stages in the band and on the link keep at least
+0.32 ns (the ``rd_req_*`` inputs), and lane 3's response, which leaves the
+lane at the east end of the row, keeps 1.98 ns. The lanes' own stages keep less: the request registers to
+the SRAM's port B enable (+0.28 ns), the SRAM read to the DOUT registers
+(+0.57 ns) and the DOUT select into the output registers (+0.44 ns). These
+are paths inside the lane, the same in all four instances, and they read
+within 0.01 ns of the lane's own sign-off (run lane-s12). Every stage closes
+within its cycle, so the latency stays at 5 cycles and the 2 spare cycles of
+the 7 are unused.
+
+
+4 Hold Across the H-tree Branches
+=================================
+
+The lanes take their clock from the H-tree's west and east branches and the
+band from its own leaf through the band tree, so a path between a lane and
+the band shares only the root and trunk of the tree. The derate on the
+unshared part of both clock paths comes off every such path's hold margin.
+The lanes' link inputs were repaired by the lane against its own minimum
+input delay of 0 ns, and the band's link registers against the lane's timing
+views.
+
+.. include:: timing_tables.rst
+   :start-after: .. begin hold
+   :end-before: .. end hold
+
+On run top-f12 every link path holds with at least 0.28 ns at the fast
+corner. The clock derate takes 0.08 ns of each path's margin at the fast
+corner and 0.19 ns at the slow one, which is 5% of the launch and capture
+clock latencies below the trunk. Repair names its hold cells ``hold<n>``,
+and every one in both netlists is an ``sg13g2_dlygate4sd3_1``. The 240 hold
+cells behind the lanes' link input pins (60 in each lane) were placed by the
+lane's repair. Flat timing would keep the same paths positive without them,
+by an estimated 0.12 ns at the fast corner, because the link data reaches
+the lane pins at least 0.15 ns after the lane's early mean clock (section
+5), where the lane's minimum input delay of 0 ns puts it at that clock.
+
+
+5 Lane Port Budgets
+===================
+
+The lane's constraints budget each link port 4.0 ns outside the lane, each
+ring port and the ring chain 40% of the ring period, and every port 16 ns in
+``shift`` mode, all measured from the mean clock arrival at the lane's
+registers, with a minimum delay of 0 ns. Flat timing shows how much of each
+budget the top really takes.
+
+.. include:: timing_tables.rst
+   :start-after: .. begin budgets
+   :end-before: .. end budgets
+
+On run top-f12 the link inputs arrive within 1.5 ns of the lane's clock (at
+most 35% of their budget) and ``rst_n`` within 1.6 ns, since the band's link
+registers and the reset pipeline sit below the lane pins. The response
+outputs ``rs_*`` take up to 5.0 ns outside lane 3, 124% of their budget,
+because the response of each lane crosses the band to the pin registers of
+every group. They close because the lane launches them from output registers
+beside its pins, and lane 3's response keeps 1.98 ns (section 3). Each lane's
+``scan_in[0]`` comes straight from the block's ``scan_in`` pin of its chain,
+and lane 3's ``scan_out[1]`` goes straight to ``scan_out[4]``. They take the
+block's own test-pin budget (3.3 ns on the core chains and 13.02 ns on the
+ring chain) plus the wire across the band from the scan pins on the west
+edge, so lanes 2 and 3 exceed the lane's budget on ``scan_in[0]`` and lane 3
+on ``scan_out[1]``. In ``shift`` mode the reset synchronizers are bypassed
+and the lanes' reset pins see the block's reset pins directly, with their 16
+ns budget. The lane's ``xb_*`` and ``scan_out[0]`` outputs see a minimum
+external delay a little below the lane's 0 ns (-0.001 and -0.036 ns at the
+slow corner), so the lane's own hold check at those pins is optimistic by
+up to 36 ps. Flat hold on those paths passes with at least 0.28 ns (link)
+and 0.089 ns (scan). The budgets were not derived again from these figures,
+and the lane was built and signed off against the ones in its constraints.
+
+
+6 Limits
+========
+
+The analysis covers the slow and fast corners only, with one extraction a
+corner, and no crosstalk. An input's flat arrival is taken at the first cell
+behind the lane pin, so it includes the short wire from the pin to that
+cell, which the lane's constraints model with a driving buffer instead. The
+slack that a path would keep without its hold cells leaves out the change of
+load on the driving cell. The worst path of each class and stage is the
+worst path to each endpoint, so a class reports its endpoints, not every
+path to them.
