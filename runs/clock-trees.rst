@@ -126,8 +126,11 @@ buffer ahead of each region root::
     [INFO FLW-9533] Band region 3: registers at 2.235 ns, 1 buffers at the root for 2.349 ns.
     [INFO FLW-9533] Band region 7: registers at 2.295 ns, 1 buffers at the root for 2.349 ns.
 
-The lane taps arrive at 0.634 ns (slow) and 0.264 ns (fast), all four alike,
-and the band tap 53 ps earlier at the slow corner.
+On the flow's extraction at the repair stage (``flow/harq/timing.tcl``) the
+lane taps arrive at 0.634 ns (slow) and 0.264 ns (fast), all four alike, and
+the band tap 53 ps earlier at the slow corner. With the sign-off extraction
+(``clock_checks``) they read 0.712 ns and 0.289 ns, the band tap 60 ps
+earlier at the slow corner.
 
 The following table gives the clock sinks of each level, flat, on top-f10
 with each level's sign-off extraction (late arrival at register, gate clone
@@ -157,7 +160,9 @@ top lands on it through ``flow/harq/landing.tcl``.
 ``flow/lib/spares.tcl`` places clusters of six spares (NAND2, NOR2, two
 inverters, MUX2 and a scan flop, inputs on a tie-low and a tie-high) on a
 grid over the rows after the scan chains are stitched: 16 clusters (96
-cells, 0.98%) in the lane and 50 (300 cells, 0.98%) in the band.
+cells, 1.09% of the 8,785 placed cells) in the lane and 44 (264 cells, 0.98%
+of 26,812) in the band, each cluster with one tie-low and one tie-high
+cell.
 
 6 Own Checks and Sign-off
 -------------------------
@@ -238,4 +243,68 @@ lane 3 ``rs_*`` to band +2.016    u_lane3 rs_data[12] to group_data[12] of group
 
 Lane 3's response, which leaves by the east pins, has the least margin of
 the four (2.0 ns), so no region was set to keep the readout registers under
-their lane.
+their lane. Inside the lanes the read path's own stages have less margin:
++0.279 ns from the request registers to the SRAM's port B enable, +0.566 ns
+from the SRAM read to the DOUT registers and +0.442 ns from the DOUT select
+to the lane's output registers (``doc/timing.rst``, run top-f10).
+
+
+8 Channel Rows and the Release Runs
+-----------------------------------
+
+The four H-tree buffers in the channels (trunk top, both branches and the
+band depth) stood off the site grid on drawn rails, and the placement check
+passes over fixed cells, so nothing held them. Each now stands on a row of
+its own width on the core's row and site grid (``ROW_htree_*``), the rows
+alternating R0 and MX with the core's. The branch line moved to the A pins
+of the nearest row, 0.33 um up, and the depth buffer to its row, 0.82 um
+down, which the band leaf makes up; the trunk top's output lies within half
+a site of the centre line, which the branch buffers' input vias take up, so
+every tap stays 2,647.38 um from the pin::
+
+    [INFO FLW-9502] H-tree: pin to root 11.53 um, trunk 1343.04 um, branches 853.23 and 853.07 um, return 854.28 um.
+    [INFO FLW-9518] H-tree buffers on legal sites: htree_trunk_top, htree_branch_west, htree_root, htree_branch_east, htree_band_depth, htree_band_tap.
+
+The tree stage sets the six tree buffers to placed, runs
+``check_placement`` and fixes them again. On top-f10 the same check fails
+on the four channel buffers (DPL-0006, site aligned check failed). The band
+scripts and the repair stages skip the new rows when they look for the
+band's extent.
+
+Run top-x3 took top-f10's placement through the new tree stage to a repaired
+layout (setup +0.194 ns, hold +0.070 ns on the flow's extraction), and its
+sign-off run without DRC and the bench (top-x3s) passed placement, grid,
+routing, LVS, IR and slack; its goals wanted the bench figures. Its DRC alone (top-x3d), with the
+kit's extra rules, found nothing on the new layout in 9,981 s.
+
+The lane's clock report had counted the SDC's driving cell into every
+arrival (0.17 ns at the slow corner), so the band was balanced to
+1.716 ns below the lane pin where the lane's registers sit at 1.546 ns. The
+report now leaves the driver out, as the timing views do, and the band's
+registers come 72 ps after the lanes' in the mean at the slow corner and
+42 ps at the fast one (run top-f12, ``doc/clock.rst``), against 120 ps on
+top-f10.
+
+The release databases come from ``make -j2 signoff`` on commit ``89c0f1f``
+(runs lane-f12 and top-f12), which passed the lane (lane-s12) and stopped in
+``make handoff`` before the top's run. The sign-off of the top on commit
+``0f64afa`` (run top-s9) and the release runs (lane-r1, top-r1) are recorded
+in ``doc/release.rst``. The release run of the top ends::
+
+    PASS  lvs          10 of 10 items passed, 1030 s
+    PASS  drc          3 of 3 items passed, 1234 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS harq: 32 passed; not applicable: frozen, faults
+
+A whole ``make -j2 signoff`` from a clean checkout of ``1b91d43`` (runs
+lane-f11, top-f11, lane-s11 and top-s8) rebuilt top-f10 exactly: the same
+repaired figures (+0.315 ns, +0.070 ns) and lane figures. Its sign-off
+runs end SIGNOFF PASS harq_lane (lane-s11, 30 passed) and SIGNOFF PASS harq
+(top-s8, 32 passed, DRC in 10,560 s) with top-s7's figures (setup +0.323 ns,
+hold +0.096 ns, 92.27 mW), the own checks pass, and the whole command ended
+with status 0 after 4 h 25 min::
+
+    PASS  drc          3 of 3 items passed, 10560 s
+    SIGNOFF PASS harq: 32 passed; not applicable: frozen, faults

@@ -100,6 +100,20 @@ top-g10  12-25 19:44 harq      grt      +0.279 0.00   +0.101  n/a      0        
 top-f10  12-25 20:26 harq      repaired +0.315 0.00   +0.070  0        0        n/a    84%  2c20b6e
 top-s6   12-25 20:31 harq      signoff  +0.323 0.00   +0.096  n/a      n/a      n/a    84%  2c20b6e
 top-s7   12-25 22:40 harq      signoff  +0.323 0.00   +0.096  0        n/a      36,637 86%  2c20b6e
+lane-f11 12-25 23:35 harq_lane repaired +0.350 n/a    +0.110  0        0        n/a    52%  1b91d43
+lane-s11 12-26 00:07 harq_lane signoff  +0.151 0.00   +0.111  0        n/a      n/a    52%  1b91d43
+top-f11  12-26 00:39 harq      repaired +0.315 0.00   +0.070  0        0        n/a    84%  1b91d43
+top-s8   12-26 03:40 harq      signoff  +0.323 0.00   +0.096  0        n/a      36,637 86%  1b91d43
+top-x3   12-26 00:30 harq      repaired +0.194 0.00   +0.070  0        0        n/a    84%  89c0f1f
+top-x3s  12-26 00:48 harq      signoff  +0.194 0.00   +0.088  n/a      n/a      36,653 86%  89c0f1f
+top-x3d  12-26 03:37 harq      drc      n/a    n/a    n/a     0        n/a      n/a    n/a  89c0f1f
+lane-f12 12-26 00:39 harq_lane repaired +0.350 n/a    +0.110  0        0        n/a    52%  89c0f1f
+lane-s12 12-26 01:05 harq_lane signoff  +0.151 0.00   +0.111  0        n/a      n/a    52%  89c0f1f
+lane-r1  12-26 01:14 harq_lane release  +0.151 0.00   +0.111  0        n/a      n/a    52%  89c0f1f
+top-c12  12-26 00:50 harq      cts      -0.012 -0.02  +0.063  n/a      n/a      35,138 84%  89c0f1f
+top-g12  12-26 00:55 harq      grt      +0.279 0.00   +0.101  n/a      0        35,740 84%  89c0f1f
+top-f12  12-26 01:43 harq      repaired +0.144 0.00   +0.089  0        0        n/a    84%  89c0f1f
+top-r1   12-26 02:16 harq      release  +0.166 0.00   +0.089  0        n/a      36,625 86%  89c0f1f
 ======== =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
@@ -128,6 +142,15 @@ the bench, coverage and mutants. Runs
 top-c7 to top-f6 and lane-s6 are the build and lane sign-off of one
 ``make -j2 signoff`` at commit 5bc2a33. Run lane-s4 was made with ``--record`` and wrote
 ``runs/signoff.csv``, the figures that later sign-off runs are held to.
+Runs lane-f11 to top-s8 are one ``make -j2 signoff`` from a clean checkout
+of commit 1b91d43, and runs lane-f12 to top-f12 one from a clean checkout
+of 89c0f1f, which stopped in ``make handoff`` before the top's sign-off run;
+top-s9 is the top's sign-off run of ``make -j2 signoff -o signoff_lane`` in
+the same clone brought to 0f64afa, and lane-r1 and top-r1 are the release
+runs (``signoff run --release``) on those databases (``doc/release.rst``).
+Run top-x3 took top-f10's placement through the tree stage with the
+H-tree's channel rows, and top-x3s and top-x3d are its sign-off runs
+without DRC and with DRC only.
 
 2 Run Records
 -------------
@@ -153,4 +176,9 @@ Record                       Decision
                              rehearsal and the first whole sign-off run of
                              the top (top-s5), own checks on the final
                              databases
+``clock-trees.rst``          causes of the skew through the hierarchy, the
+                             rebuilt lane and band trees, spares, channel
+                             rows of the H-tree and the release runs
+``lane-outline.rst``         four lanes at 1:1.2 in one row, two by two and
+                             as built, from the floorplan in query mode
 ============================ ================================================
