@@ -19,10 +19,9 @@ before the top's sign-off run, because the folder for the top's timing
 views was not made. Commit ``0f64afa`` makes the folder and adds the report
 generators; it changes no input of a flow stage, so every stamp stayed
 unchanged. The same clone was brought to ``0f64afa``, and
-``make -j2 signoff -o signoff_lane`` wrote the hand-off views and started
-the top's sign-off run on the unchanged databases, taking the lane's
-sign-off run of the first pass as it stood. The own checks were run with
-``make own_checks`` on the same databases and extraction.
+``make -j2 signoff -o signoff_lane`` wrote the hand-off views, ran the
+top's sign-off run and the own checks on the unchanged databases, taking
+the lane's sign-off run of the first pass as it stood.
 
 A whole ``make -j2 signoff`` from a clean checkout of commit ``1b91d43``,
 the commit before the H-tree's channel rows, ended SIGNOFF PASS at both
@@ -41,8 +40,8 @@ and files, in their own output folders.
 Run        Level      Command                                 Verdict
 =========  =========  ======================================  ===============================
 lane-s12   harq_lane  ``make -j2 signoff`` on 89c0f1f         SIGNOFF PASS, 30 passed
-top-s9     harq       ``make -j2 signoff -o signoff_lane``    28 passed, DRC running at the
-                      on 0f64afa                              time of this note
+top-s9     harq       ``make -j2 signoff -o signoff_lane``    SIGNOFF PASS, 32 passed
+                      on 0f64afa
 lane-r1    harq_lane  ``signoff run --release``               SIGNOFF PASS, 30 passed
 top-r1     harq       ``signoff run --release``               SIGNOFF PASS, 32 passed
 =========  =========  ======================================  ===============================
@@ -51,10 +50,9 @@ Neither release run leaves anything open. At the top, frozen and faults have
 nothing to judge (the configuration freezes nothing and plants no fault).
 The release runs' DRC did not run the kit's extra rules, which sign-off
 leaves out of a release of over 10,000 cells, and did not check density. The
-decks of run top-s9, which run the extra rules, had not ended when this note
-was written. The same decks found nothing on the layout of run top-x3, which
-has the same channel rows (9,981 s), nor on the layout of run top-f11 (run
-top-s8, 10,560 s). Sign-off's mutation check passes at both levels.
+decks of run top-s9 ran the extra rules too and found nothing (8,813 s), as
+on the layouts of runs top-x3 (9,981 s) and top-f11 (top-s8, 10,560 s). The
+figures of top-s9 and top-r1 are equal. Sign-off's mutation check passes at both levels.
 Its survivors were read one by one, each with the reason that no port-level
 test reaches it (``runs/bench-mutants.rst``, section 4).
 
@@ -76,8 +74,8 @@ static IR drop, top and lane         0.44%, 0.043%           top-r1,
 placed cells and utilization         36,625 at 85.7%         top-r1
 ===================================  ======================  ===========
 
-Every own check passes on top-f12 and lane-f12 (``make own_checks`` in the
-release clone): the four-state reset check, scan shift of the 2 lane
+Every own check passes on top-f12 and lane-f12 in the release's
+``make -j2 signoff``: the four-state reset check, scan shift of the 2 lane
 and 8 block chains, hold cells (lane 2.12%, top 0.27%), TM2.bR, the clock
 checks at both corners and modes, flat timing, floorplan and scan targets,
 and the landing on the lane clock pins.

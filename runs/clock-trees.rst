@@ -288,8 +288,9 @@ top-f10.
 The release databases come from ``make -j2 signoff`` on commit ``89c0f1f``
 (runs lane-f12 and top-f12), which passed the lane (lane-s12) and stopped in
 ``make handoff`` before the top's run. The sign-off of the top on commit
-``0f64afa`` (run top-s9) and the release runs (lane-r1, top-r1) are recorded
-in ``doc/release.rst``. The release run of the top ends::
+``0f64afa`` (run top-s9, SIGNOFF PASS harq, 32 passed, DRC with the extra
+rules in 8,813 s) and the release runs (lane-r1, top-r1) are recorded in
+``doc/release.rst``. The release run of the top ends::
 
     PASS  lvs          10 of 10 items passed, 1030 s
     PASS  drc          3 of 3 items passed, 1234 s

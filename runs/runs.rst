@@ -114,6 +114,7 @@ top-c12  12-26 00:50 harq      cts      -0.012 -0.02  +0.063  n/a      n/a      
 top-g12  12-26 00:55 harq      grt      +0.279 0.00   +0.101  n/a      0        35,740 84%  89c0f1f
 top-f12  12-26 01:43 harq      repaired +0.144 0.00   +0.089  0        0        n/a    84%  89c0f1f
 top-r1   12-26 02:16 harq      release  +0.166 0.00   +0.089  0        n/a      36,625 86%  89c0f1f
+top-s9   12-26 04:25 harq      signoff  +0.166 0.00   +0.089  0        n/a      36,625 86%  0f64afa
 ======== =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic

@@ -24,12 +24,10 @@ levels (runs lane-f12 and top-f12) and passed the lane's sign-off run
 (lane-s12, SIGNOFF PASS harq_lane, 30 checks passed), then stopped in
 `make handoff` at a folder it did not make. Commit `0f64afa` makes it and
 changes no input of a flow stage; in the same clone brought to it,
-`make -j2 signoff -o signoff_lane` wrote the hand-off views and started
-the top's sign-off run (top-s9), which had passed 28 checks and was still in
-the DRC deck's extra rules when this commit was made (the layout of run
-top-x3, with the same channel rows, passed them in 2 h 46 min). The own
-checks, run with `make own_checks` on the same databases and extraction,
-all pass. The
+`make -j2 signoff -o signoff_lane` wrote the hand-off views, ran the top's
+sign-off run (top-s9, SIGNOFF PASS harq, 32 checks passed, DRC among them in
+2 h 27 min) and the own checks, which all pass. Run top-s9's figures equal
+those of the release run top-r1 and the table below. The
 release bars (`signoff run --release`) pass at both levels on the same
 databases (lane-r1, 30 passed; top-r1, 32 passed, DRC among them). A whole
 `make -j2 signoff` from a clean checkout of commit `1b91d43`, the commit
