@@ -47,29 +47,19 @@ set_load 0.010 [all_outputs]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# Every link signal is registered on both sides of the lane edge. The top's
-# flop, its driver and the wire to the lane pin take about half the period
-# (4.0 ns), which leaves the lane 3.9 ns from pin to register after
-# uncertainty; outputs get the same split the other way.
+# The budgets follow flat timing of the block, one figure for each port group,
+# and lie in a generated file beside this one. ORFS reads a copy of this file
+# from its results folder, hence the second place.
 source /opt/signoff/sdc.tcl
 
 set core [at_mean_arrival clk]
-set core_inputs [get_ports {rst_n cl_valid cl_base* cl_words* cl_last_mask* xb_valid xb_row* xb_macro* xb_byte* xb_llr* xb_fence
-                            rq_* scan_en scan_mode scan_in[0]}]
-set core_outputs [get_ports {cl_done xb_credit xb_fence_done rs_* scan_out[0]}]
-set_input_delay  {*}$core -max 4.0 $core_inputs
-set_input_delay  {*}$core -min 0.0 $core_inputs
-set_output_delay {*}$core -max 4.0 $core_outputs
-set_output_delay {*}$core -min 0.0 $core_outputs
-
-# Ring ports and the ring scan chain: 40% of the ring period.
 set ring [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_rst_n ring_in_* scan_in[1]}]
-set ring_outputs [get_ports {ring_out_* scan_out[1]}]
-set_input_delay  {*}$ring -max 13.021 $ring_inputs
-set_input_delay  {*}$ring -min 0.0    $ring_inputs
-set_output_delay {*}$ring -max 13.021 $ring_outputs
-set_output_delay {*}$ring -min 0.0    $ring_outputs
+set port_budget_mode func
+set port_budgets [file join [file dirname [file normalize [info script]]] harq_lane.budgets.sdc]
+if {![file exists $port_budgets] && [info exists ::env(HARQ_ROOT)]} {
+  set port_budgets [file join $::env(HARQ_ROOT) constraints harq_lane.budgets.sdc]
+}
+source $port_budgets
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

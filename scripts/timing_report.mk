@@ -76,4 +76,5 @@ timing_report:
 	[ $$status -eq 0 ] || exit 1; \
 	$(TIMING_PYTHON) scripts/timing_report.py --data $(TIMING_REPORT_DIR) --tables $(TIMING_TABLES) \
 	  --top-run $(TOP_RUN_NAME) --lane-run $(LANE_RUN_NAME) \
-	  --top-signoff-run $(TOP_SIGNOFF_RUN_NAME) --lane-signoff-run $(LANE_SIGNOFF_RUN_NAME)
+	  --top-signoff-run $(TOP_SIGNOFF_RUN_NAME) --lane-signoff-run $(LANE_SIGNOFF_RUN_NAME) && \
+	$(TIMING_PYTHON) scripts/port_budgets.py --check $(TIMING_REPORT_DIR)/lane_budgets.csv
