@@ -238,7 +238,7 @@ INPUTS.harq.grt = build/harq/cts.odb flow/harq/config.mk flow/harq/global_route.
                   flow/lib/fastroute.tcl
 
 INPUTS.harq.route = build/harq/grt.odb flow/harq/config.mk
-INPUTS.harq.eco   = build/harq/routed.odb flow/harq/eco.tcl flow/harq/htree_loads.tcl flow/lib/extract_corners.tcl \
+INPUTS.harq.eco   = build/harq/routed.odb flow/harq/eco.tcl flow/harq/eco_sizing.tcl flow/harq/htree_loads.tcl flow/lib/extract_corners.tcl \
                     flow/lib/rebuffer_chains.tcl flow/lib/clock_balance.tcl flow/lib/clone_gates.tcl \
                     build/harq_lane/views/harq_lane_clock.rpt \
                     constraints/harq.func.sdc
@@ -285,20 +285,26 @@ build/harq/routed.odb: build/harq/route.sha
 	$(call orfs,harq) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-# Repair on extracted parasitics, then only the touched nets routed again;
-# the stage's timing comes from a second extraction of its result.
+# Repair on extracted parasitics, then only the touched nets routed again,
+# then sizing alone on a second extraction, which sees the wires of the
+# buffers that the repair added; the stage's timing comes from a third.
 top_extract = EXTRACT_ODB=$(CURDIR)/$(1) EXTRACT_SLOW_SPEF=$(CURDIR)/$(2)_slow.spef \
 	  EXTRACT_FAST_SPEF=$(CURDIR)/$(2)_fast.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -exit flow/lib/extract_corners.tcl
 
-build/harq/eco.odb: build/harq/eco.sha
-	$(call top_extract,build/harq/routed.odb,build/harq/routed) > build/harq/extract.log 2>&1
-	ECO_IN=$(CURDIR)/build/harq/routed.odb ECO_SLOW_SPEF=$(CURDIR)/build/harq/routed_slow.spef \
-	  ECO_FAST_SPEF=$(CURDIR)/build/harq/routed_fast.spef ECO_OUT=$(CURDIR)/$@ \
+top_eco = ECO_IN=$(CURDIR)/$(1) ECO_SLOW_SPEF=$(CURDIR)/$(2)_slow.spef \
+	  ECO_FAST_SPEF=$(CURDIR)/$(2)_fast.spef ECO_OUT=$(CURDIR)/$(3) \
 	  ECO_SDC=$(CURDIR)/constraints/harq.func.sdc ECO_SLOW_LIBS="$(SLOW_LIBS.harq)" \
 	  ECO_FAST_LIBS="$(FAST_LIBS.harq)" HARQ_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES.harq) \
-	  LANE_VIEWS=$(CURDIR)/build/harq_lane/views openroad -no_init -exit flow/harq/eco.tcl > build/harq/eco.log 2>&1 || \
-	  { tail -20 build/harq/eco.log; exit 1; }
+	  LANE_VIEWS=$(CURDIR)/build/harq_lane/views openroad -no_init -exit flow/harq/$(4).tcl > build/harq/$(4).log 2>&1 || \
+	  { tail -20 build/harq/$(4).log; exit 1; }
+
+build/harq/eco.odb: build/harq/eco.sha
+	$(call top_extract,build/harq/routed.odb,build/harq/routed) > build/harq/extract.log 2>&1
+	$(call top_eco,build/harq/routed.odb,build/harq/routed,build/harq/eco_repair.odb,eco)
+	$(call top_extract,build/harq/eco_repair.odb,build/harq/eco_repair) >> build/harq/extract.log 2>&1
+	$(call top_eco,build/harq/eco_repair.odb,build/harq/eco_repair,$@,eco_sizing)
+	grep -E "FLW-955[01]" build/harq/eco_sizing.log
 	$(call top_extract,$@,build/harq/eco) >> build/harq/extract.log 2>&1
 	$(call top_timing,$@,eco,$(CURDIR)/build/harq/eco_CORNER.spef)
 	@echo "router violations after the repair: $$(grep -c 'violation type' build/harq/eco_drc.rpt || true)"

@@ -766,11 +766,11 @@ A ready that depended on the same cycle's request could not be built:
 ---------------
 
 Every lane boundary signal is registered on both sides, except ``scan_en``,
-``scan_mode`` and the resets, which are timed as they are. The lane budget
-therefore follows from the flight across the top. The lane's port delays are
-4.0 ns on each side, about half the period, measured from the mean clock
-arrival at the lane's registers. They are derived in the following table, in
-which the skew term is the 0.45 ns skew plan of section 10.
+``scan_mode`` and the resets, which are timed as they are. The lane's port
+delays are measured from the mean clock arrival at the lane's registers.
+
+Release 1.0 used one estimate for every port, derived in the following
+table, in which the skew term is the 0.45 ns skew plan of section 10.
 
 ================  ===============================================  ========  ========
 Direction         Outside the lane (estimate)                      Budget    Inside
@@ -781,21 +781,45 @@ out of the lane   wire 0.85 (3,400 um) + steering 0.3 + setup 0.3  4.0 ns    3.8
                   + skew 0.45 = 1.9 ns
 ================  ===============================================  ========  ========
 
-Inside the lane, an input needs about 0.6 ns (pin buffer, wire and setup of a
-flop beside its pin), and an output about 0.6 ns (clock to output and wire),
-so both sides keep more than 2 ns in hand. Wire delay is estimated at
-0.25 ns/mm with repeaters at the slow corner. The longest flight is ``rs_data``
-from one lane to the pin registers of the group furthest away. The minimum
-input and output delays are 0 ns, so each level repairs its own hold, and the
-flat timing checks the crossings between H-tree branches against 5% OCV. The
-ring ports of the lane take 40% of the ring period and all lane ports take 40%
-of the shift period, as at the block. The lane's sign-off configuration holds
-these budgets: 4.0 ns in and 4.0 ns out on ``clk``, and 40% of the ring period
-on the ring ports and the ring chain. Flat timing of run top-f12 across both
-levels reads setup +0.159 ns (slow) and hold +0.089 ns (fast) in both modes,
-so the budgets stand. They were not derived again from flat timing after the
-trees were rebuilt; the Top-Level Timing report, section 5, gives how much
-of each the top takes (``rs_*`` 124% of its 4.0 ns outside lane 3).
+The ring ports took 40% of the ring period, every port 40% of the shift
+period, and every minimum delay was 0 ns. Flat timing of the release 1.0
+databases (runs top-f12 and lane-f12, sign-off extraction of top-r1 and
+lane-s12) showed the estimate wrong on both sides. The ``rs_*`` outputs take
+up to 4.978 ns outside lane 3 (124%), and ``scan_in[0]`` and ``scan_out[1]``
+carry the block's own test-pin budget plus the wire across the band. The
+link inputs arrive within 1.5 ns, and the ``xb_*`` and ``scan_out[0]``
+outputs see minimum delays down to -0.056 ns, so the lane's hold check there
+was kinder than the block's.
+
+From release 1.1 each port group takes its budget from that flat timing,
+worst over the four lanes, for each mode:
+
+* the max delay is the highest flat figure at the slow corner plus 0.30 ns,
+  rounded up to 0.05 ns;
+* the min delay is the lowest flat figure at either corner (always the fast
+  one) less 0.07 ns, rounded down to 0.01 ns, and is negative where flat
+  timing reads a negative figure.
+
+The max margin covers a rebuild of the top and the OCV of the trunk. A
+rebuild moves the band's registers, repair buffers and their clock, and
+0.25 ns, one setup uncertainty, is allowed for it (estimate). The lane's
+clock reference includes the trunk from the block's pin to the lane pin,
+0.706 ns at the slow corner, and a 5% derate on it adds 0.035 ns, taken as
+0.05 ns. The min margin is the 0.05 ns hold uncertainty for a rebuild plus
+5% of the trunk's 0.280 ns at the fast corner, taken as 0.02 ns. ``scan_en``
+and ``scan_mode`` are held by case analysis in both modes, so flat timing
+reads no path from them and they keep 4.0 ns in ``func`` and 16 ns in
+``shift``.
+
+The figures are committed as a summary of the flat timing, and a script
+writes the lane's budget constraints and the budget entries of its sign-off
+configuration from it. The derivation was made once, and a port that falls
+outside its new budget after the rebuild is recorded rather than derived
+again. The budgets are given in the Top-Level Timing report, section 5. The
+tightest inside the lane are ``rs_*``, with 8.138 - 5.30 - 0.25 = 2.59 ns
+for clock to output and wire, and ``scan_in[0]`` in ``func`` mode, with
+1.74 ns from the pin to the first scan flop. The block's own port budgets
+(section 13.3) are the specification's and do not change.
 
 13.5 Hold Across the Boundary
 -----------------------------

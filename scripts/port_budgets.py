@@ -14,7 +14,7 @@ MODES = ("func", "shift")
 CORNERS = ("slow", "fast")
 PREFIXES = ("cl_", "xb_", "rq_", "rs_", "ring_in_", "ring_out_")
 
-# Margins of the plan, section 6.4
+# Margins of the plan, section 13.4
 MAX_MARGIN = 0.30
 MIN_MARGIN = 0.07
 MAX_STEP = 0.05
