@@ -378,7 +378,11 @@ model:
 	@exit 1
 endif
 
-bench:
+# The workload run holds its segments to these throughput model figures.
+tests/cases/throughput.hex: model/throughput.py model/harq_model.py
+	python3 model/throughput.py --workload $@
+
+bench: tests/cases/throughput.hex
 	signoff run signoff/harq.toml --only design,bench --out build/signoff/bench
 
 # CI stops at placement: the top is synthesised against views of the placed

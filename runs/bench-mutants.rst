@@ -75,3 +75,103 @@ top 97, lane 97 and 100                 constant reload between clears, or throu
 ======================================= ===================================================
 
 The twelve runs take 12.6 s together after the change.
+
+Survivors 91, 97 and 100, and the Throughput Check
+==================================================
+
+5 Cause
+-------
+
+Three survivors of mut-2 were taken up again. Top 91 (bit 4 of the lane 3
+dispatcher's done count stuck at 0) makes lane 3 report a fence passed in
+every cycle once 16 fences have gone by, so the done strobe waits only for
+lanes 0 to 2. No run held lane 3 back by more than the read latency, so the
+reads after a done strobe always found its writes finished. Top 97 and lane
+97 reload the clear end row from the clear link in every clear-clock edge,
+and lane 100 lets a readout take port B of a row that port A writes, which
+holds S1 for one cycle. Neither changes a value, so only a cycle count can
+show them, and the bench had no bound on its cycle counts.
+
+6 Fix
+-----
+
+The ``readout`` run ends with 24 one-beat subpackets whose four LLRs all map
+to lane 3 (N = 408, B = 26, s = 1,324), then 24 that all map to lane 0
+(B = 2, s = 432), with the tail words of every subpacket read right after
+its done strobe. The single lane receives four entries for every fence
+cycle of the others, so on the clean RTL the last done strobe of each group
+comes 62 cycles after its beat. Both groups pass fence 16 of the
+dispatcher, where the done count wraps.
+
+The ``workload`` run now measures five segments from the first beat
+offered to the last done strobe and fails a segment that takes more than
+5 % over the throughput model's figure for the same subpackets and reads.
+The figures are written by ``model/throughput.py --workload`` into
+``tests/cases/throughput.hex`` (``make tests/cases/throughput.hex``). The
+model reads the listed words with the testbench's own issue rule. On the
+clean RTL the segments exceed the model as given in the following table.
+
+========================== ====== ====== ======
+Segment                    RTL    Model  Excess
+========================== ====== ====== ======
+N = 128 first transmissions   347    334  3.9 %
+25,600 LLRs with reads      6,770  6,651  1.8 %
+wrapping retransmission     3,356  3,306  1.5 %
+N = 128 back-to-back          996    983  1.3 %
+pruned sizes                4,369  4,306  1.5 %
+========================== ====== ====== ======
+
+The 13 cycles of the first segment are a fixed offset of the done path,
+which the model shortens. The tolerance of 5 % is the worst excess, rounded
+up to the next whole percent, plus one point.
+
+7 Before and After
+------------------
+
+The mutants were made by hand in a copy of the RTL outside the repository,
+each in the one instance that the mutation check named, and the runs were
+repeated on that copy. The results are given in the following table.
+
+================================= ============================ =============================
+Mutant                            Before                       After
+================================= ============================ =============================
+top 91, lane 3 done count bit 4   survives every run           ``readout`` fails: word 102
+                                                               byte 12 read 20, expected 66
+same bit in lane 0 (lane bench)   not drawn                    ``readout`` fails: word 28
+                                                               byte 8 read -19, expected -123
+lane 100, port B taken on a       survives every run           survives, every segment and
+written row                                                    the run total (39,617 cycles)
+                                                               equal to the clean RTL
+top 97, lane 97, clear end row    survives every run           survives, run total 39,617
+                                                               cycles equal to the clean RTL
+================================= ============================ =============================
+
+The throughput check was seen to fail on a figure file with the model's
+6,651 cycles of segment 2 lowered to 6,400 (``segment 2 took 6770 cycles,
+more than 5% over the throughput model's 6400``), and the run stops when the
+file does not hold five segments. A hand-made RTL copy with two-entry
+dispatcher queues was tried as a slower design, but it corrupts data and
+fails on a read first, so no RTL change has yet been seen to trip the
+throughput check alone.
+
+With these changes the bench passes at both levels (runs bench_top1 and
+bench_lane1, 12 runs each, with ``bench_cycles`` still 39,617). The mutation
+check itself was not run again, so the new catch of top 91 is shown only by
+the hand-made copy and not yet by a mutation run.
+
+8 Survivors Left
+----------------
+
+Top 97 and lane 97 cannot be caught. The clear link registers of the top
+load only when a clear is launched, and the next launch waits until every
+lane has reported its clear done, so the clear end row reloads the value it
+already holds. The lane's proof cannot see this, because its clear pins are
+free inputs there.
+
+Lane 100 costs a cycle only when a read of macro 1 in lane 0 meets the row
+that the same macro writes in that cycle while S1 holds an operation. The
+lane hash spreads one subpacket's rows over many rows of a macro, so this
+is rare, and a directed case of 200 one-beat subpackets that all map to
+lane 0 and macro 1 with reads of one of their words took 1,030 and 1,607
+cycles with and without the mutant alike. The throughput check does not
+model the write-through relief and cannot see a loss that small.

@@ -22,6 +22,8 @@ module harq_tb;
   localparam int  RING_LIVE_EDGES = 4;
   localparam int  LANE_STOP_EDGES = 16;
   localparam int  FIRST_BEAT_WAIT = 1;
+  localparam int  SEGMENTS        = 5;
+  localparam int  SEGMENT_MARGIN  = 5;
 
   localparam int  VALUES_RANDOM   = 0;
   localparam int  VALUES_CONSTANT = 1;
@@ -1238,6 +1240,30 @@ module harq_tb;
     end
   endtask
 
+  // Workload segments against the throughput model, in percent over its figure
+  logic [31:0] segment_memory [0:SEGMENTS];
+  int          segment_first;
+  int          segment_index;
+
+  task automatic segment_begin();
+    segment_first = started_seq + 1;
+  endtask
+
+  task automatic segment_end();
+    int cycles;
+    int expected;
+    cycles   = subpacket_done[started_seq % MAX_SUBPACKETS] - subpacket_offer[segment_first % MAX_SUBPACKETS];
+    expected = int'(segment_memory[segment_index + 1]);
+    $display("harq_tb: segment %0d, subpackets %0d to %0d, %0d cycles, throughput model %0d (%0.1f%%)",
+             segment_index + 1, segment_first, started_seq, cycles, expected,
+             100.0 * real'(cycles - expected) / real'(expected));
+    if (100 * cycles > (100 + SEGMENT_MARGIN) * expected) begin
+      fail($sformatf("segment %0d took %0d cycles, more than %0d%% over the throughput model's %0d",
+                     segment_index + 1, cycles, SEGMENT_MARGIN, expected));
+    end
+    segment_index++;
+  endtask
+
   task automatic test_workload();
     int   big_seq;
     int   slot;
@@ -1246,6 +1272,11 @@ module harq_tb;
     int   lowest_seq;
     int   loaded_seq [2];
     real  loaded_lowest;
+
+    require_file("tests/cases/throughput.hex");
+    $readmemh("tests/cases/throughput.hex", segment_memory);
+    if (segment_memory[0] != SEGMENTS) fail("bench: tests/cases/throughput.hex does not hold the workload's segments");
+    segment_index = 0;
 
     start_clean();
     watchdog_ns = 1.5e6;
@@ -1258,12 +1289,15 @@ module harq_tb;
     desc_wait_ready(2);
     desc_wait_ready(0);
     measuring = 1'b1;
+    segment_begin();
     push_subpacket(1, 640, VALUES_RANDOM, 0, 0);
     push_subpacket(2, 640, VALUES_RANDOM, 0, 0);
     wait_idle(2000);
+    segment_end();
 
     // 25,600 LLRs with reads of the finished packets
     big_seq = started_seq + 1;
+    segment_begin();
     push_subpacket(0, 25600, VALUES_RANDOM, 0, 0);
     push_reads(1600, 80, 1, 1200, 0);
     push_reads(1600, 80, 2, 1200, 0);
@@ -1283,13 +1317,16 @@ module harq_tb;
     desc_write_fields(4, 256, 0, 1840, 1'b1);
     desc_write_fields(5, 408, 0, 1920, 1'b1);
     wait_idle(20000);
+    segment_end();
     slot = big_seq % MAX_SUBPACKETS;
 
     // retransmission that wraps the codeword
     desc_wait_ready(6);
+    segment_begin();
     push_subpacket(6, 12800, VALUES_RANDOM, 0, 0);
     push_reads(1600, 80, 2, 1500, 0);
     wait_idle(12000);
+    segment_end();
 
     // Short first transmissions, L = 5N/4 and 5N/2. The first beat follows
     // the last commit by the lead time that the clear needs, 5N/48 + 128
@@ -1306,6 +1343,7 @@ module harq_tb;
     wait_idle(3000);
 
     // back-to-back subpackets at N = 128
+    segment_begin();
     push_subpacket(7, 256, VALUES_RANDOM, 0, 0);
     push_subpacket(9, 640, VALUES_RANDOM, 0, 0);
     push_subpacket(8, 640, VALUES_RANDOM, 0, 0);
@@ -1317,14 +1355,17 @@ module harq_tb;
     push_subpacket(8, 640, VALUES_RANDOM, 0, 0);
     push_reads(0, 1600, 4, 300, 0);
     wait_idle(4000);
+    segment_end();
 
     // pruned sizes, retransmitted over the finished 5,120-bit packet
+    segment_begin();
     push_subpacket(11, 7728, VALUES_RANDOM, 0, 0);
     push_subpacket(12, 4656, VALUES_RANDOM, 0, 0);
     push_subpacket(13, 3120, VALUES_RANDOM, 0, 0);
     push_subpacket(14, 1584, VALUES_RANDOM, 0, 0);
     push_reads(1600, 80, 1, 2000, 0);
     wait_idle(8000);
+    segment_end();
     measuring = 1'b0;
     check_desc_valid();
 
@@ -1363,6 +1404,7 @@ module harq_tb;
       end
     end
     if (uncontended_reads == 0) fail("no uncontended read was measured");
+    if (segment_index != SEGMENTS) fail($sformatf("bench: %0d of %0d workload segments measured", segment_index, SEGMENTS));
     $display("harq_tb: slowest subpacket %0d, %0d LLRs", lowest_seq, 4 * subpacket_beats[lowest_seq % MAX_SUBPACKETS]);
     $display("harq_tb: %0d uncontended and %0d contended reads, %0d sums compared", uncontended_reads, contended_reads,
              bytes_checked);
@@ -1621,6 +1663,27 @@ module harq_tb;
     push_subpacket(1, 2560, VALUES_RANDOM, 0, 0);
     for (int index = 0; index < 800; index++) push_read(random_range(0, 159), 0);
     wait_idle(5000);
+
+    // One-beat subpackets whose four LLRs all map to one lane (lane 3 at
+    // N = 408, B = 26, s = 1324, lane 0 at B = 2, s = 432) fill that lane's
+    // link while the other three pass every fence at once. The lane then
+    // finishes tens of cycles behind the others, so a done strobe that does
+    // not wait for it is seen by the reads of the tail words. The dispatcher
+    // fence counters wrap at 16 and 32, so each run holds more than 16.
+    desc_load(2, 408, 1324, 26, 1'b0);
+    desc_load(3, 408, 432, 2, 1'b0);
+    desc_wait_ready(2);
+    desc_wait_ready(3);
+    read_after_done = 1'b1;
+    for (int tag = 2; tag < 4; tag++) begin
+      first = started_seq;
+      for (int index = 0; index < 24; index++) push_subpacket(tag, 4, VALUES_RANDOM, 0, 0);
+      wait_idle(2000);
+      $display("harq_tb: lane %0d alone, subpackets %0d to %0d, the last done %0d cycles after its beat",
+               tag == 2 ? 3 : 0, first + 1, started_seq,
+               subpacket_done[started_seq % MAX_SUBPACKETS] - subpacket_last[started_seq % MAX_SUBPACKETS]);
+    end
+    read_after_done = 1'b0;
 
     verify_words(0, 160);
     check_status();
