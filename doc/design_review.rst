@@ -227,8 +227,10 @@ table.
 The third review read the records of runs top-f6, lane-f7 and top-s5, the
 flow scripts and the layout pictures, after the top missed the skew through
 the hierarchy and kept DRC and routing items open. Each finding was shown
-with a run before it was acted on. The findings are given in the following
-table, and ``runs/clock-trees.rst`` gives the runs.
+with a run before it was acted on. Items 22 and 23 come from the flat
+timing of release 1.0 and the rebuild for release 1.1. The findings are
+given in the following table, and ``runs/clock-trees.rst`` and
+``runs/port-budgets.rst`` give the runs.
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +328,26 @@ table, and ``runs/clock-trees.rst`` gives the runs.
      - The check flags the four buffers of top-f10 (DPL-0006); runs top-x3
        and top-f12 pass it, and sign-off's placement and DRC checks pass on
        top-r1 and top-s9.
+   * - 22
+     - The lane's port budgets were one estimate for every port. Flat
+       timing of release 1.0 saw ``rs_*`` at 124% of its max budget and
+       ``xb_*`` and ``scan_out[0]`` below the 0 ns minimum, so the lane's
+       views promised figures that the block does not meet.
+     - medium
+     - Fixed in release 1.1. Each port group's budget is its flat figure
+       plus a margin (Design Plan, section 13.4), written by a script into
+       the lane's constraints and sign-off configuration.
+     - Runs lane-s14 and top-s12: pass. The rebuilt block keeps every port
+       within its max budget, and three lane-to-lane ring outputs miss
+       their min budget by up to 0.093 ns at the fast corner, because both
+       ends of those paths took the same flat margin; flat hold passes
+       (``runs/port-budgets.rst``).
+   * - 23
+     - The top's repair after routing buffered a fan-out into the readout's
+       clock gates with a chain of four ``sg13g2_buf_1`` before their nets
+       had wires, and the block ended at -1.004 ns (top-f13).
+     - high
+     - Fixed. The ECO stage resizes cells on a second extraction after the
+       repair.
+     - Run top-f15: 7 cells resized, +0.101 ns after the pass, sign-off
+       setup +0.126 ns (top-s12).

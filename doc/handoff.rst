@@ -419,6 +419,22 @@ Metal5.
   (``harq_lane_clock.rpt``), so a rebuilt lane needs the top's tree built
   again.
 
+The lane's port budgets come from flat timing of release 1.0, each port
+group's worst figure over the four lanes plus 0.30 ns on the max delay and
+less 0.07 ns on the min delay (Design Plan, section 13.4). They are set in
+``constraints/harq_lane.budgets.sdc``, which both lane SDCs source and
+``make handoff`` copies beside them, and they differ from the block's own
+port budgets, which stay the specification's. A top that places the lane
+elsewhere must keep every lane port within them and time the block flat.
+
+.. include:: budget_tables.rst
+   :start-after: .. begin func
+   :end-before: .. end func
+
+.. include:: budget_tables.rst
+   :start-after: .. begin shift
+   :end-before: .. end shift
+
 
 11 Open Items and Deviations
 ============================
@@ -448,12 +464,17 @@ read path margins                   The lanes' own read stages close with +0.279
                                     with +0.316 ns (``rd_req_*`` inputs), and lane 3's
                                     response with +1.98 ns (``doc/timing.rst``). The band's
                                     cells fill its western two thirds.
-lane port budgets                   Not derived again from flat timing. ``rs_*`` sees 124%
-                                    of its 4.0 ns budget outside lane 3, ``scan_in[0]``
-                                    146% and ``scan_out[1]`` 106%, and ``xb_*`` and
-                                    ``scan_out[0]`` see 1 and 36 ps below their 0 ns
-                                    minimum. Flat timing passes with +0.159 ns setup (slow)
-                                    and +0.089 ns hold (fast), run top-f12.
+lane port budgets                   Derived from flat timing in release 1.1. On the rebuilt
+                                    block (top-f15) every port is within its max budget, and
+                                    three lane-to-lane ring outputs miss their min budget at
+                                    the fast corner: lane 2's ``ring_out_data[3]`` (0.157
+                                    against 0.25 ns) and ``scan_out[1]`` of lanes 0 and 1
+                                    (0.187 and 0.248 against 0.27 ns), because both ends of
+                                    those paths took the same flat margin. Flat hold passes
+                                    (+0.091 ns) (``runs/port-budgets.rst``).
+link input hold cells               Each lane keeps one delay cell on each of its 60 link
+                                    inputs: its repair holds 0.1 ns of margin above the new
+                                    minimums, which flat timing exceeds by about 0.08 ns.
 lane clock pin width                The router check passes with the 1.2 um pin. On a 2 um
                                     pin it marks both cuts of the landing although they meet
                                     the rule.

@@ -829,6 +829,12 @@ that offset plus 0.05 ns of hold uncertainty as delay, at most one delay cell.
 About 100 lane inputs x 16.3 um2 is about 1,600 um2, 0.9% of the lane's
 173,000 um2 of placed cells, as an upper bound (estimate).
 
+As built, each lane holds one delay cell on each of its 60 link inputs
+(979.8 um2). With the minimum input delays of release 1.1 (0.06 to
+0.09 ns) the lane's repair, which keeps 0.1 ns of hold margin, still places
+them, although flat timing would hold those paths without them by about
+0.12 ns (run top-f15).
+
 
 14 Throughput and Latency
 =========================

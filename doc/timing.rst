@@ -56,22 +56,22 @@ names are make variables, given in the following table with their values for
 the signed-off databases, so that the report can be made for another build.
 
 =========================  ====================================================
-Variable                   Value for run top-f12
+Variable                   Value for run top-f15
 =========================  ====================================================
 ``TIMING_TOP_ODB``         ``build/harq/final.odb``
 ``TIMING_LANE_ODB``        ``build/harq_lane/final.odb``
-``TIMING_TOP_SIGNOFF``     ``build/signoff/harq_release`` (netlist and
-                           extraction of the release run)
+``TIMING_TOP_SIGNOFF``     ``build/signoff/harq`` (netlist and extraction
+                           of the sign-off run)
 ``TIMING_LANE_SIGNOFF``    ``build/signoff/harq_lane``
 ``TIMING_CONSTRAINTS``     ``constraints`` (both levels' SDC of each mode)
 ``TIMING_LIBS.slow``       ``SLOW_LIBS.harq_lane`` of the Makefile
 ``TIMING_LIBS.fast``       ``FAST_LIBS.harq_lane`` of the Makefile
 ``TIMING_REPORT_DIR``      ``build/reports/timing`` (session logs, data, CSV)
 ``TIMING_TABLES``          ``doc/timing_tables.rst``
-``TOP_RUN_NAME``           ``top-f12``
-``LANE_RUN_NAME``          ``lane-f12``
-``TOP_SIGNOFF_RUN_NAME``   ``top-r1``
-``LANE_SIGNOFF_RUN_NAME``  ``lane-s12``
+``TOP_RUN_NAME``           ``top-f15``
+``LANE_RUN_NAME``          ``lane-f14``
+``TOP_SIGNOFF_RUN_NAME``   ``top-s12``
+``LANE_SIGNOFF_RUN_NAME``  ``lane-s14``
 =========================  ====================================================
 
 
@@ -108,11 +108,13 @@ recovery and removal               every recovery and removal check
    :start-after: .. begin classes
    :end-before: .. end classes
 
-On run top-f12 the least setup margin is on the ``rd_req_*`` inputs, which
-close with 0.32 ns after their 3.3 ns budget. The least hold margin is a
-scan chain step inside the band (+0.089 ns at the fast corner), the figure
-that flat timing reports for the whole block. The ``scan_in*`` pins have
-0.41 ns of setup in ``func`` mode, where the test
+On run top-f15 the least setup margin is on the ``rd_req_*`` inputs, which
+close with 0.15 ns after their 3.3 ns budget, into a clock gate of the
+readout's issue registers whose enable the ECO's sizing pass repaired
+(Design Review, item 23). The least hold margin is a scan chain step inside
+the band (+0.091 ns at the fast corner), the figure that flat timing reports
+for the whole block. The ``scan_in*`` pins have 0.39 ns of setup in
+``func`` mode, where the test
 pins take the 3.3 ns budget of the core inputs, and the chains that start in
 a lane carry the pin's arrival across the band to the lane's first flop.
 
@@ -131,13 +133,13 @@ at a later edge, and its stage is timed from the buffer's registers.
    :start-after: .. begin read path
    :end-before: .. end read path
 
-On run top-f12 the stages in the band and on the link keep at least
-0.32 ns (the ``rd_req_*`` inputs), and lane 3's response, which leaves the
-lane at the east end of the row, keeps 1.98 ns. The lanes' own stages keep less: the request registers to
-the SRAM's port B enable (+0.28 ns), the SRAM read to the DOUT registers
-(+0.57 ns) and the DOUT select into the output registers (+0.44 ns). These
-are paths inside the lane, the same in all four instances, and they read
-within 0.01 ns of the lane's own sign-off (run lane-s12). Every stage closes
+On run top-f15 the stages in the band and on the link keep at least
+0.15 ns (the ``rd_req_*`` inputs), and lane 3's response, which leaves the
+lane at the east end of the row, keeps 1.87 ns. The lanes' own stages keep
++0.54 ns (request registers to the SRAM's port B enable), +0.46 ns (SRAM
+read to the DOUT registers) and +0.43 ns (DOUT select into the output
+registers). These are paths inside the lane, the same in all four
+instances. Every stage closes
 within its cycle, so the latency stays at 5 cycles and the 2 spare cycles of
 the 7 are unused.
 
@@ -150,58 +152,70 @@ band from its own leaf through the band tree, so a path between a lane and
 the band shares only the root and trunk of the tree. The derate on the
 unshared part of both clock paths comes off every such path's hold margin.
 The lanes' link inputs were repaired by the lane against its own minimum
-input delay of 0 ns, and the band's link registers against the lane's timing
-views.
+input delays (section 5), and the band's link registers against the lane's
+timing views.
 
 .. include:: timing_tables.rst
    :start-after: .. begin hold
    :end-before: .. end hold
 
-On run top-f12 every link path holds with at least 0.28 ns at the fast
+On run top-f15 every link path holds with at least 0.30 ns at the fast
 corner. The clock derate takes 0.08 ns of each path's margin at the fast
-corner and 0.19 ns at the slow one, which is 5% of the launch and capture
+corner and 0.18 ns at the slow one, which is 5% of the launch and capture
 clock latencies below the trunk. Repair names its hold cells ``hold<n>``,
 and every one in both netlists is an ``sg13g2_dlygate4sd3_1``. The 240 hold
 cells behind the lanes' link input pins (60 in each lane) were placed by the
-lane's repair. Flat timing would keep the same paths positive without them,
-by an estimated 0.12 ns at the fast corner, because the link data reaches
-the lane pins at least 0.15 ns after the lane's early mean clock (section
-5), where the lane's minimum input delay of 0 ns puts it at that clock.
+lane's repair, as in release 1.0. The link data reaches the lane pins at
+least 0.137 ns after the lane's early mean clock (section 5), where the
+lane's minimum input delays of 0.06 to 0.09 ns put it, and the repair keeps
+0.1 ns of hold margin, so it still adds one cell to each input. Flat timing
+would keep the same paths positive without them, by an estimated 0.12 ns
+at the fast corner.
 
 
 5 Lane Port Budgets
 ===================
 
-The lane's constraints budget each link port 4.0 ns outside the lane, each
-ring port and the ring chain 40% of the ring period, and every port 16 ns in
-``shift`` mode, all measured from the mean clock arrival at the lane's
-registers, with a minimum delay of 0 ns. Flat timing shows how much of each
-budget the top really takes.
+From release 1.1 the lane's constraints take each port group's budget from
+flat timing of the release 1.0 databases, the worst over the four lanes,
+plus 0.30 ns on the max delay and less 0.07 ns on the min delay (Design
+Plan, section 13.4). ``scripts/port_budgets.py`` writes them from the
+committed flat figures into ``constraints/harq_lane.budgets.sdc`` and the
+lane's sign-off configuration. The old budgets, the flat figures and the
+new budgets are given in the following tables.
+
+.. include:: budget_tables.rst
+   :start-after: .. begin func
+   :end-before: .. end func
+
+.. include:: budget_tables.rst
+   :start-after: .. begin shift
+   :end-before: .. end shift
+
+The rebuilt block reads its lane ports against the new budgets as follows,
+with every figure measured from the mean clock arrival at the lane's
+registers.
 
 .. include:: timing_tables.rst
    :start-after: .. begin budgets
    :end-before: .. end budgets
 
-On run top-f12 the link inputs arrive within 1.5 ns of the lane's clock (at
-most 35% of their budget) and ``rst_n`` within 1.6 ns, since the band's link
-registers and the reset pipeline sit below the lane pins. The response
-outputs ``rs_*`` take up to 5.0 ns outside lane 3, 124% of their budget,
-because the response of each lane crosses the band to the pin registers of
-every group. They close because the lane launches them from output registers
-beside its pins, and lane 3's response keeps 1.98 ns (section 3). Each lane's
-``scan_in[0]`` comes straight from the block's ``scan_in`` pin of its chain,
-and lane 3's ``scan_out[1]`` goes straight to ``scan_out[4]``. They take the
-block's own test-pin budget (3.3 ns on the core chains and 13.02 ns on the
-ring chain) plus the wire across the band from the scan pins on the west
-edge, so lanes 2 and 3 exceed the lane's budget on ``scan_in[0]`` and lane 3
-on ``scan_out[1]``. In ``shift`` mode the reset synchronizers are bypassed
-and the lanes' reset pins see the block's reset pins directly, with their 16
-ns budget. The lane's ``xb_*`` and ``scan_out[0]`` outputs see a minimum
-external delay a little below the lane's 0 ns (-0.001 and -0.036 ns at the
-slow corner), so the lane's own hold check at those pins is optimistic by
-up to 36 ps. Flat hold on those paths passes with at least 0.28 ns (link)
-and 0.089 ns (scan). The budgets were not derived again from these figures,
-and the lane was built and signed off against the ones in its constraints.
+On run top-f15 every port lies within its max budget, at most 99%
+(``rs_*`` and ``ring_rst_n``), so the lane's views now carry what the top
+really leaves it. Three outputs miss their min budget at the fast corner in
+both modes: lane 2's ``ring_out_data[3]`` reads 0.157 ns against 0.25 ns,
+and ``scan_out[1]`` of lanes 0 and 1 read 0.187 and 0.248 ns against
+0.27 ns. Each of them drives the next lane's ``ring_in_*`` or
+``scan_in[1]`` directly, so both ends of the path are lane ports. The
+derivation gave the same flat hold margin to both ends, and the rebuilt
+lane spent the input end's share, so the output end's budget is kinder than
+the block by up to 0.093 ns. Flat hold on these paths passes (ring, stop to
+stop, +0.422 ns, and the ``scan_out[1]`` to ``scan_in[1]`` steps among the
+scan chains, at least +0.091 ns). A later derivation should keep the two
+minimum delays of a lane-to-lane path summing to at most 0 ns. The
+``make timing_report`` check of every port against its budget therefore
+fails on this run, and the ports are recorded in ``runs/port-budgets.rst``
+rather than derived again.
 
 
 6 Limits

@@ -155,9 +155,11 @@ fails on a read first, so no RTL change has yet been seen to trip the
 throughput check alone.
 
 With these changes the bench passes at both levels (runs bench_top1 and
-bench_lane1, 12 runs each, with ``bench_cycles`` still 39,617). The mutation
-check itself was not run again, so the new catch of top 91 is shown only by
-the hand-made copy and not yet by a mutation run.
+bench_lane1, 12 runs each, with ``bench_cycles`` still 39,617). The
+mutation check of ``make ci`` on a clean checkout of commit ``6fe4393``
+catches top 91 too: the top's control draw rises from 16 to 17 of 20, with
+top 95, 97 and 103 left, and the top's full draw stays at 28 of 30 (top 8
+and 28 left). The lane's draws are unchanged at 27 of 30 and 19 of 20.
 
 8 Survivors Left
 ----------------

@@ -247,8 +247,9 @@ def tables_text(entries, source):
                          f"{float(entry['old_max']):.3f}", f"{float(entry['old_min']):.3f}",
                          "constant" if constant else entry["seen_max"], "-" if constant else f"{float(entry['seen_min']):+.3f}",
                          f"{entry['max']:.3f}", f"{entry['min']:+.3f}"])
-        text += [f"The following table gives the lane's port budgets in ``{mode}`` mode, in ns, before and after "
-                 f"the derivation from {source}.", "", rst_table(headers, rows), ""]
+        text += [f".. begin {mode}", "",
+                 f"The following table gives the lane's port budgets in ``{mode}`` mode, in ns, before and after "
+                 f"the derivation from {source}.", "", rst_table(headers, rows), "", f".. end {mode}", ""]
     return "\n".join(text)
 
 
