@@ -11,11 +11,13 @@ partition ``harq_lane`` in a row along the north edge, each with four
 two-port SRAMs. Its ports, registers and protocols are specified in the
 Interface, and its structure and budgets in the Specification.
 
-The block is signed off at release 1.0. The databases of run top-f12 (top)
-and lane-f12 (lane) end SIGNOFF PASS in the sign-off runs top-s9 (32 checks
-passed, DRC among them) and lane-s12 (30 passed) of ``make -j2 signoff``,
-and at the release bars in runs top-r1 and lane-r1, and every own check
-passes on them (``doc/release.rst``).
+The block is signed off at release 1.1. The databases of run top-f15 (top)
+and lane-f14 (lane) end SIGNOFF PASS in the sign-off runs top-s12 and
+lane-s14 of ``make -j2 signoff``, and at the release bars in runs top-r2
+and lane-r2, and every own check passes on them (``doc/release.rst``).
+Runs top-f14 and lane-f13 built the same databases in an earlier clone, and
+the clock report and the generated tables of this document were made from
+them and their sign-off runs top-s11 and lane-s13.
 Figures in this document name the run they come from. The tables of pins,
 supply pins and IR drop are generated from the databases by
 ``make handoff_tables`` (section 12).
@@ -69,7 +71,7 @@ The constraints set no input transition. Every input is driven by an
 require, so the slew at the pin follows from that driver and the pin's load.
 The sign-off timing reports of run top-s7 give the values in the following
 table. The clock pin, its wire and the root buffer are the same in the
-released block (run top-f12).
+released block (run top-f15).
 
 ========  ===============  ==============  ====================  ===================
 Corner    ``clk`` load     ``clk`` slew    ``ring_clk`` load     ``ring_clk`` slew
@@ -104,7 +106,7 @@ nets run as follows.
 #. ``htree_leaf_band`` from ``htree_band_depth`` to ``htree_band_tap`` in
    the band, whose net ``clk_band`` roots the band's own tree.
 
-Every tap is 2,647.38 um of wire from the clock pin (run top-f12). Once
+Every tap is 2,647.38 um of wire from the clock pin (run top-f14). Once
 routing is done the tree nets are written again as signal wiring, shape for
 shape, so that extraction annotates them. Below the band tap a buffered spine of halves and
 quarters reaches eight region roots along x. Each clock gate is split into
@@ -121,40 +123,40 @@ SRAM column has a root of its own (``clk_root_shared``, ``clk_root_south``,
 The arrivals at each level of the tree are given in the following table, in
 functional mode with each level's sign-off extraction (late arrival at the
 clock pins of registers). The figures come from the Clock Report, sections
-3.1 to 3.3 (runs top-f12 and lane-f12, extraction of top-r1 and lane-s12),
-and the lane's registers below its pin from the lane alone (run lane-f12,
-equal to lane-f10, extraction of lane-s12).
+3.1 to 3.3 (runs top-f14 and lane-f13, extraction of top-s11 and lane-s13),
+and the lane's registers below its pin are the flat arrivals less the
+pin's.
 
 =====================================  ========================  ========================
 Point                                  Slow, ns                  Fast, ns
 =====================================  ========================  ========================
-lane ``clk`` pins, all four            0.711                     0.289
-band tap buffer input                  0.651                     0.259
-lane registers below the lane pin      1.571 to 1.796            0.664 to 0.780
-lane registers from ``clk``, flat      2.163 to 2.387            0.908 to 1.023
-                                       (mean 2.338)              (mean 0.993)
-band registers from ``clk``, flat      2.262 to 2.540            0.959 to 1.097
-                                       (mean 2.411)              (mean 1.035)
-insertion, latest sink                 2.540                     1.097
+lane ``clk`` pins, all four            0.710                     0.288
+band tap buffer input                  0.652                     0.259
+lane registers below the lane pin      1.486 to 1.718            0.644 to 0.752
+lane registers from ``clk``, flat      2.191 to 2.423            0.924 to 1.032
+                                       (mean 2.349)              (mean 0.997)
+band registers from ``clk``, flat      2.272 to 2.510            0.963 to 1.088
+                                       (mean 2.415)              (mean 1.033)
+insertion, latest sink                 2.510                     1.088
 =====================================  ========================  ========================
 
 The insertion limit is 5.1 ns. The four lane taps arrive within 0 ps of
-each other and all five taps within 55 ps (limit 80 ps), and the skew
+each other and all five taps within 53 ps (limit 80 ps), and the skew
 through the hierarchy with 5% OCV and reconvergence pessimism removed is
-0.493 ns at the slow corner and 0.229 ns at the fast one (limit 0.7 ns).
+0.489 ns at the slow corner and 0.217 ns at the fast one (limit 0.7 ns).
 
 Port budgets are measured from the mean clock arrival at a level's
-registers, which sign-off reads as 2.296 ns (slow), 1.465 ns (typical) and
-0.986 ns (fast) for the block in run top-r1, and 1.664, 1.053 and 0.715 ns
-for the lane alone in run lane-s12.
+registers, which sign-off reads as 2.300 ns (slow), 1.464 ns (typical) and
+0.984 ns (fast) for the block in run top-s11, and 1.671, 1.056 and 0.717 ns
+for the lane alone in run lane-s14.
 
 In the block the H-tree leaf brings the lane clock pins a slew of 127 ps at
 the slow corner and 64 ps at the fast one (an sta session on top-f10 with
-the top-s7 extraction; the leaves are the same in top-f12). The lane was
+the top-s7 extraction; the leaves are the same in top-f15). The lane was
 signed off alone with its own ``buf_4`` drive, 148 ps and 58 ps at its clock pin, so at the fast corner
 the edge in the block is 6 ps slower than the lane's own run assumed. Flat
-timing across both levels covers it (hold +0.089 ns at the fast corner,
-run top-f12).
+timing across both levels covers it (hold +0.091 ns at the fast corner,
+run top-f15).
 
 2.5 Ring Clock
 --------------
@@ -165,11 +167,11 @@ tree drives each lane's ``ring_clk`` pin (Metal2, x = 36.00 um in lane
 coordinates) through ``clknet_1_0_2_ring_clk`` for lanes 0 and 1 and
 ``clknet_1_1_2_ring_clk`` for lanes 2 and 3. The lane ``ring_clk`` pins are
 reached at 0.955 ns with 93 to 103 ps of slew at the slow corner (run
-top-f10). Flat on top-f12, the band's 81 ring sinks arrive at 1.586 to
-1.627 ns and each lane's 54 at 1.264 to 1.301 ns (0.677 to 0.718 ns and
-0.564 to 0.594 ns at the fast corner). The largest skew through the
-hierarchy on this clock is 0.446 ns at the slow corner, from the top's ring
-reset synchronizer to lane 2's ring reset stage; the largest of all (0.493
+top-f10). Flat on top-f14, the band's 81 ring sinks arrive at 1.579 to
+1.624 ns and each lane's 54 at 1.270 to 1.305 ns (0.674 to 0.723 ns and
+0.572 to 0.602 ns at the fast corner). The largest skew through the
+hierarchy on this clock is 0.437 ns at the slow corner, from the top's ring
+reset synchronizer to lane 1's ring reset stage; the largest of all (0.489
 ns) is on ``clk``, from lane 3's response to a band clock gate's enable.
 
 
@@ -353,7 +355,7 @@ subpacket. A read of a word still being combined returns a partial sum.
 The block has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, on
 Metal3 at the west edge, each through a ``buf_2`` port buffer beside its pin.
 The chains are given in the following table, with the lengths that the scan
-check traced on top-f12 and lane-f12.
+check traced on top-f15 and lane-f14.
 
 =======  ============  ===================================================  =====
 Chain    Clock         Contents                                             Flops
@@ -454,7 +456,7 @@ lane outline (pending row           820.32 x 1,833.30 um, 1:2.23 against about 1
 H-tree channel rows                 The four channel buffers stand on rows of their own
                                     width, but the tree script draws those rows' rails, not
                                     the grid script. The block's worst IR point is one of
-                                    them (4.79 mV, 0.44%, top-r1).
+                                    them (4.79 mV, 0.44%, top-s11).
 lane insertion                      1.75 ns at the slow corner, where about 1 ns would serve
                                     the lane's size. The shared channel took root buffers
                                     that routing did not need, and the repair stage can only
