@@ -1,16 +1,151 @@
-=============================
-Dessau-HARQ Release 1.0 Notes
-=============================
+=========================
+Dessau-HARQ Release Notes
+=========================
 
-Release 1.0 of Dessau-HARQ is commit ``0f64afa``. It holds the block
-``harq`` with four instances of the hardened lane ``harq_lane``, built by
-the flow from the committed files and signed off at both levels by the
-project's sign-off command. This note names the runs that sign it off, the
-hand-off views and what is left open.
+Dessau-HARQ is the block ``harq`` with four instances of the hardened lane
+``harq_lane``, built by the flow from the committed files and signed off at
+both levels by the project's sign-off command. Each release below names its
+commit, the runs that sign it off, its hand-off views and what is left open.
 
 
-1 Release Commit and Build
-==========================
+1 Release 1.1
+=============
+
+Release 1.1 is commit ``7714f2a``. The RTL is that of release 1.0. The
+lane's port budgets are taken from flat timing of the release 1.0 databases
+(Design Plan, section 13.4), both levels are rebuilt against them, and the
+top's ECO stage gains a sizing pass.
+
+1.1 Changes
+-----------
+
+The following changes lead from release 1.0 to release 1.1.
+
+* Each lane port group takes its budget from flat timing of release 1.0,
+  its worst figure over the four lanes plus 0.30 ns on the max delay and
+  less 0.07 ns on the min delay. ``scripts/port_budgets.py`` writes them
+  into ``constraints/harq_lane.budgets.sdc``, which both lane SDCs source,
+  and into the lane's sign-off configuration (``doc/timing.rst``,
+  section 5).
+* The top's ECO stage resizes cells on a second extraction after its
+  repair, since the repair buffers nets that have no wires yet (Design
+  Review, item 23).
+* The lane's clock report names its database relative to the working
+  folder, so a clone with a copied build rebuilds nothing.
+* The lane's views under ``views/harq_lane/`` follow the rebuilt lane.
+
+Commit ``6fe4393``, after the release commit, adds two testbench cases
+(``runs/bench-mutants.rst``, sections 5 to 8). It changes no input of a
+flow stage. Its testbench was run at both levels by the sign-off groups
+design, bench, coverage and mutants of ``make ci`` on a clean checkout of
+that commit, which passed (mutants caught: top 28 of 30 and 17 of 20, lane
+27 of 30 and 19 of 20), and not by a whole sign-off run.
+
+
+1.2 Build and Sign-Off Runs
+---------------------------
+
+``make -j2 signoff SIGNOFF_FLAGS=--record`` ran once, without a stop, in a
+clean clone of commit ``7714f2a`` with an empty home folder, and took
+4 h 7 min on 15 cores. It built both levels (runs lane-f14 and top-f15), ran both
+sign-off runs with ``--record`` and the own checks, and exited with status
+0. The release runs were made with ``signoff run --release`` on the same
+databases, each in its own output folder. The runs are given in the
+following table.
+
+=========  =========  =========================================  ===============================
+Run        Level      Command                                    Verdict
+=========  =========  =========================================  ===============================
+lane-s14   harq_lane  ``make -j2 signoff`` on 7714f2a            SIGNOFF PASS, 29 passed, record
+                                                                 written
+top-s12    harq       ``make -j2 signoff`` on 7714f2a            SIGNOFF PASS, 31 passed, record
+                                                                 written
+lane-r2    harq_lane  ``signoff run --release``                  SIGNOFF PASS, 30 passed
+top-r2     harq       ``signoff run --release``                  SIGNOFF PASS, 32 passed
+=========  =========  =========================================  ===============================
+
+Neither release run leaves anything open; at the top, frozen and faults
+have nothing to judge. Run top-r2 was held to the figures that run top-s11
+had recorded on the equal databases of the development clone, since it ran
+while top-s12 was still in its DRC; top-s12 then recorded the same figures.
+The release runs' DRC leaves out the kit's extra rules, which sign-off skips
+for a release of this size; top-s12 ran them and found nothing (9,260 s),
+as did top-s11 (10,376 s).
+
+The main figures of release 1.1 are given in the following table, next to
+those of release 1.0.
+
+====================================  ======================  ======================
+Figure                                Release 1.0             Release 1.1
+====================================  ======================  ======================
+top setup, slow corner                +0.166 ns (top-r1)      +0.126 ns (top-s12)
+top hold, fast corner                 +0.089 ns (top-r1)      +0.091 ns (top-s12)
+lane setup and hold                   +0.151, +0.111 ns       +0.291, +0.081 ns
+                                      (lane-s12)              (lane-s14)
+flat setup and hold, both modes       +0.159, +0.089 ns       +0.153, +0.091 ns
+                                      (top-f12)               (top-f15)
+skew through the hierarchy, slow      0.493 ns (top-f12)      0.489 ns (top-f15)
+insertion delay, flat, slow           2.540 ns (top-f12)      2.510 ns (top-f14)
+hold cells, lane and top              2.12%, 0.27%            2.03%, 0.30%
+power on the workload                 92.24 mW (top-r1)       92.24 mW (top-s12)
+static IR drop, top and lane          0.44%, 0.043%           0.44%, 0.043%
+placed cells and utilization          36,625 at 85.7%         36,672 at 85.7%
+====================================  ======================  ======================
+
+Every own check passes on top-f15 and lane-f14 in the release's
+``make -j2 signoff``: the four-state reset check, scan shift of the 2 lane
+and 8 block chains, hold cells, TM2.bR, the clock checks at both corners and
+modes (tap spread 0 ps at the lane taps, skew through the hierarchy 0.489 ns
+slow and 0.217 ns fast), flat timing, floorplan and scan targets, and the
+landing on the lane clock pins.
+
+
+1.3 Hand-Off Views
+------------------
+
+``make handoff`` of the release run wrote the views under
+``build/handoff/``. Its manifest is committed as ``views/manifest.txt``
+(source commit ``7714f2a``), and the lane's abstract and timing views under
+``views/harq_lane/`` equal the rebuilt ones (rebuilt, 4 of 4 in top-s12 and
+top-r2). The lane's budget constraints are copied beside its SDC. The
+hand-off notes (``doc/handoff.rst``), the clock report (``doc/clock.rst``)
+and the top-level timing report (``doc/timing.rst``) are those of the 1.1
+databases.
+
+
+1.4 Open Items
+--------------
+
+The following items are open in release 1.1, each with its figure.
+
+* Three lane-to-lane ring outputs miss their new min budget at the fast
+  corner: lane 2's ``ring_out_data[3]`` reads 0.157 ns against 0.25 ns, and
+  ``scan_out[1]`` of lanes 0 and 1 read 0.187 and 0.248 ns against 0.27 ns.
+  Both ends of these paths are lane ports, and both took the same flat
+  hold margin. Flat hold passes. The ports are recorded, not derived again
+  (``runs/port-budgets.rst``).
+* On the lane-to-lane ring links the two max delays of one link sum to
+  less than the ring period, as the 40% budgets of release 1.0 did, so the
+  lane's budgets alone do not guarantee those links. Flat timing closes
+  them with +29.595 ns at the slow corner.
+* The lane still places a delay cell on each of its 60 link inputs, since
+  its repair keeps 0.1 ns of hold margin above the new minimums.
+* The lane's outline is 1:2.23, not about 1:1.2 (pending row
+  ``lane_outline``, ``runs/lane-outline.rst``).
+* The H-tree's channel rows get their rails from the tree script, not the
+  grid script.
+* The lane's insertion is 1.75 ns at the slow corner, where about 1 ns would
+  serve its size.
+
+
+2 Release 1.0
+=============
+
+Release 1.0 is commit ``0f64afa`` and stays buildable from it.
+
+
+2.1 Release Commit and Build
+----------------------------
 
 The databases were built by ``make -j2 signoff`` in a clean clone of commit
 ``89c0f1f``, the last commit that changes the flow. That run built both
@@ -29,8 +164,8 @@ levels (runs lane-s11 and top-s8). It rebuilt top-f10 exactly (repaired
 setup +0.315 ns and hold +0.070 ns, the same as top-f10).
 
 
-2 Sign-Off Runs
-===============
+2.2 Sign-Off Runs
+-----------------
 
 The runs that sign the release off are given in the following table. The
 release runs were made with ``signoff run --release`` on the same databases
@@ -81,8 +216,8 @@ checks at both corners and modes, flat timing, floorplan and scan targets,
 and the landing on the lane clock pins.
 
 
-3 Hand-Off Views
-================
+2.3 Hand-Off Views
+------------------
 
 ``make handoff`` writes the views under ``build/handoff/`` and its manifest,
 which names every view with its size, checksum and generator and the commit
@@ -95,8 +230,8 @@ report ``doc/clock.rst`` and the top-level timing report
 ``doc/timing.rst``.
 
 
-4 Open Items
-============
+2.4 Open Items
+--------------
 
 The following items are open in this release, each with its figure.
 

@@ -115,6 +115,18 @@ top-g12  12-26 00:55 harq      grt      +0.279 0.00   +0.101  n/a      0        
 top-f12  12-26 01:43 harq      repaired +0.144 0.00   +0.089  0        0        n/a    84%  89c0f1f
 top-r1   12-26 02:16 harq      release  +0.166 0.00   +0.089  0        n/a      36,625 86%  89c0f1f
 top-s9   12-26 04:25 harq      signoff  +0.166 0.00   +0.089  0        n/a      36,625 86%  0f64afa
+lane-f13 12-26 08:51 harq_lane repaired +0.372 n/a    +0.113  0        0        n/a    52%  a9cc5d1
+lane-s13 12-26 09:15 harq_lane signoff  +0.291 0.00   +0.081  0        n/a      n/a    52%  a9cc5d1
+top-f13  12-26 09:38 harq      repaired -1.004 -3.60  +0.091  0        0        n/a    84%  a9cc5d1
+top-s10  12-26 09:45 harq      signoff  -0.976 -3.43  n/a     n/a      n/a      n/a    n/a  a9cc5d1
+top-f14  12-26 10:24 harq      repaired +0.098 0.00   +0.091  0        0        n/a    84%  7714f2a
+top-s11  12-26 13:26 harq      signoff  +0.126 0.00   +0.091  0        n/a      36,672 86%  7714f2a
+lane-f14 12-26 10:25 harq_lane repaired +0.372 n/a    +0.113  0        0        n/a    52%  7714f2a
+lane-s14 12-26 10:50 harq_lane signoff  +0.291 0.00   +0.081  0        n/a      n/a    52%  7714f2a
+lane-r2  12-26 11:05 harq_lane release  +0.291 0.00   +0.081  0        n/a      n/a    52%  7714f2a
+top-f15  12-26 11:33 harq      repaired +0.098 0.00   +0.091  0        0        n/a    84%  7714f2a
+top-s12  12-26 14:10 harq      signoff  +0.126 0.00   +0.091  0        n/a      36,672 86%  7714f2a
+top-r2   12-26 13:49 harq      release  +0.126 0.00   +0.091  0        n/a      36,672 86%  7714f2a
 ======== =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
@@ -153,6 +165,18 @@ Run top-x3 took top-f10's placement through the tree stage with the
 H-tree's channel rows, and top-x3s and top-x3d are its sign-off runs
 without DRC and with DRC only.
 
+Runs lane-f13 to top-s11 are the development runs of release 1.1 in one
+clone (``runs/port-budgets.rst``). ``make -j2 signoff`` on commit a9cc5d1
+built the lane against its new budgets (lane-f13, signed off as lane-s13)
+and the top (top-f13), whose repair ended at -1.004 ns; its sign-off run
+top-s10 failed the slack check at -0.976 ns and was stopped. The clone was
+brought to 7714f2a, which adds the ECO stage's sizing pass, and
+``make -j2 signoff -o signoff_lane`` rebuilt the top from that stage
+(top-f14) and ran top-s11. Runs lane-f14 to top-r2 are release 1.1: one
+``make -j2 signoff`` from a clean checkout of 7714f2a and the release runs
+on its databases (``doc/release.rst``). Runs lane-f14 and top-f15 repeat
+lane-f13 and top-f14 exactly (equal databases).
+
 2 Run Records
 -------------
 
@@ -166,7 +190,8 @@ Record                       Decision
 ``top-placement.rst``        readout issue path from the pins, first top
                              placement against placed-lane views
 ``fifo-depth.rst``           crossbar FIFO depth 16 from the counted cells
-``bench-mutants.rst``        first mutation run, survivors and their tests
+``bench-mutants.rst``        first mutation run, survivors and their tests;
+                             the lane 3 lag case and the throughput check
 ``lane-backend.rst``         strip buffers for routes past the macro column,
                              repair on extracted parasitics, the lane's
                              whole sign-off run (lane-s2)
@@ -182,4 +207,6 @@ Record                       Decision
                              rows of the H-tree and the release runs
 ``lane-outline.rst``         four lanes at 1:1.2 in one row, two by two and
                              as built, from the floorplan in query mode
+``port-budgets.rst``         lane port budgets from flat timing, the ECO
+                             stage's sizing pass, release 1.1
 ============================ ================================================

@@ -5,35 +5,35 @@ harq,bench_min_llr_per_cycle,3.23
 harq,bench_peak_llr_per_cycle,4
 harq,bench_read_latency_cycles,5
 harq,bench_subpacket_cycles,6770
-harq,cell_area_um2,684818
+harq,cell_area_um2,684785
 harq,core_area_um2,7.8212e+06
 harq,die_area_um2,7.912e+06
 harq,excepted_endpoints,180
 harq,exceptions,12
-harq,hold_slack_ns,0.096196
+harq,hold_slack_ns,0.091144
 harq,max_delays_ns,8.138
 harq,period_ns,8.138
-harq,power_mw,92.2683
-harq,setup_slack_ns,0.322526
+harq,power_mw,92.2423
+harq,setup_slack_ns,0.125873
 harq,synth_cells,24575
-harq,timed_endpoints,28124
-harq,wire_length_um,2.28222e+06
+harq,timed_endpoints,28132
+harq,wire_length_um,2.28288e+06
 harq_lane,bench_cycles,39617
 harq_lane,bench_loaded_first_llr_per_cycle,3.23
 harq_lane,bench_min_llr_per_cycle,3.23
 harq_lane,bench_peak_llr_per_cycle,4
 harq_lane,bench_read_latency_cycles,5
 harq_lane,bench_subpacket_cycles,6770
-harq_lane,cell_area_um2,231178
+harq_lane,cell_area_um2,230989
 harq_lane,core_area_um2,1.49419e+06
 harq_lane,die_area_um2,1.50389e+06
 harq_lane,excepted_endpoints,116
 harq_lane,exceptions,12
-harq_lane,hold_slack_ns,0.110976
+harq_lane,hold_slack_ns,0.081096
 harq_lane,max_delays_ns,8.138
 harq_lane,period_ns,8.138
-harq_lane,power_mw,14.4515
-harq_lane,setup_slack_ns,0.151164
+harq_lane,power_mw,14.4595
+harq_lane,setup_slack_ns,0.290788
 harq_lane,synth_cells,6630
 harq_lane,timed_endpoints,8812
-harq_lane,wire_length_um,949475
+harq_lane,wire_length_um,948962
