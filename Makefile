@@ -98,13 +98,13 @@ INPUTS.harq.place     += $(LANE_VIEWS)
 
 # Lane stages after placement
 INPUTS.harq_lane.cts   = build/harq_lane/placed.odb flow/harq_lane/config.mk flow/harq_lane/clock_groups.tcl \
-                         flow/lib/clone_gates.tcl flow/lib/clock_balance.tcl \
+                         flow/lib/clone_gates.tcl flow/lib/clock_balance.tcl flow/lib/port_hold.tcl \
                          flow/harq_lane/clock.tcl flow/harq_lane/strip.tcl $(LANE_SDC)
 INPUTS.harq_lane.grt   = build/harq_lane/cts.odb flow/harq_lane/config.mk flow/harq_lane/global_route.tcl \
                          flow/lib/global_route.tcl flow/lib/antenna.tcl flow/lib/fastroute.tcl
 INPUTS.harq_lane.route = build/harq_lane/grt.odb flow/harq_lane/config.mk
 INPUTS.harq_lane.eco   = build/harq_lane/routed.odb flow/harq_lane/eco.tcl flow/lib/extract_corners.tcl flow/lib/clock_balance.tcl \
-                         flow/lib/clone_gates.tcl \
+                         flow/lib/clone_gates.tcl flow/lib/port_hold.tcl \
                          $(LANE_SDC)
 INPUTS.harq_lane.final = build/harq_lane/eco.odb flow/harq_lane/config.mk
 

@@ -663,8 +663,9 @@ set_htree_loads
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
+# Clusters of 120 um gave 1,452 clones for 4,621 registers (release 1.1).
 source $::env(HARQ_ROOT)/flow/lib/clone_gates.tcl
-clone_clock_gates sg13g2_slgcp_1 $::env(CTS_CLUSTER_SIZE) 120.0
+clone_clock_gates sg13g2_slgcp_1 $::env(CTS_CLUSTER_SIZE) 250.0
 estimate_parasitics -placement
 repair_design
 
@@ -676,7 +677,10 @@ source $::env(HARQ_ROOT)/flow/harq/band_tree.tcl
 # The builder gets the band's region roots and the ring clock, and nothing
 # of the H-tree, the band's spine or behind the gate clones, whose clock
 # pins are the tree's sinks.
-# CTS_ARGS replaces the flow's own options, which are repeated here.
+# CTS_ARGS replaces the flow's own options, which are repeated here. The
+# leaves get buf_4, since the builder's own buf_16 leaves took 7.8 mW of
+# the band's 20.2 mW (release 1.1); buf_8 and buf_16 above them keep the
+# band's registers within 0.3 ns of the lanes' at this stage (run top-x5).
 set clock_nets {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm CLK]
@@ -689,5 +693,6 @@ foreach inst [$block getInsts] {
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 -sink_clustering_buffer sg13g2_buf_4 \
   -clk_nets [join [dict keys $clock_nets] " "]]
 utl::info FLW 9506 "Tree below the H-tree over [join [dict keys $clock_nets] {, }]."

@@ -8,6 +8,8 @@
 # skipped). SDC_FILE is gone by this stage; HARQ_SDC carries the path.
 set ::clock_tree_built 1
 read_sdc $::env(HARQ_SDC)
+source $::env(HARQ_ROOT)/flow/lib/port_hold.tcl
+port_hold_margin $::env(HOLD_SLACK_MARGIN) 0.03
 
 # The flow's estimates read the SRAM inputs' hold up to 0.29 ns better than
 # extraction after routing did (M3 A_BM, -0.19 ns routed), so repair is
@@ -67,7 +69,11 @@ foreach channel {shared south north} {
   utl::info FLW 9312 [format "Channel %s: gated registers at %.3f ns, free at %.3f ns with %d buffers." \
     $channel $gated_mean $free_mean $count]
 }
-set target 0.0
+# The band can only be delayed, and its registers sit a gate clone and a
+# leaf buffer below its regions' trees, 0.30 ns after the lanes' at the top's
+# tree stage (run top-x5). The lane's registers are therefore held to at
+# least 1.88 ns below its pin here, where release 1.1 had 1.839 ns.
+set target 1.88
 dict for {channel entry} $plan {
   set target [expr {max($target, [lindex $entry 2])}]
 }

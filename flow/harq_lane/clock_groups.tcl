@@ -9,7 +9,10 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
-clone_clock_gates sg13g2_slgcp_1 $::env(CTS_CLUSTER_SIZE) 60.0
+# Clusters of 60 um gave 440 clones for 1,144 registers, 2.6 a clone, and
+# every clone clocks its latch each cycle. Within 250 um a buf_4 leaf still
+# drives eight registers at under 90 ps (typical corner, tree stage).
+clone_clock_gates sg13g2_slgcp_1 $::env(CTS_CLUSTER_SIZE) 250.0
 
 # ----------------------------------------------------------------------------
 # Channel roots
@@ -100,11 +103,16 @@ repair_design
 # ----------------------------------------------------------------------------
 # Tree options
 # ----------------------------------------------------------------------------
+# The builder's own choice was buf_16 at every level, 3.5 mW of the lane's
+# 7.3 mW clock network in its leaves alone (release 1.1). Each net drives at
+# most eight loads whatever the buffer, so the leaves get buf_4 and the
+# levels above buf_8.
 # The channel roots' nets and the ring clock are listed, so that the
 # builder leaves the trunk and the clones' own nets as they are. CTS_ARGS
 # replaces the flow's own options, which are repeated here.
 set clock_nets [list clk_root_shared_net clk_root_south_net clk_root_north_net [[[$block findBTerm ring_clk] getNet] getName]]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 \
   -clk_nets [join $clock_nets " "]]
 utl::info FLW 9303 "Tree over [join $clock_nets {, }]."

@@ -23,6 +23,8 @@ set_thread_count $::env(NUM_CORES)
 set ::env(FLOW_TEST_PINS_FREE) 1
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+source $::env(HARQ_ROOT)/flow/lib/port_hold.tcl
+port_hold_margin 0.1 0.03
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -7,10 +7,12 @@
 # therefore split into clones that drive one leaf cluster each, and every
 # clone's clock pin becomes a sink of the one balanced tree.
 # Registers behind a gate: the gate's output drives a leaf buffer, which
-# drives the registers (see behind_gate). Clusters come
-# from halving the registers' bounding box along its longer side until a
-# cluster holds no more than the cluster size and spans no more than span
-# (half perimeter, in um).
+# drives the registers (see behind_gate). Clusters come from halving the
+# registers along the longer side of their bounding box, and each cut falls
+# after a whole number of full clusters, so that a gate of n registers gets
+# ceil(n / size) clusters, all full but one, as long as each spans no more
+# than span (half perimeter, in um). A cluster of no more than size
+# registers that spans more is halved at its middle.
 
 proc gate_clusters {loads size span} {
   set xs {}
@@ -21,12 +23,20 @@ proc gate_clusters {loads size span} {
   }
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $loads] <= $size && $dx + $dy <= $span} {
+  set count [llength $loads]
+  if {$count <= $size && $dx + $dy <= $span} {
+    return [list $loads]
+  }
+  if {$count == 1} {
     return [list $loads]
   }
   set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $loads]
-  set groups [expr {max(2, int(ceil([llength $loads] / double($size))))}]
-  set half [expr {int(ceil($groups / 2.0)) * [llength $loads] / $groups}]
+  set groups [expr {int(ceil($count / double($size)))}]
+  if {$groups > 1} {
+    set half [expr {int(ceil($groups / 2.0)) * $size}]
+  } else {
+    set half [expr {$count / 2}]
+  }
   return [concat [gate_clusters [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
     [gate_clusters [lrange $sorted $half end] $size $span]]
 }
