@@ -514,6 +514,6 @@ reports: clock_report timing_report handoff_tables
 port_budgets:
 	python3 scripts/port_budgets.py
 
+PORT_BUDGETS_SOURCE ?= the timing report of $(TOP_RUN_NAME)/$(TOP_SIGNOFF_RUN_NAME) and $(LANE_RUN_NAME)/$(LANE_SIGNOFF_RUN_NAME)
 port_budgets_flat:
-	python3 scripts/port_budgets.py --flat $(TIMING_REPORT_DIR)/lane_budgets.csv \
-	  --source "the timing report of $(TOP_RUN_NAME)/$(TOP_SIGNOFF_RUN_NAME) and $(LANE_RUN_NAME)/$(LANE_SIGNOFF_RUN_NAME)"
+	python3 scripts/port_budgets.py --flat $(TIMING_REPORT_DIR)/lane_budgets.csv --source "$(PORT_BUDGETS_SOURCE)"

@@ -20,8 +20,19 @@ MIN_MARGIN = 0.07
 MAX_STEP = 0.05
 MIN_STEP = 0.01
 
+# Lane-to-lane links, output group to the next lane's input group
+LINKS = {"ring_out_*": "ring_in_*", "scan_out[1]": "scan_in[1]"}
+
+# Allowance on each link for the offset of two lanes' ring clocks: the 80 ps
+# limit on the spread at the lane taps plus the 5% derate on the lane's
+# ring-clock latency of 1.302 ns (slow), 0.145 ns rounded up
+LINK_ALLOWANCE = 0.15
+
 SUMMARY_FIELDS = ["mode", "group", "direction", "clock", "ports", "old_max", "old_min",
-                  "seen_max", "seen_max_lane", "seen_min", "seen_min_lane", "seen_min_slow"]
+                  "seen_max", "seen_max_lane", "seen_min", "seen_min_lane", "seen_min_slow",
+                  "period", "uncertainty_setup", "uncertainty_hold", "link",
+                  "launch_max", "launch_min", "wire_max", "wire_min", "band_max", "band_min"]
+CLOCK_FIELDS = ("period", "uncertainty_setup", "uncertainty_hold")
 
 BANNER = "# " + "=" * 76
 
@@ -40,6 +51,70 @@ def group_of(port):
 
 def number(text):
     return None if text in ("", None) else float(text)
+
+
+def partner_of(port):
+    return port.replace("_out", "_in", 1)
+
+
+def link_of(port, direction):
+    group = group_of(port)
+    if direction == "output" and group in LINKS:
+        return LINKS[group]
+    if direction == "input" and group in LINKS.values():
+        return next(output for output, link_input in LINKS.items() if link_input == group)
+    return ""
+
+
+def lane_order(rows, where):
+    lanes = sorted({row["lane"] for row in rows}, key=lambda lane: int(re.sub(r"\D", "", lane) or -1))
+    if len(lanes) < 2:
+        raise Failure(f"{where}: {len(lanes)} lane, no link between lanes")
+    return lanes
+
+
+def figure(index, key, field, where):
+    row = index.get(key)
+    if row is None:
+        raise Failure(f"{where}: no reading of {key[2]}/{key[3]} ({key[0]}, {key[1]})")
+    value = number(row.get(field))
+    if value is None:
+        raise Failure(f"{where}: {key[2]}/{key[3]} ({key[0]}, {key[1]}) has no {field}")
+    return value
+
+
+# ----------------------------------------------------------------------------
+# Links between lanes
+# ----------------------------------------------------------------------------
+# Each link joins an output of lane k to the same bit's input of lane k+1.
+# The wire is the input's flat figure less the output's launch arrival, the
+# max at the slow corner and the min at either corner.
+def link_readings(rows, where):
+    index = {(row["mode"], row["corner"], row["lane"], row["port"]): row for row in rows}
+    lanes = lane_order(rows, where)
+    readings = []
+    for mode in MODES:
+        outputs = sorted({row["port"] for row in rows if row["mode"] == mode and row["direction"] == "output"
+                          and group_of(row["port"]) in LINKS}, key=port_order)
+        for port in outputs:
+            partner = partner_of(port)
+            for sender, receiver in zip(lanes, lanes[1:]):
+                launch_max = figure(index, (mode, "slow", sender, port), "launch_max", where)
+                seen_max = figure(index, (mode, "slow", receiver, partner), "seen_max", where)
+                wire_min = min(figure(index, (mode, corner, receiver, partner), "seen_min", where)
+                               - figure(index, (mode, corner, sender, port), "launch_min", where) for corner in CORNERS)
+                launch_min = min(figure(index, (mode, corner, sender, port), "launch_min", where) for corner in CORNERS)
+                output_row = index[(mode, "slow", sender, port)]
+                input_row = index[(mode, "slow", receiver, partner)]
+                readings.append({"mode": mode, "sender": sender, "receiver": receiver, "output": port, "input": partner,
+                                 "group": group_of(port), "launch_max": launch_max, "launch_min": launch_min,
+                                 "wire_max": seen_max - launch_max, "wire_min": wire_min,
+                                 "period": float(output_row["period"]),
+                                 "output_max": float(output_row["budget_max"]), "output_min": float(output_row["budget_min"]),
+                                 "input_max": float(input_row["budget_max"]), "input_min": float(input_row["budget_min"])})
+    if not readings:
+        raise Failure(f"{where}: no lane-to-lane link was read")
+    return readings
 
 
 def round_up(value, step):
@@ -70,9 +145,11 @@ def summarise(flat_csv):
     for row in rows:
         key = (row["mode"], group_of(row["port"]), row["direction"])
         entry = groups.setdefault(key, {"clock": row["clock"], "ports": set(), "old_max": set(), "old_min": set(),
-                                        "max": [], "min": [], "min_slow": [], "empty": 0, "rows": 0})
+                                        "max": [], "min": [], "min_slow": [], "empty": 0, "rows": 0,
+                                        "clock_figures": set()})
         if entry["clock"] != row["clock"]:
             raise Failure(f"group {key} mixes clocks {entry['clock']} and {row['clock']}")
+        entry["clock_figures"].add(tuple(float(row[field]) for field in CLOCK_FIELDS))
         entry["ports"].add(row["port"])
         entry["old_max"].add(float(row["budget_max"]))
         entry["old_min"].add(float(row["budget_min"]))
@@ -86,10 +163,18 @@ def summarise(flat_csv):
             entry["min_slow"].append(seen_min)
         entry["min"].append((seen_min, row["lane"]))
 
+    links = {}
+    for reading in link_readings(rows, flat_csv):
+        links.setdefault((reading["mode"], reading["group"]), []).append(reading)
+    ordered = lane_order(rows, flat_csv)
+    band_lanes = {"output": ordered[-1], "input": ordered[0]}
+
     summary = []
     for (mode, group, direction), entry in sorted(groups.items()):
         if len(entry["old_max"]) != 1 or len(entry["old_min"]) != 1:
             raise Failure(f"group {group} ({direction}, {mode}) has more than one budget")
+        if len(entry["clock_figures"]) != 1:
+            raise Failure(f"group {group} ({direction}, {mode}) has more than one clock period or uncertainty")
         constant = entry["empty"] == entry["rows"]
         if entry["empty"] and not constant:
             raise Failure(f"group {group} ({direction}, {mode}) is read flat on some ports only")
@@ -104,6 +189,24 @@ def summarise(flat_csv):
             record.update(seen_max=f"{seen_max[0]:.3f}", seen_max_lane=seen_max[1],
                           seen_min=f"{seen_min[0]:.3f}", seen_min_lane=seen_min[1],
                           seen_min_slow=f"{min(entry['min_slow']):.3f}")
+        record.update(zip(CLOCK_FIELDS, (f"{value:.3f}" for value in entry["clock_figures"].pop())))
+        record.update(link="", launch_max="", launch_min="", wire_max="", wire_min="", band_max="", band_min="")
+        link = link_of(sorted(entry["ports"])[0], direction)
+        if link:
+            output_group = group if direction == "output" else link
+            readings = links.get((mode, output_group))
+            if not readings:
+                raise Failure(f"group {group} ({direction}, {mode}) is a link between lanes but none was read")
+            band = [row for row in rows if (row["mode"], row["lane"], row["direction"]) == (mode, band_lanes[direction], direction)
+                    and group_of(row["port"]) == group]
+            record.update(link=link,
+                          wire_max=f"{max(item['wire_max'] for item in readings):.3f}",
+                          wire_min=f"{min(item['wire_min'] for item in readings):.3f}",
+                          band_max=f"{max(float(row['seen_max']) for row in band if row['corner'] == 'slow'):.3f}",
+                          band_min=f"{min(float(row['seen_min']) for row in band):.3f}")
+            if direction == "output":
+                record.update(launch_max=f"{max(item['launch_max'] for item in readings):.3f}",
+                              launch_min=f"{min(item['launch_min'] for item in readings):.3f}")
         summary.append(record)
     return summary
 
@@ -147,6 +250,12 @@ def budgets(summary):
             entry["min"] = round_down(float(record["seen_min"]) - MIN_MARGIN, MIN_STEP)
         entry["patterns"] = patterns(record["ports"].split())
         result.append(entry)
+    for entry in result:
+        if entry["link"] and entry["direction"] == "output":
+            other = [item for item in result if (item["mode"], item["group"], item["direction"]) == (entry["mode"], entry["link"], "input")]
+            if len(other) != 1:
+                raise Failure(f"link {entry['group']} ({entry['mode']}) has no input group {entry['link']}")
+            split_link(entry, other[0])
     every = {port for entry in result for port in entry["ports"].split()}
     for entry in result:
         ports = set(entry["ports"].split())
@@ -157,6 +266,29 @@ def budgets(summary):
         if matched & same_direction != ports:
             raise Failure(f"patterns {entry['patterns']} do not match exactly the ports of {entry['group']}")
     return result
+
+
+# The output end keeps the launching lane's own arrival with the margins once,
+# written as the delay outside that leaves it exactly that arrival after
+# uncertainty. The input end takes the rest of the link. At the band ends
+# (lane 0 inputs, lane 3 outputs) each group keeps the flat rule on its own
+# lane's figures where that is stricter: a larger max or a smaller min.
+def split_link(output, link_input):
+    def value(record, field):
+        if record[field] in ("", None):
+            raise Failure(f"link {output['group']} ({output['mode']}) has no {field}")
+        return float(record[field])
+
+    period = value(output, "period")
+    output_max = round_down(period - value(output, "uncertainty_setup") - value(output, "launch_max") - MAX_MARGIN, MAX_STEP)
+    output_min = round_up(value(output, "uncertainty_hold") - value(output, "launch_min") + MIN_MARGIN, MIN_STEP)
+    input_max = round_up(period + value(output, "wire_max") + LINK_ALLOWANCE - output_max, MAX_STEP)
+    input_min = round_down(value(output, "wire_min") - LINK_ALLOWANCE - output_min, MIN_STEP)
+    for record, link_max, link_min in ((output, output_max, output_min), (link_input, input_max, input_min)):
+        band_max = round_up(value(record, "band_max") + MAX_MARGIN, MAX_STEP)
+        band_min = round_down(value(record, "band_min") - MIN_MARGIN, MIN_STEP)
+        record.update(link_max=link_max, link_min=link_min, band_rule_max=band_max, band_rule_min=band_min,
+                      max=max(link_max, band_max), min=min(link_min, band_min))
 
 
 def patterns(ports):
@@ -177,7 +309,10 @@ def sdc_text(entries):
              "# Generated by scripts/port_budgets.py from constraints/harq_lane.flat.csv;",
              "# run make port_budgets after changing either. Each max delay is the flat",
              f"# figure plus {MAX_MARGIN:.2f} ns, each min delay the lowest fast-corner figure less",
-             f"# {MIN_MARGIN:.2f} ns. The lane SDC sets port_budget_mode, core and ring first.", ""]
+             f"# {MIN_MARGIN:.2f} ns. The ring and scan links between lanes are split once",
+             "# instead, so that the two ends of a link add up to the period plus its wire",
+             f"# and {LINK_ALLOWANCE:.2f} ns on max, and to its wire less {LINK_ALLOWANCE:.2f} ns on min. The lane",
+             "# SDC sets port_budget_mode, core and ring first.", ""]
     for mode in MODES:
         lines += ["# " + "-" * 76, f"# {mode.capitalize()} mode" if mode == "func" else "# Shift mode", "# " + "-" * 76,
                   f"if {{$port_budget_mode eq \"{mode}\"}} {{"]
@@ -189,6 +324,10 @@ def sdc_text(entries):
                 ports = "[get_ports {" + " ".join(entry["patterns"]) + "}]"
                 note = "constant in this mode" if entry["seen_max"] == "constant" else \
                     f"flat {entry['seen_max']} / {entry['seen_min']}"
+                if entry["link"]:
+                    note += f", link to {entry['link']}, wire {entry['wire_max']} / {entry['wire_min']}"
+                    if entry["direction"] == "output":
+                        note += f", launch {entry['launch_max']} / {entry['launch_min']}"
                 lines.append(f"  # {entry['group']} {direction}, {note}")
                 lines.append(f"  {command} {{*}}{reference} -max {entry['max']:7.3f} {ports}")
                 lines.append(f"  {command} {{*}}{reference} -min {entry['min']:7.3f} {ports}")
@@ -249,7 +388,22 @@ def tables_text(entries, source):
                          f"{entry['max']:.3f}", f"{entry['min']:+.3f}"])
         text += [f".. begin {mode}", "",
                  f"The following table gives the lane's port budgets in ``{mode}`` mode, in ns, before and after "
-                 f"the derivation from {source}.", "", rst_table(headers, rows), "", f".. end {mode}", ""]
+                 f"the derivation from {source}.", "", rst_table(headers, rows), ""]
+        links = [entry for entry in chosen if entry["link"] and entry["direction"] == "output"]
+        if links:
+            link_rows = []
+            for output in sorted(links, key=lambda item: item["group"]):
+                link_input = next(entry for entry in chosen if (entry["group"], entry["direction"]) == (output["link"], "input"))
+                link_rows.append([f"``{output['group']}`` to ``{link_input['group']}``", output["launch_max"],
+                                  f"{float(output['launch_min']):+.3f}", output["wire_max"], f"{float(output['wire_min']):+.3f}",
+                                  f"{output['max']:.3f}", f"{link_input['max']:.3f}", f"{output['min']:+.3f}",
+                                  f"{link_input['min']:+.3f}"])
+            text += [f"The lane-to-lane links in ``{mode}`` mode are split as given in the following table, in ns. "
+                     "L is the launch arrival at the output and w the wire to the next lane's input, worst over "
+                     f"the three links, and the allowance is {LINK_ALLOWANCE:.2f} ns.", "",
+                     rst_table(["Link", "L max", "L min", "w max", "w min", "Out max", "In max", "Out min", "In min"],
+                               link_rows), ""]
+        text += [f".. end {mode}", ""]
     return "\n".join(text)
 
 
@@ -288,7 +442,27 @@ def check(flat_csv):
     for line in outside:
         print(f"outside budget  {line}")
     print(f"{read} port readings, {len(outside)} outside their budgets")
-    return not outside
+
+    broken = []
+    readings = link_readings(rows, flat_csv)
+    for item in readings:
+        where = f"{item['mode']} {item['sender']}/{item['output']} to {item['receiver']}/{item['input']}"
+        sum_max = item["output_max"] + item["input_max"]
+        need = item["period"] + item["wire_max"] + LINK_ALLOWANCE
+        if sum_max < need - 0.0005:
+            broken.append(f"{where}: max {item['output_max']:.3f} + {item['input_max']:.3f} = {sum_max:.3f} < {need:.3f}")
+        sum_min = item["output_min"] + item["input_min"]
+        limit = item["wire_min"] - LINK_ALLOWANCE
+        if sum_min > limit + 0.0005:
+            broken.append(f"{where}: min {item['output_min']:.3f} + {item['input_min']:.3f} = {sum_min:.3f} > {limit:.3f}")
+    for line in broken:
+        print(f"link rule       {line}")
+    print(f"{len(readings)} lane-to-lane links, {len(broken)} sums outside the link rules")
+    if outside:
+        print("FAIL  a lane port lies outside its budget")
+    if broken:
+        print("FAIL  the two ends of a lane-to-lane link do not add up")
+    return not outside and not broken
 
 
 def source_of(path):
@@ -312,7 +486,8 @@ def main():
     try:
         if arguments.check:
             ok = check(arguments.check)
-            print("PASS" if ok else "FAIL  a lane port lies outside its budget")
+            if ok:
+                print("PASS")
             return 0 if ok else 1
         if arguments.flat:
             write_summary(summarise(arguments.flat), arguments.summary, arguments.source)

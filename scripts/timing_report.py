@@ -67,6 +67,7 @@ RECORDS = {
     "lane_reference": (("lane", "text"), ("clock", "text"), ("count", "int"), ("late", "float"), ("early", "float")),
     "lane_seen": (("lane", "text"), ("port", "text"), ("direction", "text"), ("clock", "text"),
                   ("max", "float-"), ("min", "float-")),
+    "lane_launch": (("lane", "text"), ("port", "text"), ("clock", "text"), ("max", "float-"), ("min", "float-")),
     "hold_cell": (("name", "text"), ("direction", "text"), ("cell", "text"), ("area", "float")),
     "hold_total": (("level", "text"), ("count", "int"), ("area", "float")),
     "hold": (("direction", "text"), ("lane", "text"), ("end", "text"), ("start", "text"), ("slack", "float"),
@@ -204,6 +205,13 @@ def check_sessions(sessions):
         unread = sorted(budgets - {entry["port"] for entry in seen})
         if unread:
             raise Failure(f"{label}: lane port {unread[0]} has a budget but was not read flat")
+        launches = {(entry["lane"], entry["port"]): entry for entry in records.get("lane_launch", [])}
+        for entry in seen:
+            if entry["direction"] != "output" or entry["max"] is None:
+                continue
+            launch = launches.get((entry["lane"], entry["port"]))
+            if launch is None or launch["max"] is None or launch["min"] is None:
+                raise Failure(f"{label}: no launch arrival at {entry['lane']}/{entry['port']}")
         annotation = one(records, "annotation")
         if annotation["loaded"]:
             raise Failure(f"{label}: {annotation['loaded']} drivers with loads have no parasitics")
@@ -398,7 +406,9 @@ def budget_section(sessions, runs, csv_rows):
         found = {}
         constant = {item["port"] for item in sessions[(mode, "slow")].get("lane_case", [])}
         budgets = {item["port"]: item for item in sessions[(mode, "slow")]["lane_budget"]}
+        clocks = {item["clock"]: item for item in sessions[(mode, "slow")]["lane_clock"]}
         for corner in CORNERS:
+            launches = {(item["lane"], item["port"]): item for item in sessions[(mode, corner)].get("lane_launch", [])}
             for item in sessions[(mode, corner)]["lane_seen"]:
                 group, base = port_group(item["port"])
                 if item["port"] in constant:
@@ -414,8 +424,11 @@ def budget_section(sessions, runs, csv_rows):
                 if item["max"] is not None:
                     entry["constant"] = False
                     entry[corner].append((item["max"], item["min"], item["lane"], item["port"]))
+                launch = launches.get((item["lane"], item["port"]), {})
+                clock = clocks[item["clock"]]
                 csv_rows.append([mode, corner, item["lane"], item["port"], item["direction"], item["clock"],
-                                 budget["max"], item["max"], budget["min"], item["min"]])
+                                 budget["max"], item["max"], budget["min"], item["min"],
+                                 launch.get("max"), launch.get("min"), clock["period"], clock["setup"], clock["hold"]])
         return found
 
     def span(values):
@@ -556,7 +569,8 @@ def main():
               ["mode", "corner", "direction", "lane", "start", "end", "slack", "slack_without_clock_derate",
                "clock_derate_cost", "band_hold_cells", "lane_hold_cells", "hold_cell_delay"], hold_rows)
     write_csv(arguments.data / "lane_budgets.csv",
-              ["mode", "corner", "lane", "port", "direction", "clock", "budget_max", "seen_max", "budget_min", "seen_min"],
+              ["mode", "corner", "lane", "port", "direction", "clock", "budget_max", "seen_max", "budget_min", "seen_min",
+               "launch_max", "launch_min", "period", "uncertainty_setup", "uncertainty_hold"],
               budget_rows)
     print(f"wrote {arguments.tables} and the tables in {arguments.data} for run {arguments.top_run}")
     return 0

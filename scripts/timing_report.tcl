@@ -449,6 +449,8 @@ foreach lane $lanes {
 # ahead of the pin. For max that is the period plus the lane's late clock,
 # less setup uncertainty and the required time. For min it is the lane's
 # early clock plus hold uncertainty, less the earliest allowed arrival.
+# An output's launch is the arrival at that last lane cell less the lane's
+# clock, so that a link's wire is the next lane's input figure less it.
 proc inside {pin lane} {
   return [string match "$lane/*" [get_full_name $pin]]
 }
@@ -502,18 +504,22 @@ foreach lane $lanes {
     }
     set period [dict get $lane_clocks $clock period]
     set seen {}
+    set launch {}
     foreach side {max min} {
       set end [worst_through $side $pin]
       if {$end eq ""} {
         lappend seen -
+        lappend launch -
         continue
       }
       set point [boundary_point $end $lane $direction]
       if {$point eq ""} {
         fail "lane budget: path through [get_full_name $pin] does not cross the lane boundary"
         lappend seen -
+        lappend launch -
         continue
       }
+      set reference [expr {$side eq "max" ? $lane_late($lane,$clock) : $lane_early($lane,$clock)}]
       if {$direction eq "input"} {
         set arrival [pin_arrival [get_property $point pin] $side]
         if {$arrival eq ""} {
@@ -521,7 +527,6 @@ foreach lane $lanes {
           lappend seen -
           continue
         }
-        set reference [expr {$side eq "max" ? $lane_late($lane,$clock) : $lane_early($lane,$clock)}]
         lappend seen [format %.4f [expr {$arrival - $reference}]]
       } else {
         set arrival [get_property $point arrival]
@@ -534,9 +539,19 @@ foreach lane $lanes {
           set value [expr {$lane_early($lane,$clock) + [dict get $lane_clocks $clock hold] - $required}]
         }
         lappend seen [format %.4f $value]
+        set launched [pin_arrival [get_property $point pin] $side]
+        if {$launched eq ""} {
+          fail "lane budget: no arrival at [get_full_name [get_property $point pin]]"
+          lappend launch -
+        } else {
+          lappend launch [format %.4f [expr {$launched - $reference}]]
+        }
       }
     }
     record lane_seen $lane $port $direction $clock {*}$seen
+    if {$direction eq "output"} {
+      record lane_launch $lane $port $clock {*}$launch
+    }
   }
 }
 
