@@ -791,8 +791,8 @@ link inputs arrive within 1.5 ns, and the ``xb_*`` and ``scan_out[0]``
 outputs see minimum delays down to -0.056 ns, so the lane's hold check there
 was kinder than the block's.
 
-From release 1.1 each port group takes its budget from that flat timing,
-worst over the four lanes, for each mode:
+From release 1.1 each port group takes its budget from flat timing, worst
+over the four lanes, for each mode:
 
 * the max delay is the highest flat figure at the slow corner plus 0.30 ns,
   rounded up to 0.05 ns;
@@ -811,15 +811,84 @@ and ``scan_mode`` are held by case analysis in both modes, so flat timing
 reads no path from them and they keep 4.0 ns in ``func`` and 16 ns in
 ``shift``.
 
-The figures are committed as a summary of the flat timing, and a script
-writes the lane's budget constraints and the budget entries of its sign-off
-configuration from it. The derivation was made once, and a port that falls
-outside its new budget after the rebuild is recorded rather than derived
-again. The budgets are given in the Top-Level Timing report, section 5. The
-tightest inside the lane are ``rs_*``, with 8.138 - 5.30 - 0.25 = 2.59 ns
+Release 1.2 takes the figures from flat timing of the release 1.1 databases
+(runs top-f15 and lane-f14, sign-off extraction of top-s12 and lane-s14) and
+splits the links between lanes as described below. The figures are committed
+as a summary of the flat timing, and a script writes the lane's budget
+constraints and the budget entries of its sign-off configuration from it.
+The budgets are given in the Top-Level Timing report, section 5. The
+tightest inside the lane are ``rs_*``, with 8.138 - 5.60 - 0.25 = 2.29 ns
 for clock to output and wire, and ``scan_in[0]`` in ``func`` mode, with
-1.74 ns from the pin to the first scan flop. The block's own port budgets
+1.59 ns from the pin to the first scan flop. The block's own port budgets
 (section 13.3) are the specification's and do not change.
+
+The ring and the second scan chain pass from lane to lane on ``ring_clk``.
+Lane k's ``ring_out_data[j]``, ``ring_out_valid`` and ``scan_out[1]`` drive
+lane k+1's ``ring_in_data[j]``, ``ring_in_valid`` and ``scan_in[1]`` for
+k = 0 to 2, so both ends of such a link are budgets of the same lane. Lane 0's
+inputs and lane 3's outputs meet the band instead.
+
+The signs follow the lane's SDC. An input delay is the arrival at the lane
+pin after the lane's clock reference (the mean arrival at its registers,
+late for max and early for min). An output delay is the time that the
+outside takes after the pin. The lane must therefore deliver an output by
+the period less the setup uncertainty less its max delay, and no earlier
+than the hold uncertainty less its min delay. For a link to be covered by
+the two lanes' own checks, its max delays must together span the period
+plus the wire, and its min delays must together stay below the wire.
+
+Each link is split once, at the output pin. L is the launch arrival at the
+last lane cell ahead of the output, less the launching lane's reference, and
+w the wire, which is the next lane's input figure less L for the same bit
+and includes the offset of the two lanes' references. L and w are taken over
+the three links, the max at the slow corner and the min at the fast one.
+The output end keeps the launching lane's own arrival with the margins once,
+written as the delay that leaves it exactly that arrival:
+
+* output max = period - 0.25 - (L max + 0.30), rounded down to 0.05 ns;
+* output min = 0.05 - (L min - 0.07), rounded up to 0.01 ns;
+* input max = period + w max + A - output max, rounded up to 0.05 ns;
+* input min = w min - A - output min, rounded down to 0.01 ns.
+
+A figure of L + 0.30 as the output delay itself would leave the launching
+lane almost the whole period and bind nothing, so L enters as its complement.
+Neither sum counts the setup or hold uncertainty that both lanes' checks
+already subtract, so the split holds one uncertainty more than flat timing
+needs.
+
+The allowance A is 0.15 ns for the neighbouring lanes' ring clocks. The
+specification holds the spread at the lane taps to 80 ps (section 10), and
+the lane's constraints derate clock paths by 5% (0.95 early, 1.05 late),
+which on the lane's ring-clock latency of 1.302 ns at the slow corner (mean
+arrival at lane 0's ``ring_clk`` registers from the block's pin, run
+top-f15) adds 0.065 ns. The sum of 0.145 ns is taken as 0.15 ns. The tap
+limit is stated for the H-tree of ``clk``, and ``ring_clk`` has an ordinary
+tree whose lanes read within 28 ps of each other in the mean, so it is
+applied here as a bound.
+
+The four link groups are also band ends, so each takes the stricter of its
+link figure and the release 1.1 rule on the band end's own lane (lane 0 for
+the inputs, lane 3 for the outputs), a larger max and a smaller min. On the
+release 1.1 data the link figure is the stricter in every case. Every other
+group keeps the release 1.1 rule. The link figures are given in the
+following table, in ns.
+
+======  ================  ======  ======  ======  ======  =======  =======  ======  ======
+Mode    Link              w min   w max   L min   L max   Out min  Out max  In min  In max
+======  ================  ======  ======  ======  ======  =======  =======  ======  ======
+func    ring              +0.001  1.376   0.214   1.066   -0.09    30.90    -0.06   3.20
+func    scan chain 1      +0.041  0.988   0.243   1.085   -0.12    30.90    +0.01   2.80
+shift   ring              +0.001  1.375   0.214   1.066   -0.09    38.35    -0.06   3.20
+shift   scan chain 1      +0.041  0.988   0.243   1.085   -0.12    38.35    +0.01   2.80
+======  ================  ======  ======  ======  ======  =======  =======  ======  ======
+
+The least ring wire is lane 2's ``ring_out_data[3]`` into lane 3 and the
+greatest lane 0's ``ring_out_data[4]`` into lane 1. Release 1.1 gave both
+ends the flat figure plus the full margin, so its max delays summed to 5.45
+and 16.25 ns in ``func`` mode, below the period, and its min delays to 0.45
+and 0.46 ns, above the wire. ``make timing_report`` checks every link of a
+rebuilt block against both sums.
+
 
 13.5 Hold Across the Boundary
 -----------------------------
