@@ -587,10 +587,12 @@ annotates the tree and the timer sees each tap's arrival through the drawn
 wires.
 
 Below each tap, every clock gate is split into clones that drive one leaf
-cluster of at most eight registers within 120 um, each clone through a
+cluster of at most eight registers within 250 um, each clone through a
 ``buf_4`` leaf buffer, so that the clones' clock pins are sinks of the tree
 and the registers behind a gate sit one gate and one buffer below the
-tree's leaves. The lane's SRAM column cuts it into three channels joined
+tree's leaves. The tree builder's own leaves are ``buf_4`` as well, with
+``buf_8`` above them in the lane and ``buf_8`` or ``buf_16`` in the band
+(section 10.1). The lane's SRAM column cuts it into three channels joined
 only by the strip east of the column, so each channel has a root of its
 own, the south and north ones fed up the strip. The band is cut into eight
 regions along x, each with a root at its sinks' centre, fed from the tap by
@@ -636,6 +638,71 @@ early derate on the other add up. Two registers in different lanes, or a lane
 and a top register, share only the root and trunk (about 0.2 ns of 2.2 ns), so
 10% of the unshared 2.0 ns gives 0.20 ns. The raw spread of 0.25 ns is the tap
 spread plus the lane tree's and the top tree's own spread.
+
+10.1 Clock Power
+----------------
+
+In release 1.1 the clock network took 49.35 mW of the block's 92.24 mW on the
+workload run at the slow corner (Clock Report, section 6), 20.20 mW at the
+top and 7.29 mW in each lane. Most of it was in the tree builder's own
+buffers, which it had taken as ``buf_16`` at every level: 689 such buffers
+took 14.41 mW of the top's figure and 267 took 5.68 mW of each lane's. The
+gate clones and their leaf buffers took 4.21 mW at the top and 1.06 mW in a
+lane, because the clusters came out at 3.2 registers a clone in the band and
+2.6 in the lane. The H-tree, spine, roots, balance delays and dummy loads
+took the remaining 1.6 mW and 0.55 mW (``runs/clock-breakdown.rst``).
+
+Every clock net keeps to the Liberty fanout limit of eight, so the recovery
+is in smaller buffers and fuller clusters, not in larger fan-outs.
+
+- The tree builder's leaves are ``buf_4``, which drives eight registers
+  within a leaf cluster at under 90 ps of slew (typical corner, tree stage).
+  The levels above them are ``buf_8`` in the lane, and ``buf_8`` or
+  ``buf_16`` in the band, where ``buf_16`` keeps the band's registers
+  0.05 ns earlier for 2 mW.
+- The clusters behind a clock gate are cut after whole clusters of eight
+  and may span 250 um, so that a gate of n registers gets ceil(n/8) clones
+  where the placement allows. An ``sg13g2_slgcp_1`` clocks its latch every
+  cycle, so a clone costs about as much as its leaf buffer (2 uW each on
+  the workload). The clone still drives its cluster through a ``buf_4``,
+  since the gate alone gave 165 ps into eight registers at the typical
+  corner against the 150 ps limit.
+- The balance stays as in release 1.1, with buffers on the ungated branch
+  and at each root.
+
+The following table gives the estimate per role, read at the tree stage on
+the placed databases of release 1.1 with placement parasitics and the
+workload's activity (``flow/lib/tree_estimate.tcl``, runs lane-x7 and
+top-x5). The same estimate read 7.25 mW for the release 1.1 lane and
+19.84 mW for its top, against 7.29 and 20.20 mW at sign-off.
+
+=================  =============  ===========  ============  ==========
+Role               Top, 1.1, mW   Top, plan    Lane, 1.1,    Lane, plan
+                                  mW           mW            mW
+=================  =============  ===========  ============  ==========
+tree buffers       6.65           4.96         2.13          0.76
+tree leaf buffers  7.76           2.05         3.55          1.07
+gate clones        2.67           1.56         0.84          0.32
+leaf buffers       1.54           1.47         0.22          0.18
+other              1.58           1.20         0.55          0.34
+total              20.20          11.23        7.29          2.65
+=================  =============  ===========  ============  ==========
+
+The block's clock network is budgeted at 32 mW, 35% below release 1.1: 14 mW
+for the band and the H-tree and 4.5 mW for each lane, which leaves each level
+about a fifth for routing and repair over the estimate. Both shares are goals
+of the sign-off configurations, and the clock report checks the sum.
+
+The lane's insertion cannot come down alone. At the top's tree stage the
+band's registers read 0.30 ns after the lanes' even with ``buf_16`` above the
+band's leaves (run top-x5), because they sit below about 1.06 ns of H-tree
+and spine and below a gate clone and leaf buffer, and the band's balance can only
+add delay. The lane's registers are therefore held to at least 1.88 ns below
+its pin at the tree stage, against 1.84 ns in release 1.1, so that the
+band's mean stays within 0.1 ns of the lanes' after routing, as in release
+1.1 (67 ps). The lane's insertion from its first buffer stays near 1.7 ns
+at the slow corner, and the 1.2 ns aimed at would need a shorter path to the
+band's regions, which this release leaves as it is.
 
 
 11 Power and Routing

@@ -15,6 +15,11 @@ TOP_SIGNOFF_RUN_NAME  ?= top-s7
 LANE_RUN_NAME         ?= lane-f10
 LANE_SIGNOFF_RUN_NAME ?= lane-s10
 
+# The release that the clock figures are compared with, from its own
+# report's summary.csv
+CLOCK_BASELINE_LABEL ?= release 1.1
+CLOCK_BASELINE       ?= runs/clock-release-1.1.csv
+
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
@@ -96,4 +101,5 @@ clock_report: $(CLOCK_REPORT_DIR)/layout.tsv $(foreach corner,$(CLOCK_CORNERS),$
 	  --lane-signoff-run $(LANE_SIGNOFF_RUN_NAME) --corners $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(CORNER_NAME.$(corner))) \
 	  --sdc $(CLOCK_REPORT_SDC) --top-limits $(TOP_LIMITS) --lane-limits $(LANE_LIMITS) \
 	  --top-power $(TOP_POWER_DIR) --lane-power $(LANE_POWER_DIR) \
-	  --top-report $(TOP_SIGNOFF_REPORT) --lane-report $(LANE_SIGNOFF_REPORT) --lane-clock-report $(LANE_CLOCK_REPORT)
+	  --top-report $(TOP_SIGNOFF_REPORT) --lane-report $(LANE_SIGNOFF_REPORT) --lane-clock-report $(LANE_CLOCK_REPORT) \
+	  $(if $(CLOCK_BASELINE),--baseline "$(CLOCK_BASELINE_LABEL)" $(CLOCK_BASELINE))

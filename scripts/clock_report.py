@@ -10,7 +10,11 @@ import sys
 import textwrap
 import tomllib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_breakdown import ROLES, role  # noqa: E402
+
 TAP_SPREAD_LIMIT_PS = 80.0
+BLOCK_CLOCK_POWER_TARGET_MW = 32.0
 INSERTION_LIMIT_NS = 5.1
 SKEW_LIMIT_NS = 0.7
 CLASSES = ["lane to band", "band to lane", "lane to lane"]
@@ -529,6 +533,7 @@ def timing_tables(tree, flat, corners, htree):
         "reference": reference,
         "combined": combined,
         "tap_value": tap_value,
+        "insertion": insertion,
     }
     return found, facts
 
@@ -565,6 +570,7 @@ def skew_tables(flat, corners):
     facts = {
         "worst": worst,
         "worst_value": float(skew[worst][2]),
+        "by_corner": {corner: max(abs(float(skew[name, corner][2])) for name in CLASSES) for corner in corners},
         "pairs": {name: int(skew[name, corners[0]][13]) for name in CLASSES},
         "crossbar": {name: int(skew[name, corners[0]][14]) for name in CLASSES},
         "nominal_lane": [float(skew["lane to lane", corner][6]) for corner in corners],
@@ -632,7 +638,97 @@ def power_tables(top_cells, lane_cells, lane_count, signoff_run, lane_signoff_ru
     rows.append(["block clock network", f"{len(top_cells) + lane_count * len(lane_cells):,}", "", "", "",
                  f"{totals['block']:.2f}"])
     found = {"power": table(["Part", "Cells", "Internal,\nmW", "Switching,\nmW", "Leakage,\nmW", "Total,\nmW"], rows)}
+    roles = {}
+    for level, cells in (("top", top_cells), ("lane", lane_cells)):
+        for name, row in cells.items():
+            entry = roles.setdefault((level, role(name, row[0])), [0, 0.0])
+            entry[0] += 1
+            entry[1] += row[4] * 1000
+    totals["roles"] = roles
+    totals["cells"] = {"top": len(top_cells), "lane": len(lane_cells)}
+    if totals["block"] > BLOCK_CLOCK_POWER_TARGET_MW:
+        note(f"block clock network {totals['block']:.2f} mW over the target of {BLOCK_CLOCK_POWER_TARGET_MW} mW")
+        totals["over"] = True
     return found, totals
+
+
+# Figures of this report for a later one to compare with
+def summary_rows(power, timing_facts, skew_facts, balance, corners):
+    rows = [["clock power mW", "block", "", f"{power['block']:.3f}"],
+            ["clock power mW", "top", str(power["cells"]["top"]), f"{power['top']:.3f}"],
+            ["clock power mW", "lane", str(power["cells"]["lane"]), f"{power['lane']:.3f}"]]
+    for (level, name), (count, value) in sorted(power["roles"].items()):
+        rows.append([f"role {name}", level, str(count), f"{value:.3f}"])
+    for corner in corners:
+        for key in ("clk", "lane", "band"):
+            rows.append([f"insertion {key} ns", corner, "", f"{timing_facts['insertion'][key, corner]:.3f}"])
+        rows.append(["skew ns", corner, "", f"{skew_facts['by_corner'][corner]:.3f}"])
+        rows.append(["band after lanes ns", corner, "", f"{balance['offset'][corner]:.3f}"])
+    return rows
+
+
+def read_summary(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    found = {}
+    with open(path) as handle:
+        lines = [line for line in handle if not line.startswith("#")]
+    if not lines or lines[0].strip() != "item,level,cells,value":
+        fail(f"{path}: unexpected header")
+    for index, line in enumerate(lines[1:], 2):
+        fields = line.rstrip("\n").split(",")
+        if len(fields) != 4:
+            fail(f"{path}:{index}: unparsed line")
+        found[fields[0], fields[1]] = (int(fields[2]) if fields[2] else None, number(fields[3], f"{path}:{index}"))
+    return found
+
+
+def comparison_tables(baseline, label, power, timing_facts, skew_facts, balance, corners):
+    def before(item, level):
+        return baseline.get((item, level), (None, None))
+
+    rows = []
+    for level, title in (("top", "top"), ("lane", "one lane")):
+        for name in ROLES:
+            old_cells, old_value = before(f"role {name}", level)
+            new_cells, new_value = power["roles"].get((level, name), (None, None))
+            if old_cells is None and new_cells is None:
+                continue
+            rows.append([title, name, f"{old_cells:,}" if old_cells else "-", f"{old_value:.2f}" if old_value else "-",
+                         f"{new_cells:,}" if new_cells else "-", f"{new_value:.2f}" if new_value else "-"])
+        old_cells, old_value = before("clock power mW", level)
+        rows.append([title, "every clock cell", f"{old_cells:,}", f"{old_value:.2f}", f"{power['cells'][level]:,}",
+                     f"{power[level]:.2f}"])
+    old_block = before("clock power mW", "block")[1]
+    if old_block is None:
+        fail("the baseline holds no block clock power")
+    rows.append(["block", "every clock cell", "", f"{old_block:.2f}", "", f"{power['block']:.2f}"])
+    roles = table(["Level", "Role", f"Cells,\n{label}", f"Power,\n{label}, mW", "Cells,\nnow", "Power,\nnow, mW"],
+                  rows)
+    slow, fast = corners[0], corners[-1]
+    figures = []
+    for item, key, corner, text in (("insertion clk ns", "clk", slow, "insertion, clk pin to latest register"),
+                                    ("insertion lane ns", "lane", slow, "insertion, lane from its first buffer"),
+                                    ("insertion band ns", "band", slow, "insertion, band from its tap buffer"),
+                                    ("skew ns", None, slow, "skew through the hierarchy"),
+                                    ("skew ns", None, fast, "skew through the hierarchy"),
+                                    ("band after lanes ns", None, slow, "band's mean register after the lanes'"),
+                                    ("band after lanes ns", None, fast, "band's mean register after the lanes'")):
+        old = before(item, corner)[1]
+        if old is None:
+            fail(f"the baseline holds no '{item}' at {corner}")
+        if item.startswith("insertion"):
+            new = timing_facts["insertion"][key, corner]
+        elif item.startswith("skew"):
+            new = skew_facts["by_corner"][corner]
+        else:
+            new = balance["offset"][corner]
+        figures.append([text, LABELS[corner], ns(old), ns(new)])
+    return (roles, table(["Figure", "Corner", f"{label},\nns", "Now,\nns"], figures)), table_note(old_block, power)
+
+
+def table_note(old_block, power):
+    return f"{old_block:.2f} mW to {power['block']:.2f} mW ({100 * (power['block'] / old_block - 1):+.0f}%)"
 
 
 # ----------------------------------------------------------------------------
@@ -690,6 +786,7 @@ def main():
                  "lane-limits", "top-power", "lane-power", "top-report", "lane-report", "lane-clock-report"):
         parser.add_argument(f"--{name}", required=True)
     parser.add_argument("--corners", nargs=3, required=True)
+    parser.add_argument("--baseline", nargs=2, metavar=("LABEL", "CSV"))
     args = parser.parse_args()
 
     corners = []
@@ -737,10 +834,22 @@ def main():
     sections.update(found)
     found, balance = balance_tables(flat, corners, timing)
     sections.update(found)
+    comparison = None
+    if args.baseline:
+        label, path = args.baseline
+        (sections["comparison_power"], sections["comparison"]), change = comparison_tables(
+            read_summary(path), label, power, timing, skew, balance, corners)
+        comparison = (label, change)
 
     banner = (f".. Generated by scripts/clock_report.py (make clock_report) from runs {run} and {lane_run}\n"
               f".. with the sign-off outputs of {signoff_run} and {lane_signoff_run}. Do not edit.\n")
     os.makedirs(args.dir, exist_ok=True)
+    with open(os.path.join(args.dir, "summary.csv"), "w") as handle:
+        handle.write(f"# Generated by scripts/clock_report.py from runs {run} and {lane_run} with the sign-off\n"
+                     f"# outputs of {signoff_run} and {lane_signoff_run}.\n")
+        handle.write("item,level,cells,value\n")
+        for row in summary_rows(power, timing, skew, balance, corners):
+            handle.write(",".join(row) + "\n")
     for name, text in sections.items():
         with open(os.path.join(args.dir, f"{name}.rst"), "w") as handle:
             handle.write(banner + "\n" + text + "\n")
@@ -800,7 +909,8 @@ def main():
             into three channels, each with a root buffer, and the band is cut into
             {count_word(len(balance['roots']))} regions along x, each with a root fed from the tap by a buffered
             spine. Every clock gate is split into clones that drive clusters of at most eight
-            registers through a leaf buffer. ``ring_clk`` has an ordinary tree at each level and
+            registers within 250 um through a ``buf_4`` leaf buffer, and the tree builder's own
+            leaves are ``buf_4`` too. ``ring_clk`` has an ordinary tree at each level and
             does not use the H-tree. Shift mode runs the same trees at 25 MHz and is not reported
             here."""),
         paragraph(f"""Timing figures come from flat static timing of both final netlists in
@@ -926,7 +1036,20 @@ def main():
         sections["power"],
         paragraph(f"""The block's clock network takes {power['block']:.2f} mW of the block's
             {top_power:.2f} mW ({100 * power['block'] / top_power:.0f}%), and the H-tree
-            {power['htree']:.2f} mW of it."""),
+            {power['htree']:.2f} mW of it. The target is {BLOCK_CLOCK_POWER_TARGET_MW:.0f} mW."""),
+    ]
+    if comparison:
+        label, change = comparison
+        blocks += [
+            paragraph(f"""The following table gives the clock cells by role against {label}, with
+                the same accounting, workload and corner. The block's clock network went from
+                {change}."""),
+            sections["comparison_power"],
+            paragraph(f"""The clock figures of sections 3 and 4 against {label} are given in the
+                following table."""),
+            sections["comparison"],
+        ]
+    blocks += [
         "",
         heading("7 Balance of the Band Tree", "="),
         paragraph(f"""The H-tree holds no delay cell, so every balance is made below the taps. When
@@ -941,7 +1064,10 @@ def main():
             ``flow/harq/eco.tcl`` reads the regions again on the extracted wires at the slow corner
             and adds buffers ahead of each region root to reach the same figure, since the spine
             comes out of routing faster than the tree stage estimated it. The lane's channels are
-            matched to each other in the same way inside the lane."""),
+            matched to each other in the same way inside the lane, and at the lane's tree stage
+            its registers are held to at least 1.88 ns below its pin: the band's registers sit a
+            gate clone and a leaf buffer below the regions' trees and can only be delayed, and
+            they came 0.30 ns after the lanes' at the top's tree stage in trial top-x5."""),
         paragraph(f"""The following table gives the mean register arrival behind each band region
             root and each channel root of ``{balance['first_lane']}`` ({runs})."""),
         sections["balance"],
@@ -958,6 +1084,8 @@ def main():
     text = "\n\n".join(blocks).replace("\n\n\n\n", "\n\n\n") + "\n"
     with open(args.doc, "w") as handle:
         handle.write(text)
+    if power.get("over"):
+        fail(f"clock report: block clock network {power['block']:.2f} mW over {BLOCK_CLOCK_POWER_TARGET_MW} mW")
     print(f"PASS  clock report: {len(sections)} tables in {args.dir}, {args.doc} written "
           f"(runs {run}, {lane_run}; sign-off {signoff_run}, {lane_signoff_run})")
 

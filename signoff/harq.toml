@@ -87,3 +87,13 @@ hold   = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps in scan flops and stitches the chains through the lanes' scan inputs, which the RTL ties low; the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Clock power
+# ----------------------------------------------------------------------------
+# The block's clock network is held to 32 mW on the workload run, 35% below
+# release 1.1's 49.35 mW: 14 mW for the band and H-tree here and 4.5 mW for
+# each lane in its own configuration. The clock report checks the sum.
+[[goal]]
+figure = "clock_power_mw"
+max    = 14.0
