@@ -219,6 +219,15 @@ lane_reports: build/harq_lane/final.odb $(LANE_REPORTS)/routed.png
 	@echo "router violations after the repair: $$(grep -c 'violation type' build/harq_lane/eco_drc.rpt || true)"
 	@grep -h "ANT-000[12]" build/harq_lane/eco.log | tail -2
 
+# The hold repair's delay cells that each lane input reaches through buffers
+# alone, by port group.
+.PHONY: input_hold_cells
+input_hold_cells: build/harq_lane/final.odb
+	mkdir -p $(LANE_REPORTS)
+	HOLD_ODB=$(CURDIR)/build/harq_lane/final.odb HOLD_PORTS='*' HOLD_REPORT=$(CURDIR)/$(LANE_REPORTS)/input_hold_cells.rpt \
+	  openroad -no_init -exit flow/lib/input_hold_cells.tcl
+	@cat $(LANE_REPORTS)/input_hold_cells.rpt
+
 $(LANE_REPORTS)/routed.png: build/harq_lane/final.gds
 	mkdir -p $(@D)
 	klayout -zz -r flow/lib/layout_png.py -rd gds=$< -rd lyp=$(PLATFORM_DIR)/sg13g2.lyp -rd png=$@

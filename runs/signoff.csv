@@ -24,16 +24,16 @@ harq_lane,bench_min_llr_per_cycle,3.23
 harq_lane,bench_peak_llr_per_cycle,4
 harq_lane,bench_read_latency_cycles,5
 harq_lane,bench_subpacket_cycles,6770
-harq_lane,cell_area_um2,230989
+harq_lane,cell_area_um2,207869
 harq_lane,core_area_um2,1.49419e+06
 harq_lane,die_area_um2,1.50389e+06
 harq_lane,excepted_endpoints,116
 harq_lane,exceptions,12
-harq_lane,hold_slack_ns,0.081096
+harq_lane,hold_slack_ns,0.056444
 harq_lane,max_delays_ns,8.138
 harq_lane,period_ns,8.138
-harq_lane,power_mw,14.4595
-harq_lane,setup_slack_ns,0.290788
+harq_lane,power_mw,9.83498
+harq_lane,setup_slack_ns,0.244266
 harq_lane,synth_cells,6630
-harq_lane,timed_endpoints,8812
-harq_lane,wire_length_um,948962
+harq_lane,timed_endpoints,8260
+harq_lane,wire_length_um,919104
