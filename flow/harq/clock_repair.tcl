@@ -3,6 +3,7 @@
 # ============================================================================
 source $::env(HARQ_ROOT)/flow/harq/htree_loads.tcl
 source $::env(HARQ_ROOT)/flow/lib/rebuffer_chains.tcl
+check_clock_pins
 
 # The port budgets count from the registers' mean clock arrival, which only
 # exists once the tree is built, so the constraints are read again here and

@@ -1,6 +1,7 @@
 # ============================================================================
 # clock.tcl : lane clock tree follow-up
 # ============================================================================
+check_clock_pins
 
 # The port budgets count from the registers' mean clock arrival, which only
 # exists once the tree is built, so the constraints are read again here and

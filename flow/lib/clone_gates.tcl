@@ -53,6 +53,11 @@ proc clone_clock_gates {master_name size span} {
   }
   set clones 0
   set moved 0
+  # The tree builder drops one of two sinks at the same point: two clones
+  # whose clusters had the same centre left one clone's clock pin open
+  # (run top-f16). A clone that lands on a taken point moves one site east.
+  set taken [dict create]
+  set step [[[lindex [$block getRows] 0] getSite] getWidth]
   foreach gate $gates {
     set output [$gate findITerm GCLK]
     set net [$output getNet]
@@ -83,6 +88,10 @@ proc clone_clock_gates {master_name size span} {
       }
       set x [expr {round($sum_x / double([llength $cluster]))}]
       set y [expr {round($sum_y / double([llength $cluster]))}]
+      while {[dict exists $taken $x,$y]} {
+        incr x $step
+      }
+      dict set taken $x,$y 1
       if {$index == 0} {
         set clone $gate
         set clone_net $net
@@ -143,4 +152,23 @@ proc behind_gate {net} {
     }
   }
   return 0
+}
+
+# Every register and clock gate keeps its clock pin on a net once the tree
+# is built; the builder has dropped a sink without a message (run top-f16).
+proc check_clock_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      lappend open [$inst getName]
+    }
+  }
+  if {[llength $open]} {
+    utl::error FLW 9321 "[llength $open] clock pins are open after the tree: [lrange $open 0 4]"
+  }
+  utl::info FLW 9322 "Every clock pin is on a net after the tree."
 }
