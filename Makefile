@@ -511,7 +511,7 @@ clean:
 -include scripts/outline_study.mk
 
 .PHONY: reports
-reports: clock_report timing_report handoff_tables
+reports: clock_report clock_breakdown timing_report handoff_tables
 
 # ----------------------------------------------------------------------------
 # Lane port budgets

@@ -351,3 +351,104 @@ given in the following table, and ``runs/clock-trees.rst`` and
        repair.
      - Run top-f15: 7 cells resized, +0.101 ns after the pass, sign-off
        setup +0.126 ns (top-s12).
+
+
+4 Clock Power Review
+====================
+
+The fourth review read the release 1.1 records and the clock report's power
+section, where the clock network took 49.35 mW of the block's 92.24 mW on
+the workload. Items 24 to 28 come from that reading and the breakdown by
+role (``runs/clock-breakdown.rst``); item 29 was found by sign-off on the
+first rebuild, and item 30 in the release 1.1 hand-off manifest.
+``runs/clock-power.rst`` gives the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 24
+     - The tree builder had no buffer list and took ``buf_16`` at every
+       level, leaves included: 689 buffers took 14.41 mW of the top's
+       20.20 mW and 267 took 5.68 mW of each lane's 7.29 mW (release 1.1,
+       top-s12 and lane-s14).
+     - medium
+     - Fixed in release 1.2. ``buf_4`` leaves at both levels, ``buf_8``
+       above them in the lane and ``buf_8`` or ``buf_16`` in the band
+       (Design Plan, section 10.1).
+     - Goals on ``clock_power_mw`` in both sign-off configurations (lane
+       4.5 mW, top 14 mW) and the clock report's check of the block's sum
+       against 32 mW. Runs lane-s15 (2.75 mW) and top-s14's power run
+       (11.54 mW): block 22.54 mW.
+   * - 25
+     - Gate clusters came out far from full, 1,452 clones for the band's
+       gated registers and 440 for a lane's 1,144 (209 of them with two
+       registers): the span of 120 um (band) and 60 um (lane) split most
+       gates, and the halving cut by count and span together.
+     - medium
+     - Fixed in release 1.2. Clusters are cut after whole clusters of
+       eight and may span 250 um (``flow/lib/clone_gates.tcl``).
+     - Runs lane-f15 (114 clones) and top-f17 (602 clones); clock-pin
+       slew at the typical corner 87.4 ps (lane-s15) against 150 ps; top-s14's
+       clocks check passes.
+   * - 26
+     - The lane's insertion is 1.718 ns from its first buffer at the slow
+       corner where about 1 ns would serve, and the band's balance can
+       only add delay, so a faster lane alone leaves the band late on
+       every band-to-lane path.
+     - low
+     - None in release 1.2. The band's registers came 0.30 ns after the
+       lanes' at the top's tree stage (top-x5), so the lane's registers
+       are held to at least 1.88 ns below its pin; the aim of 1.2 ns
+       needs a shorter path to the band's regions and stays open.
+     - Lane clock report of lane-f15: registers up to 1.789 ns below the
+       pin. Open: the band's offset from the lanes, which the clock report
+       gives from top-s14's report.
+   * - 27
+     - On each lane-to-lane link both ends took the full flat figure and
+       margin: three ring outputs missed their min budget by up to
+       0.093 ns, and the two max budgets of a link summed to less than
+       the period (top-f15).
+     - medium
+     - Fixed in release 1.2. Each link is split once at the output pin,
+       with 0.15 ns allowed for the neighbouring lanes' ring-clock offset
+       and OCV (Design Plan, section 13.4); the ends that meet the band
+       take the stricter of the two rules.
+     - ``scripts/port_budgets.py --check``: fails on the release 1.1
+       budgets (120 sums outside), passes on the new ones with the 1.1
+       data. On top-f17 every port is within its budget; 8 of 120 link
+       readings use up to 0.039 ns of the 0.15 ns allowance, so the check
+       fails there (open, ``runs/clock-power.rst``, section 5).
+   * - 28
+     - The lane's hold repair kept 0.1 ns of margin above min budgets that
+       already carried 0.07 ns, and each lane kept a delay cell on each of
+       its 60 link inputs that flat timing would hold without.
+     - low
+     - Fixed in release 1.2. The repair keeps 0.03 ns at the lane's ports
+       (``flow/lib/port_hold.tcl``).
+     - Timing report on top-f17: 216 lane hold cells on the band-to-lane
+       paths (54 a lane, against 240 and 60 in release 1.1); lane hold
+       +0.056 ns at sign-off (lane-s15), flat hold +0.091 ns.
+   * - 29
+     - Two band clones whose clusters had the same centre stood on one
+       point, and the tree builder dropped one of them as a sink without a
+       message; two registers had no clock (top-f16, sign-off's
+       ``constrained`` check in top-s13).
+     - high
+     - Fixed. A clone moves one site east off a taken point, and the tree
+       stage of both levels stops on an open clock pin (FLW-9321).
+     - The check fails on top-f16's tree-stage database; top-f17 keeps
+       every sink, and top-s14 passes ``constrained``.
+   * - 30
+     - The release 1.1 hand-off manifest reads "with uncommitted changes",
+       because the ``--record`` run had rewritten ``runs/signoff.csv``
+       before ``make handoff``.
+     - low
+     - The release 1.2 run from a clean checkout of the release commit
+       goes without ``--record``, so its manifest reads clean.
+     - Open until that run.

@@ -11,13 +11,17 @@ partition ``harq_lane`` in a row along the north edge, each with four
 two-port SRAMs. Its ports, registers and protocols are specified in the
 Interface, and its structure and budgets in the Specification.
 
-The block is signed off at release 1.1. The databases of run top-f15 (top)
-and lane-f14 (lane) end SIGNOFF PASS in the sign-off runs top-s12 and
-lane-s14 of ``make -j2 signoff``, and at the release bars in runs top-r2
-and lane-r2, and every own check passes on them (``doc/release.rst``).
-Runs top-f14 and lane-f13 built the same databases in an earlier clone, and
-the clock report and the generated tables of this document were made from
-them and their sign-off runs top-s11 and lane-s13.
+Release 1.1 is the block's last release, signed off on the databases of
+runs top-f15 and lane-f14 (``doc/release.rst``). This document describes
+the release 1.2 build, which recovers clock-network power: the databases of
+run lane-f15 (lane) end SIGNOFF PASS in the whole sign-off run lane-s15
+(made with ``--record``); the top's run top-s14 on top-f17 had passed every
+check but DRC, which was still running. Every own check passes on both, and
+the timing report was made from them. The clock report and the generated
+tables of this document are still those of release 1.1 (runs top-f14 and
+lane-f13 with top-s11 and lane-s13), since they read top-s14's report. The
+release run of 1.2, from a clean checkout of its release commit, has not
+been made.
 Figures in this document name the run they come from. The tables of pins,
 supply pins and IR drop are generated from the databases by
 ``make handoff_tables`` (section 12).
@@ -355,7 +359,7 @@ subpacket. A read of a word still being combined returns a partial sum.
 The block has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, on
 Metal3 at the west edge, each through a ``buf_2`` port buffer beside its pin.
 The chains are given in the following table, with the lengths that the scan
-check traced on top-f15 and lane-f14.
+check traced on top-f17 and lane-f15.
 
 =======  ============  ===================================================  =====
 Chain    Clock         Contents                                             Flops
@@ -421,9 +425,11 @@ Metal5.
   (``harq_lane_clock.rpt``), so a rebuilt lane needs the top's tree built
   again.
 
-The lane's port budgets come from flat timing of release 1.0, each port
+The lane's port budgets come from flat timing of release 1.1, each port
 group's worst figure over the four lanes plus 0.30 ns on the max delay and
-less 0.07 ns on the min delay (Design Plan, section 13.4). They are set in
+less 0.07 ns on the min delay, with each link between two lanes split once
+at the output pin so that the two ends together cover the period and the
+wire with 0.15 ns to spare (Design Plan, section 13.4). They are set in
 ``constraints/harq_lane.budgets.sdc``, which both lane SDCs source and
 ``make handoff`` copies beside them, and they differ from the block's own
 port budgets, which stay the specification's. A top that places the lane
@@ -457,26 +463,26 @@ H-tree channel rows                 The four channel buffers stand on rows of th
                                     width, but the tree script draws those rows' rails, not
                                     the grid script. The block's worst IR point is one of
                                     them (4.79 mV, 0.44%, top-s11).
-lane insertion                      1.75 ns at the slow corner, where about 1 ns would serve
-                                    the lane's size. The shared channel took root buffers
-                                    that routing did not need, and the repair stage can only
-                                    add delay.
-read path margins                   The lanes' own read stages close with +0.279 ns
-                                    (request registers to the SRAM's port B), the band's
-                                    with +0.316 ns (``rd_req_*`` inputs), and lane 3's
-                                    response with +1.98 ns (``doc/timing.rst``). The band's
+lane insertion                      Registers up to 1.789 ns below the lane pin at the slow
+                                    corner (lane-f15), against the 1.2 ns from the first
+                                    buffer aimed at in release 1.2: the lane is held to at least 1.88 ns below
+                                    its pin at the tree stage so that the band, which can
+                                    only be delayed, reaches it (Design Plan, section 10.1).
+read path margins                   The lanes' own read stages close with +0.253 ns (DOUT
+                                    select into the output registers), the band's with
+                                    +0.255 ns (``rd_req_*`` inputs), and lane 3's response
+                                    with +2.07 ns (``doc/timing.rst``, top-f17). The band's
                                     cells fill its western two thirds.
-lane port budgets                   Derived from flat timing in release 1.1. On the rebuilt
-                                    block (top-f15) every port is within its max budget, and
-                                    three lane-to-lane ring outputs miss their min budget at
-                                    the fast corner: lane 2's ``ring_out_data[3]`` (0.157
-                                    against 0.25 ns) and ``scan_out[1]`` of lanes 0 and 1
-                                    (0.187 and 0.248 against 0.27 ns), because both ends of
-                                    those paths took the same flat margin. Flat hold passes
-                                    (+0.091 ns) (``runs/port-budgets.rst``).
-link input hold cells               Each lane keeps one delay cell on each of its 60 link
-                                    inputs: its repair holds 0.1 ns of margin above the new
-                                    minimums, which flat timing exceeds by about 0.08 ns.
+lane port budgets                   Derived from flat timing of release 1.1 with the links
+                                    between lanes split. On top-f17 every port is within its
+                                    budget; eight link readings use up to 0.039 ns of the
+                                    0.15 ns allowance for the neighbouring lanes' ring-clock
+                                    offset and OCV, so ``make timing_report`` fails its link
+                                    check there. Flat timing holds those links
+                                    (``runs/clock-power.rst``, section 5).
+link input hold cells               Each lane keeps 54 delay cells on its band-to-lane paths
+                                    (60 in release 1.1). Flat timing would hold those paths
+                                    without them by about 0.058 ns (estimate).
 lane clock pin width                The router check passes with the 1.2 um pin. On a 2 um
                                     pin it marks both cuts of the landing although they meet
                                     the rule.

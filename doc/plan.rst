@@ -704,6 +704,11 @@ band's mean stays within 0.1 ns of the lanes' after routing, as in release
 at the slow corner, and the 1.2 ns aimed at would need a shorter path to the
 band's regions, which this release leaves as it is.
 
+As built (runs lane-s15 and top-s14, workload, slow corner), a lane's clock
+network takes 2.75 mW and the band's and H-tree's 11.54 mW, so the block's
+takes 22.54 mW against the 32 mW budget. The lane's registers reach up to
+1.789 ns below its pin (lane clock report of lane-f15).
+
 
 11 Power and Routing
 ====================
@@ -965,11 +970,15 @@ that offset plus 0.05 ns of hold uncertainty as delay, at most one delay cell.
 About 100 lane inputs x 16.3 um2 is about 1,600 um2, 0.9% of the lane's
 173,000 um2 of placed cells, as an upper bound (estimate).
 
-As built, each lane holds one delay cell on each of its 60 link inputs
-(979.8 um2). With the minimum input delays of release 1.1 (0.06 to
-0.09 ns) the lane's repair, which keeps 0.1 ns of hold margin, still places
-them, although flat timing would hold those paths without them by about
-0.12 ns (run top-f15).
+In release 1.1 each lane held one delay cell on each of its 60 band-to-lane
+link paths (979.8 um2): its repair kept 0.1 ns of hold margin above minimum
+input delays that already carried 0.07 ns, and flat timing would have held
+those paths without them by about 0.12 ns (run top-f15). From release 1.2
+the lane's repair keeps 0.03 ns at its ports (``flow/lib/port_hold.tcl``),
+so the margin is counted once. As built (top-f17, lane-f15) the lanes hold
+216 cells on those paths, 54 a lane, and flat timing would hold them
+without their cells by about 0.058 ns (estimate, timing report); the lane's
+own sign-off keeps +0.056 ns of hold (lane-s15).
 
 
 14 Throughput and Latency

@@ -8,7 +8,125 @@ both levels by the project's sign-off command. Each release below names its
 commit, the runs that sign it off, its hand-off views and what is left open.
 
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 recovers power in the block's clock network at both levels,
+derives the lane's budgets on the links between lanes from one split of
+each link, and counts the lane's hold margin once at its ports. The RTL and
+the testbench are those of release 1.1 and commit ``6fe4393``; the
+testbench and the test vectors are locked for this release. Release 1.2
+has no release commit yet: both levels are built, the lane is signed off
+with ``--record`` (run lane-s15), the top's run top-s14 had passed every
+check but DRC when this was written, and the run from a clean checkout of
+the release commit and the release runs remain (section 1.3).
+
+1.1 Changes
+-----------
+
+The following changes lead from release 1.1 to release 1.2.
+
+* The tree builder takes ``buf_4`` leaves at both levels, ``buf_8`` above
+  them in the lane and ``buf_8`` or ``buf_16`` in the band, where it had
+  taken ``buf_16`` everywhere. Gate clusters are cut after whole clusters
+  of eight and may span 250 um (Design Plan, section 10.1).
+* The lane's registers are held to at least 1.88 ns below its pin at the
+  tree stage, so that the band's registers, which can only be delayed,
+  reach them.
+* A gate clone never shares a point with another, and the tree stage of
+  both levels stops on an open clock pin (Design Review, item 29).
+* The lane's budgets on each link between two lanes come from one split of
+  the link, and the lane's hold repair keeps 0.03 ns at its ports over min
+  budgets that carry their own margin (Design Plan, sections 13.4 and 13.5;
+  Design Review, items 27 and 28).
+* The sign-off configurations hold ``clock_power_mw`` to 4.5 mW for a lane
+  and 14 mW for the top, and the clock report checks the block's sum
+  against 32 mW and compares it with release 1.1 by role.
+* The lane's timing views under ``views/harq_lane/`` follow the rebuilt
+  lane; its abstract is unchanged.
+
+1.2 Build and Sign-Off Runs
+---------------------------
+
+``make build/harq/final.odb`` built both levels in one development clone
+(runs lane-f15 and top-f17, ``runs/clock-power.rst``), and the whole
+sign-off runs were started with ``--record``; lane-s15 wrote its figures to
+``runs/signoff.csv``. The runs are given in the following table.
+
+=========  =========  =========================================  ===============================
+Run        Level      Command                                    Verdict
+=========  =========  =========================================  ===============================
+lane-s15   harq_lane  ``signoff run --record`` on lane-f15       SIGNOFF PASS, 29 passed, record
+                      (commit 34306e4)                           written
+top-s14    harq       ``signoff run --record`` on top-f17        every check but DRC passed;
+                      (commit 9a0dc27)                           DRC still running
+=========  =========  =========================================  ===============================
+
+Every own check passes on top-f17 and lane-f15 with the extraction of those
+runs: the four-state reset check, scan shift of the 2 lane and 8 block
+chains, hold cells, TM2.bR, the clock checks at both corners and modes
+(tap spread 0 ps, skew through the hierarchy 0.630 ns slow and 0.256 ns
+fast), flat timing, floorplan and scan targets, and the landing on the lane
+clock pins. ``make timing_report`` fails its link check on eight readings
+(section 1.4).
+
+The main figures of the build are given in the following table, next to
+those of release 1.1.
+
+====================================  ======================  ======================
+Figure                                Release 1.1             1.2 build
+====================================  ======================  ======================
+top setup, slow corner                +0.126 ns (top-s12)     passes (top-s14)
+top hold, fast corner                 +0.091 ns (top-s12)     passes (top-s14)
+lane setup and hold                   +0.291, +0.081 ns       +0.244, +0.056 ns
+                                      (lane-s14)              (lane-s15)
+flat setup and hold, both modes       +0.153, +0.091 ns       +0.253, +0.091 ns
+                                      (top-f15)               (top-f17)
+skew through the hierarchy, slow      0.489 ns (top-f15)      0.630 ns (top-f17)
+insertion delay, flat, slow           2.510 ns (top-f14)      2.608 ns (top-f17)
+hold cells, lane and top              2.03%, 0.30%            2.25%, 0.46%
+clock network, block                  49.35 mW                22.54 mW
+power on the workload                 92.24 mW (top-s12)      65.02 mW (top-s14)
+static IR drop, top and lane          0.44%, 0.043%           passes, 0.036%
+====================================  ======================  ======================
+
+1.3 Still to Run
+----------------
+
+One uninterrupted ``make -j2 signoff``, without ``--record``, from a clean
+checkout of the release commit, so that its record check tests the figures
+of ``runs/signoff.csv`` and its hand-off manifest reads clean; then
+``signoff run --release`` at both levels on the same databases, each in its
+own output folder. Neither has been run.
+
+1.4 Open Items
+--------------
+
+* ``make timing_report`` fails its link check: on eight readings, four
+  links in both modes, the two ends of a link between lanes use up to
+  0.039 ns of the 0.15 ns allowed for the neighbouring lanes' ring-clock
+  offset and OCV, since the rebuilt block's wires are up to 0.039 ns longer
+  than those of release 1.1. Every port is within its budget, each sum
+  covers the period and the wire, and flat timing holds the links; the
+  budgets were not derived again (``doc/timing.rst``, section 5).
+* The lane's registers reach up to 1.789 ns below its pin at the slow
+  corner, and its insertion stays near 1.7 ns from its first buffer, not
+  the 1.2 ns aimed at (Design Plan, section 10.1).
+* Top-s14's DRC with the kit's extra rules was still running at this
+  commit; its verdict, its record of the top's figures in
+  ``runs/signoff.csv``, the clock report (``doc/clock.rst``), the breakdown
+  by role (``runs/clock-breakdown.rst``) and the hand-off tables from it
+  are still to come. The clock report and hand-off tables in this commit
+  are those of release 1.1.
+* The skew through the hierarchy rose from 0.489 to 0.630 ns at the slow
+  corner, within its 0.7 ns limit, and the lane's registers spread over
+  0.342 ns below its pin against the plan's 0.2 ns (0.226 ns in release
+  1.1).
+* The lane outline (pending row ``lane_outline``) and the other items of
+  release 1.1 below stand.
+
+
+2 Release 1.1
 =============
 
 Release 1.1 is commit ``7714f2a``. The RTL is that of release 1.0. The
@@ -16,7 +134,7 @@ lane's port budgets are taken from flat timing of the release 1.0 databases
 (Design Plan, section 13.4), both levels are rebuilt against them, and the
 top's ECO stage gains a sizing pass.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The following changes lead from release 1.0 to release 1.1.
@@ -42,7 +160,7 @@ that commit, which passed (mutants caught: top 28 of 30 and 17 of 20, lane
 27 of 30 and 19 of 20), and not by a whole sign-off run.
 
 
-1.2 Build and Sign-Off Runs
+2.2 Build and Sign-Off Runs
 ---------------------------
 
 ``make -j2 signoff SIGNOFF_FLAGS=--record`` ran once, without a stop, in a
@@ -100,7 +218,7 @@ slow and 0.217 ns fast), flat timing, floorplan and scan targets, and the
 landing on the lane clock pins.
 
 
-1.3 Hand-Off Views
+2.3 Hand-Off Views
 ------------------
 
 ``make handoff`` of the release run wrote the views under
@@ -113,7 +231,7 @@ and the top-level timing report (``doc/timing.rst``) are those of the 1.1
 databases.
 
 
-1.4 Open Items
+2.4 Open Items
 --------------
 
 The following items are open in release 1.1, each with its figure.
@@ -138,13 +256,13 @@ The following items are open in release 1.1, each with its figure.
   serve its size.
 
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 is commit ``0f64afa`` and stays buildable from it.
 
 
-2.1 Release Commit and Build
+3.1 Release Commit and Build
 ----------------------------
 
 The databases were built by ``make -j2 signoff`` in a clean clone of commit
@@ -164,7 +282,7 @@ levels (runs lane-s11 and top-s8). It rebuilt top-f10 exactly (repaired
 setup +0.315 ns and hold +0.070 ns, the same as top-f10).
 
 
-2.2 Sign-Off Runs
+3.2 Sign-Off Runs
 -----------------
 
 The runs that sign the release off are given in the following table. The
@@ -216,7 +334,7 @@ checks at both corners and modes, flat timing, floorplan and scan targets,
 and the landing on the lane clock pins.
 
 
-2.3 Hand-Off Views
+3.3 Hand-Off Views
 ------------------
 
 ``make handoff`` writes the views under ``build/handoff/`` and its manifest,
@@ -230,7 +348,7 @@ report ``doc/clock.rst`` and the top-level timing report
 ``doc/timing.rst``.
 
 
-2.4 Open Items
+3.4 Open Items
 --------------
 
 The following items are open in this release, each with its figure.

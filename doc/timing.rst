@@ -108,12 +108,11 @@ recovery and removal               every recovery and removal check
    :start-after: .. begin classes
    :end-before: .. end classes
 
-On run top-f15 the least setup margin is on the ``rd_req_*`` inputs, which
-close with 0.15 ns after their 3.3 ns budget, into a clock gate of the
-readout's issue registers whose enable the ECO's sizing pass repaired
-(Design Review, item 23). The least hold margin is a scan chain step inside
-the band (+0.091 ns at the fast corner), the figure that flat timing reports
-for the whole block. The ``scan_in*`` pins have 0.39 ns of setup in
+On run top-f17 the least setup margin of these classes is on the
+``rd_req_*`` inputs, which close with 0.255 ns after their 3.3 ns budget,
+into the readout's busy registers. The least hold margin is a scan chain
+step (+0.091 ns at the fast corner), the figure that flat timing reports
+for the whole block. The ``scan_in*`` pins have 0.57 ns of setup in
 ``func`` mode, where the test
 pins take the 3.3 ns budget of the core inputs, and the chains that start in
 a lane carry the pin's arrival across the band to the lane's first flop.
@@ -133,12 +132,12 @@ at a later edge, and its stage is timed from the buffer's registers.
    :start-after: .. begin read path
    :end-before: .. end read path
 
-On run top-f15 the stages in the band and on the link keep at least
-0.15 ns (the ``rd_req_*`` inputs), and lane 3's response, which leaves the
-lane at the east end of the row, keeps 1.87 ns. The lanes' own stages keep
-+0.54 ns (request registers to the SRAM's port B enable), +0.46 ns (SRAM
-read to the DOUT registers) and +0.43 ns (DOUT select into the output
-registers). These are paths inside the lane, the same in all four
+On run top-f17 the stages in the band and on the link keep at least
+0.255 ns (the ``rd_req_*`` inputs), and lane 3's response, which leaves the
+lane at the east end of the row, keeps 2.07 ns. The lanes' own stages keep
++0.30 ns (request registers to the SRAM's port B enable), +0.53 ns (SRAM
+read to the DOUT registers) and +0.25 ns (DOUT select into the output
+registers); the last is the least setup margin of the flat block. These are paths inside the lane, the same in all four
 instances. Every stage closes
 within its cycle, so the latency stays at 5 cycles and the 2 spare cycles of
 the 7 are unused.
@@ -159,30 +158,37 @@ timing views.
    :start-after: .. begin hold
    :end-before: .. end hold
 
-On run top-f15 every link path holds with at least 0.30 ns at the fast
-corner. The clock derate takes 0.08 ns of each path's margin at the fast
-corner and 0.18 ns at the slow one, which is 5% of the launch and capture
+On run top-f17 every link path holds with at least 0.171 ns at the fast
+corner. The clock derate takes 0.085 ns of each path's margin at the fast
+corner and 0.20 ns at the slow one, which is 5% of the launch and capture
 clock latencies below the trunk. Repair names its hold cells ``hold<n>``,
-and every one in both netlists is an ``sg13g2_dlygate4sd3_1``. The 240 hold
-cells behind the lanes' link input pins (60 in each lane) were placed by the
-lane's repair, as in release 1.0. The link data reaches the lane pins at
-least 0.137 ns after the lane's early mean clock (section 5), where the
-lane's minimum input delays of 0.06 to 0.09 ns put it, and the repair keeps
-0.1 ns of hold margin, so it still adds one cell to each input. Flat timing
-would keep the same paths positive without them, by an estimated 0.12 ns
-at the fast corner.
+and every one in both netlists is an ``sg13g2_dlygate4sd3_1``. The lanes'
+repair placed 216 hold cells on the band-to-lane paths, 54 in each lane,
+against 240 in release 1.1: from release 1.2 it keeps 0.03 ns at the ports
+above minimum input delays that carry their own margin, where it kept
+0.1 ns. Flat timing would keep the same paths positive without them, by an
+estimated 0.058 ns at the fast corner, against 0.12 ns in release 1.1.
 
 
 5 Lane Port Budgets
 ===================
 
-From release 1.1 the lane's constraints take each port group's budget from
-flat timing of the release 1.0 databases, the worst over the four lanes,
-plus 0.30 ns on the max delay and less 0.07 ns on the min delay (Design
-Plan, section 13.4). ``scripts/port_budgets.py`` writes them from the
-committed flat figures into ``constraints/harq_lane.budgets.sdc`` and the
-lane's sign-off configuration. The old budgets, the flat figures and the
-new budgets are given in the following tables.
+The lane's constraints take each port group's budget from flat timing of
+the release 1.1 databases (Design Plan, section 13.4). Each port group
+outside the lane-to-lane links keeps the release 1.1 rule, its worst figure
+over the four lanes plus 0.30 ns on the max delay and less 0.07 ns on the
+min delay. A link whose two ends are lane ports (``ring_out_*`` into the
+next lane's ``ring_in_*``, ``scan_out[1]`` into ``scan_in[1]``) is split
+once at the output pin: the output keeps the rule above, and the input
+takes the period plus the link's greatest wire delay plus 0.15 ns on the
+max delay and the least wire delay less 0.15 ns on the min delay, so that
+the two max delays cover the period and the wire and the two min delays
+stay below the wire. Lane 0's ``ring_in_*`` and ``scan_in[1]`` and lane 3's
+``ring_out_*`` and ``scan_out[1]`` meet the band, so those groups take the
+stricter of the two rules. ``scripts/port_budgets.py`` writes the budgets
+from the committed flat figures into ``constraints/harq_lane.budgets.sdc``
+and the lane's sign-off configuration. The release 1.1 budgets, the flat
+figures and the new budgets are given in the following tables.
 
 .. include:: budget_tables.rst
    :start-after: .. begin func
@@ -200,22 +206,20 @@ registers.
    :start-after: .. begin budgets
    :end-before: .. end budgets
 
-On run top-f15 every port lies within its max budget, at most 99%
-(``rs_*`` and ``ring_rst_n``), so the lane's views now carry what the top
-really leaves it. Three outputs miss their min budget at the fast corner in
-both modes: lane 2's ``ring_out_data[3]`` reads 0.157 ns against 0.25 ns,
-and ``scan_out[1]`` of lanes 0 and 1 read 0.187 and 0.248 ns against
-0.27 ns. Each of them drives the next lane's ``ring_in_*`` or
-``scan_in[1]`` directly, so both ends of the path are lane ports. The
-derivation gave the same flat hold margin to both ends, and the rebuilt
-lane spent the input end's share, so the output end's budget is kinder than
-the block by up to 0.093 ns. Flat hold on these paths passes (ring, stop to
-stop, +0.422 ns, and the ``scan_out[1]`` to ``scan_in[1]`` steps among the
-scan chains, at least +0.091 ns). A later derivation should keep the two
-minimum delays of a lane-to-lane path summing to at most 0 ns. The
-``make timing_report`` check of every port against its budget therefore
-fails on this run, and the ports are recorded in ``runs/port-budgets.rst``
-rather than derived again.
+On run top-f17 every port lies within its budget (1,920 readings). The
+check of the link rule finds eight readings, four links in both modes,
+where the two ends use up to 0.039 ns of the 0.15 ns allowance:
+``ring_out_data[7]`` of lanes 0 and 1 into the next lane, whose max delays
+sum to 34.100 ns against 34.106 and 34.140 ns in ``func`` mode,
+``scan_out[1]`` of lane 2 into lane 3 (33.700 against 33.722 ns), and
+``scan_out[1]`` of lane 0 into lane 1, whose min delays sum to -0.110 ns
+against -0.112 ns. The wires of the rebuilt block are up to 0.039 ns longer
+than those of release 1.1, from which the split was taken. Each sum still
+covers the period and the wire with at least 0.111 ns to spare, and flat
+timing holds these links (ring, stop to stop, +28.8 ns setup and +0.471 ns
+hold; scan chains +0.091 ns hold). ``make timing_report`` fails its link
+check on them; the budgets were not derived again from this run
+(``runs/clock-power.rst``, section 5).
 
 
 6 Limits

@@ -102,3 +102,14 @@ reads, and the lane's repair keeps 0.1 ns of hold margin above the 0.05 ns
 uncertainty, so it still puts one delay cell on each of the 60 link inputs.
 Flat timing reads those paths at +0.124 ns less the cells' delay. The
 repair margin was left as it is.
+
+5 Release 1.2
+-------------
+
+Release 1.2 derives the two ends of each link between lanes from one split
+of the link, from the timing report of release 1.1, and the lane's repair
+keeps 0.03 ns of hold margin at its ports instead of 0.1 ns (Design Plan,
+sections 13.4 and 13.5). On the rebuilt block (top-f17) every port is
+within its budget, the band-to-lane paths hold 54 delay cells a lane
+instead of 60, and eight link readings use up to 0.039 ns of the split's
+0.15 ns allowance (``runs/clock-power.rst``, section 5).

@@ -127,6 +127,12 @@ lane-r2  12-26 11:05 harq_lane release  +0.291 0.00   +0.081  0        n/a      
 top-f15  12-26 11:33 harq      repaired +0.098 0.00   +0.091  0        0        n/a    84%  7714f2a
 top-s12  12-26 14:10 harq      signoff  +0.126 0.00   +0.091  0        n/a      36,672 86%  7714f2a
 top-r2   12-26 13:49 harq      release  +0.126 0.00   +0.091  0        n/a      36,672 86%  7714f2a
+lane-f15 12-26 15:51 harq_lane repaired +0.360 0.00   +0.095  0        0        n/a    52%  b0dde6e
+lane-s15 12-26 16:21 harq_lane signoff  +0.244 0.00   +0.056  0        n/a      11,430 54%  34306e4
+top-f16  12-26 16:46 harq      repaired +0.316 0.00   +0.094  0        0        n/a    84%  0eb0a08
+top-s13  12-26 16:54 harq      signoff  +0.288 0.00   +0.094  n/a      n/a      n/a    n/a  0eb0a08
+top-f17  12-26 18:00 harq      repaired +0.369 0.00   +0.091  0        0        n/a    84%  9a0dc27
+top-s14  12-26 21:07 harq      signoff  n/a    n/a    n/a     running  n/a      n/a    n/a  9a0dc27
 ======== =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
@@ -177,6 +183,22 @@ brought to 7714f2a, which adds the ECO stage's sizing pass, and
 on its databases (``doc/release.rst``). Runs lane-f14 and top-f15 repeat
 lane-f13 and top-f14 exactly (equal databases).
 
+Runs lane-f15 to top-s14 are the build of release 1.2 in one clone
+(``runs/clock-power.rst``). ``make build/harq/final.odb`` built the lane
+with the new clock trees (lane-f15), whose sign-off run lane-s15 was made
+with ``--record``, and the top (top-f16). Run top-s13 (``--only
+timing,layout,goals``) failed ``constrained`` on two registers without a
+clock, and its goals, which need the bench figures that it did not run; the
+whole sign-off run on top-f16 was stopped. Commit 9a0dc27 fixed the cause;
+``make build/harq/final.odb`` then built the lane again, equal to lane-f15
+byte for byte, and the top from its tree stage (top-f17), whose whole
+sign-off run top-s14, with ``--record``, had passed every check but DRC
+and was still in DRC with the kit's extra rules when this table was
+written. The tree-stage trials
+lane-x4 to lane-x7, top-x4 and top-x5 that chose the new trees read only
+the clock power estimate and the register arrivals; they are given in
+``runs/clock-power.rst``, section 2, and are not in the table above.
+
 2 Run Records
 -------------
 
@@ -209,4 +231,7 @@ Record                       Decision
                              as built, from the floorplan in query mode
 ``port-budgets.rst``         lane port budgets from flat timing, the ECO
                              stage's sizing pass, release 1.1
+``clock-power.rst``          clock network power by role, the tree-stage
+                             trials, the link split and the dropped clock
+                             sink, release 1.2
 ============================ ================================================

@@ -103,3 +103,17 @@ clock_report: $(CLOCK_REPORT_DIR)/layout.tsv $(foreach corner,$(CLOCK_CORNERS),$
 	  --top-power $(TOP_POWER_DIR) --lane-power $(LANE_POWER_DIR) \
 	  --top-report $(TOP_SIGNOFF_REPORT) --lane-report $(LANE_SIGNOFF_REPORT) --lane-clock-report $(LANE_CLOCK_REPORT) \
 	  $(if $(CLOCK_BASELINE),--baseline "$(CLOCK_BASELINE_LABEL)" $(CLOCK_BASELINE))
+
+# ----------------------------------------------------------------------------
+# Clock network by role
+# ----------------------------------------------------------------------------
+# The baseline release from its summary, then the sign-off runs named above.
+CLOCK_BREAKDOWN ?= runs/clock-breakdown.rst
+
+.PHONY: clock_breakdown
+clock_breakdown:
+	python3 scripts/clock_breakdown.py \
+	  --summary "$(CLOCK_BASELINE_LABEL)" $(CLOCK_BASELINE) \
+	  --run "$(TOP_SIGNOFF_RUN_NAME) and $(LANE_SIGNOFF_RUN_NAME)" \
+	    $(TOP_POWER_DIR) $(TOP_SIGNOFF_REPORT) $(LANE_POWER_DIR) $(LANE_SIGNOFF_REPORT) \
+	  --output $(CLOCK_BREAKDOWN)

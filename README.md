@@ -11,37 +11,44 @@ top level `harq` holds the top logic and places the hardened partition
 
 ![Routed block: four lanes in one row over the top-logic band, with the H-tree](runs/images/harq_routed.png)
 
-The picture is the repaired block of release 1.1 (run top-f15): the four
+The picture is the repaired block of the release 1.2 build (run top-f17): the four
 lanes in blue, the top-logic cells in green, the pins in red, and the H-tree
 in orange, on TopMetal1 and TopMetal2 from the clock pin at the middle of
 the south edge to the four lane clock pins and the band's tap. The routed
-lane of run lane-f14 is in `runs/images/harq_lane_routed.png`.
+lane of run lane-f15 is in `runs/images/harq_lane_routed.png`.
 
-**Status: release 1.1 at commit `7714f2a`, signed off at both levels.**
-`make -j2 signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`7714f2a`, with an empty home folder, built both levels (runs lane-f14 and
-top-f15), ended SIGNOFF PASS harq_lane (lane-s14, 29 checks passed and the
-record written) and SIGNOFF PASS harq (top-s12, 31 checks passed, DRC with the kit's extra rules among them in 9,260 s), passed every
-own check and exited with status 0 (4 h 7 min on 15 cores). The release bars
-(`signoff run --release`) pass at both levels on the same databases
-(lane-r2, 30 passed; top-r2, 32 passed). Release 1.1 takes the lane's port
-budgets from flat timing of release 1.0 (`doc/timing.rst`, section 5, and
-`runs/port-budgets.rst`) and adds a sizing pass to the top's ECO stage. Commit
-`6fe4393`, after the release commit, adds two testbench cases; `make ci` on
-it passes. Release 1.0 is commit `0f64afa`. The release note is
-`doc/release.rst`, the clock report `doc/clock.rst`, the top-level timing
-report `doc/timing.rst` and the hand-off notes `doc/handoff.rst`. RTL freeze
-is declared at commit `6bd243b`: later RTL changes need a reason from a
-report, a review or a failing test.
+**Status: release 1.1 at commit `7714f2a` is the last release; release 1.2
+is built and signed off with `--record`, and its release run remains.**
+Release 1.2 recovers power in the clock network: the block's clock network
+takes 22.54 mW on the workload, against 49.35 mW in release 1.1 and a
+target of 32 mW (`runs/clock-power.rst`). Its build (runs lane-f15 and
+top-f17, from commit `9a0dc27`) ends SIGNOFF PASS harq_lane in lane-s15
+(29 passed, with `--record`), and every own check passes on it. The top's
+whole sign-off run top-s14 (with `--record`) had passed every check but
+DRC, whose extra rules were still running, when this was committed; its
+verdict, its record of the top's figures and the clock report that reads
+its report are not in this commit. `make timing_report`, and so
+`make reports`, fails its check of the links between lanes on eight
+readings (open items). One uninterrupted `make -j2 signoff` from a clean
+checkout of the release 1.2 commit and the release runs have not been run.
+Release 1.1 (`7714f2a`) was signed off by `make -j2 signoff
+SIGNOFF_FLAGS=--record` from a clean checkout (lane-s14, top-s12) and the
+release runs lane-r2 and top-r2; release 1.0 is commit `0f64afa`. The
+release note is `doc/release.rst`, the clock report `doc/clock.rst`, the
+top-level timing report `doc/timing.rst` and the hand-off notes
+`doc/handoff.rst`. RTL freeze is declared at commit `6bd243b`: later RTL
+changes need a reason from a report, a review or a failing test; release
+1.2 changes none.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured, with the run behind each figure. Bench figures come from commit
-`6bd243b` and were read again by runs lane-s14 and top-s12. Layout runs are
-named in `runs/runs.rst`, which gives their inputs; the own checks on
-top-f15 and lane-f14 ran in the release's `make -j2 signoff` on the sign-off
-extraction of runs top-s12 and lane-s14.
+measured, with the run behind each figure, from the release 1.2 build.
+Bench figures come from commit `6bd243b` and were read again by runs
+lane-s15 and top-s14. Layout runs are named in `runs/runs.rst`, which gives
+their inputs (lane-f15 from commit `b0dde6e`, top-f17 from `9a0dc27`, whose
+flow inputs lane-f15 shares); the own checks on top-f17 and lane-f15 ran on
+the sign-off extraction of runs top-s14 and lane-s15.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,27 +60,29 @@ extraction of runs top-s12 and lane-s14.
 | Same-word accumulate on the next cycle | allowed | passes | bench rmw_hazards |
 | Unique cells (top + one lane) | about 29,000 | 28,516 at FIFO depth 16 | synth-depth-16 |
 | Lane starting utilization | 52% | 52.1% | check_floorplan on the placed lane |
-| Block outline | 1.5:1, at most 7,920,000 um2 | 3,440 x 2,300 um (1.50:1), 7,912,000 um2 | top-f15, top-s12 (goal) |
-| Partition outline | about 1:1.2, at most 1,505,000 um2 | 820 x 1,833 um (1:2.23), open; 1,503,900 um2 | lane-s14 |
-| Channels between partitions | at most 40 um | 39.7 um | top-f15 |
-| Lane setup and hold, every mode and corner | not negative | setup +0.291 ns (slow), hold +0.081 ns (fast), sign-off extraction | lane-s14 |
-| Top setup and hold, every mode and corner | not negative | sign-off slack passes all 42 items; setup +0.126 ns (slow), hold +0.091 ns (fast) | top-s12 |
-| Flat timing, both levels, both modes | not negative | setup +0.153 ns (slow), hold +0.091 ns (fast) | flat_timing on top-f15 |
-| Lane ports within their budgets (from release 1.1) | every port, max and min | every max; 3 ring outputs below their min by up to 0.093 ns, open | timing report on top-f15 |
-| Spread of arrival at the lane taps | at most 80 ps | 0 ps at both corners; all five taps within 53 ps slow, 21 ps fast (flat) | clock_checks on top-f15, clock report on top-f14 (equal) |
-| Skew through the hierarchy | at most 0.7 ns | 0.489 ns slow, 0.217 ns fast (reconvergence pessimism removed) | clock_checks on top-f15 |
-| Insertion delay | at most 5.1 ns | 2.510 ns slow (flat) | clock report on top-f14 (equal to top-f15) |
-| Hold buffers | under 10% of cell area | lane 2.03%, top 0.30% | hold_share on lane-f14, top-f15 |
-| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.043%, top 0.44% | lane-s14, top-s12 |
-| Clock-pin slew at the typical corner | at most 150 ps | lane 53.9 ps, top 69.9 ps | lane-s14, top-s12 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation in either GDS | tm2_spacing on lane-f14, top-f15 |
-| Scan chains shift | every chain | lane 2 and top 8 chains shift 1,783 bits | scan_shift on lane-f14, top-f15 |
-| Line and branch coverage | 90% | 99.2% / 98.6% (top), 99.4% / 97.9% (lane) | CI run on commit `6fe4393` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 17 of 20 (top), 27 of 30 and 19 of 20 (lane) | CI run on commit `6fe4393` |
-| Lane sink spread below its pin | 0.2 ns (plan) | registers 1.390 to 1.616 ns slow (0.226 ns), from the pin without a driving cell | lane clock report of lane-f14 |
-| Band to lane register latency, mean | 0.1 ns (clock budget) | band 67 ps after the lanes slow, 36 ps fast | clock report on top-f14 (equal to top-f15) |
-| Power on the workload | not limited | lane 14.46 mW (7.29 mW in the clock network), block 92.24 mW | lane-s14, top-s12 |
-| Spare cells | about 1% | lane 96, band 264, as counted in lane-f12 (1.09% of 8,785) and top-f12 (0.98% of 26,812) | lane-f14, top-f15 |
+| Block outline | 1.5:1, at most 7,920,000 um2 | 3,440 x 2,300 um (1.50:1), 7,912,000 um2 | top-f17 |
+| Partition outline | about 1:1.2, at most 1,505,000 um2 | 820 x 1,833 um (1:2.23), open; 1,503,900 um2 | lane-s15 |
+| Channels between partitions | at most 40 um | 39.7 um | top-f17 |
+| Lane setup and hold, every mode and corner | not negative | setup +0.244 ns (slow), hold +0.056 ns (fast), sign-off extraction | lane-s15 |
+| Top setup and hold, every mode and corner | not negative | sign-off slack passes all 42 items; its worst figures were not yet written; flow extraction setup +0.369 ns (slow), hold +0.091 ns (fast) | top-s14 (slack check), top-f17 |
+| Flat timing, both levels, both modes | not negative | setup +0.253 ns (slow), hold +0.091 ns (fast) | flat_timing on top-f17 |
+| Lane ports within their budgets (from release 1.2) | every port, max and min; each link between lanes covers period and wire with 0.15 ns | every port; 8 link readings use up to 0.039 ns of the 0.15 ns, open | timing report on top-f17 |
+| Spread of arrival at the lane taps | at most 80 ps | 0 ps at both corners (the band tap not yet reported) | clock_checks on top-f17 |
+| Skew through the hierarchy | at most 0.7 ns | 0.630 ns slow, 0.256 ns fast (reconvergence pessimism removed; 1.1: 0.489, 0.217) | clock_checks on top-f17 |
+| Insertion delay | at most 5.1 ns | 2.608 ns slow (flat) | clock_checks on top-f17 |
+| Hold buffers | under 10% of cell area | lane 2.25%, top 0.46% | hold_share on lane-f15, top-f17 |
+| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.036%; top passes, figure not yet written | lane-s15, top-s14 (ir check) |
+| Clock-pin slew at the typical corner | at most 150 ps | lane 87.4 ps; top passes, figure not yet written | lane-s15, top-s14 (clocks check) |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation in either GDS | tm2_spacing on lane-f15, top-f17 |
+| Scan chains shift | every chain | lane 2 chains shift 1,719 bits and top 8 chains 1,783 bits | scan_shift on lane-f15, top-f17 |
+| Line and branch coverage | 90% | 99.2% / 98.6% (top, CI run on commit `6fe4393`; the RTL and bench are unchanged and top-s14's check passes), 99.4% / 97.9% (lane) | lane-s15 |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 17 of 20 (top, survivors listed by top-s14), 27 of 30 and 19 of 20 (lane) | top-s14, lane-s15 |
+| Lane sink spread below its pin | 0.2 ns (plan) | registers 1.447 to 1.789 ns slow (0.342 ns; 1.1: 0.226 ns), from the pin without a driving cell | lane clock report of lane-f15 |
+| Band to lane register latency, mean | 0.1 ns (clock budget) | not yet reported: the clock report needs top-s14's report; the ECO stage matched the band's regions to the lanes' mean at the slow corner (2.321 ns) | top-f17 ECO log |
+| Clock network on the workload, block | at most 32 mW (release 1.2 goal) | 1.1: 49.35 mW; 1.2: 22.54 mW | 1.1: top-s12, lane-s14; 1.2: power runs of top-s14 and lane-s15 |
+| Clock network, lane / band and H-tree | 4.5 / 14 mW (goals) | 1.1: 7.29 / 20.20 mW; 1.2: 2.75 / 11.54 mW | 1.1: lane-s14, top-s12; 1.2: lane-s15, top-s14 |
+| Power on the workload | not limited | 1.1: lane 14.46 mW, block 92.24 mW; 1.2: lane 9.83 mW, block 65.02 mW | 1.1: lane-s14, top-s12; 1.2: lane-s15, top-s14 |
+| Spare cells | about 1% | lane 96, band 264, with their tie cells (1.09% and 0.98% of the cells as counted in lane-f12 and top-f12) | hand-off spare lists of lane-f15 and top-f17 |
 
 The runs are listed in `runs/runs.rst`, with records of the runs that
 decided something. The bench figures are printed by the workload run of
@@ -89,28 +98,36 @@ main ones are these.
   make a 2.72:1 block in the built row, 14.23 mm2 in a row held to 1.5:1,
   or a 1:1.47 block two by two that meets the figures only turned on its
   side, with lanes 2 and 3 1,398 um from the band (`runs/lane-outline.rst`).
-- The lane's insertion is 1.75 ns at the slow corner, where about 1 ns would
-  serve its size: the tree stage's estimate of the strip trunk asked for
-  root buffers that routing did not need, and the repair stage can only add
-  delay.
-- Three lane-to-lane ring outputs miss their new minimum delay at the fast
-  corner: lane 2's `ring_out_data[3]` reads 0.157 ns against 0.25 ns, and
-  `scan_out[1]` of lanes 0 and 1 read 0.187 and 0.248 ns against 0.27 ns.
-  Both ends of these paths are lane ports and took the same flat hold
-  margin. Flat hold passes; the ports are recorded, not derived again
-  (`runs/port-budgets.rst`). `make timing_report` fails its budget check on
-  them.
-- On the lane-to-lane ring links the two max delays of one link sum to less
-  than the ring period, as in release 1.0, so the lane's budgets alone do
-  not guarantee those links; flat timing does (+29.6 ns).
-- Each lane keeps a delay cell on each of its 60 link inputs: its repair
-  holds 0.1 ns of hold margin above the new minimums of 0.06 to 0.09 ns,
-  and flat timing would hold those paths without them by about 0.12 ns.
-- Inside the lanes the read path's own stages close with +0.544 ns (request
-  registers to the SRAM's port B enable), +0.455 ns and +0.430 ns; the
-  band's with at least +0.153 ns (`rd_req_*` inputs into a readout clock
-  gate), lane 3's response with +1.87 ns (`doc/timing.rst`, section 3). The
-  band's cells fill its western two thirds.
+- Release 1.2 is not released: one uninterrupted `make -j2 signoff` without
+  `--record` from a clean checkout of its release commit, with a clean
+  hand-off manifest, and `signoff run --release` at both levels remain
+  (`doc/release.rst`, section 1.3).
+- `make timing_report`, and so `make reports`, fails its link check: on
+  eight readings (four links between lanes, both modes) the two ends of a
+  link use up to 0.039 ns of the 0.15 ns allowed for the neighbouring
+  lanes' ring-clock offset and OCV, because the rebuilt block's wires are
+  up to 0.039 ns longer than those of release 1.1, from which the split was
+  derived. Every port is within its budget, each sum covers the period and
+  the wire, and flat timing holds the links; the budgets were not derived
+  again (`doc/timing.rst`, section 5).
+- The lane's registers reach up to 1.789 ns below its pin at the slow
+  corner (lane clock report of lane-f15; 1.616 ns in release 1.1), and its
+  insertion from its first buffer stays near 1.7 ns, not the 1.2 ns aimed
+  at: the band's registers, which can only be
+  delayed, came 0.30 ns after the lanes' at the top's tree stage, so the
+  lane is held to at least 1.88 ns below its pin (Design Plan, section
+  10.1).
+- The skew through the hierarchy rose from 0.489 to 0.630 ns at the slow
+  corner (limit 0.7 ns), and the lane's registers spread over 0.342 ns
+  below its pin against the plan's 0.2 ns.
+- The lanes keep 54 delay cells each on their band-to-lane link paths (60
+  in release 1.1); flat timing would hold those paths without them by
+  about 0.058 ns (estimate).
+- Inside the lanes the read path's own stages close with +0.297 ns
+  (request registers to the SRAM's port B enable), +0.531 ns and +0.253 ns;
+  the band's with at least +0.255 ns (`rd_req_*` inputs), lane 3's response
+  with +2.07 ns (`doc/timing.rst`, section 3). The band's cells fill its
+  western two thirds.
 - The router check passes with the 1.2 um lane clock pin. On a 2 um pin it
   marks both cuts of a two-cut landing, which meets the rule;
   `tests/landing` keeps that case.
@@ -144,7 +161,8 @@ checkout.
 | `make bench` | the testbench runs through `signoff` |
 | `make model` | the protocol models (rumur), outside CI |
 | `make handoff` | the hand-off views of both levels under `build/handoff/`, with their manifest |
-| `make reports` | the clock report, the top-level timing report with its check of every lane port against its budget, and the hand-off notes' tables, from the final databases and the sign-off runs |
+| `make reports` | the clock report with its check of the block's clock network against 32 mW, the clock network by role (`runs/clock-breakdown.rst`), the top-level timing report with its check of every lane port and link against its budget, and the hand-off notes' tables, from the final databases and the sign-off runs |
+| `make input_hold_cells` | the hold cells behind each lane input, by port group |
 | `make port_budgets` | the lane's budget constraints, the budget entries of its sign-off configuration and the budget tables, from the committed flat figures |
 | `make ci` | the CI checks above |
 | `make -j2 signoff` | every level to GDS, the hand-off views, both sign-off runs and the own checks; with `-j2` the lane's sign-off run goes while the top is built |
