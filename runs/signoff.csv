@@ -5,19 +5,19 @@ harq,bench_min_llr_per_cycle,3.23
 harq,bench_peak_llr_per_cycle,4
 harq,bench_read_latency_cycles,5
 harq,bench_subpacket_cycles,6770
-harq,cell_area_um2,684785
+harq,cell_area_um2,635742
 harq,core_area_um2,7.8212e+06
 harq,die_area_um2,7.912e+06
 harq,excepted_endpoints,180
 harq,exceptions,12
-harq,hold_slack_ns,0.091144
+harq,hold_slack_ns,0.090636
 harq,max_delays_ns,8.138
 harq,period_ns,8.138
-harq,power_mw,92.2423
-harq,setup_slack_ns,0.125873
+harq,power_mw,65.0183
+harq,setup_slack_ns,0.360295
 harq,synth_cells,24575
-harq,timed_endpoints,28132
-harq,wire_length_um,2.28288e+06
+harq,timed_endpoints,26812
+harq,wire_length_um,2.19903e+06
 harq_lane,bench_cycles,39617
 harq_lane,bench_loaded_first_llr_per_cycle,3.23
 harq_lane,bench_min_llr_per_cycle,3.23
