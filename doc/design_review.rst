@@ -383,8 +383,8 @@ first rebuild, and item 30 in the release 1.1 hand-off manifest.
        (Design Plan, section 10.1).
      - Goals on ``clock_power_mw`` in both sign-off configurations (lane
        4.5 mW, top 14 mW) and the clock report's check of the block's sum
-       against 32 mW. Runs lane-s15 (2.75 mW) and top-s14's power run
-       (11.54 mW): block 22.54 mW.
+       against 32 mW. Runs lane-s15 (2.75 mW) and top-s15 (11.54 mW):
+       block 22.54 mW (Clock Report, section 6).
    * - 25
      - Gate clusters came out far from full, 1,452 clones for the band's
        gated registers and 440 for a lane's 1,144 (209 of them with two
@@ -394,8 +394,8 @@ first rebuild, and item 30 in the release 1.1 hand-off manifest.
      - Fixed in release 1.2. Clusters are cut after whole clusters of
        eight and may span 250 um (``flow/lib/clone_gates.tcl``).
      - Runs lane-f15 (114 clones) and top-f17 (602 clones); clock-pin
-       slew at the typical corner 87.4 ps (lane-s15) against 150 ps; top-s14's
-       clocks check passes.
+       slew at the typical corner 87.4 ps (lane-s15) and 114.9 ps (top-s15)
+       against 150 ps.
    * - 26
      - The lane's insertion is 1.718 ns from its first buffer at the slow
        corner where about 1 ns would serve, and the band's balance can
@@ -406,9 +406,11 @@ first rebuild, and item 30 in the release 1.1 hand-off manifest.
        lanes' at the top's tree stage (top-x5), so the lane's registers
        are held to at least 1.88 ns below its pin; the aim of 1.2 ns
        needs a shorter path to the band's regions and stays open.
-     - Lane clock report of lane-f15: registers up to 1.789 ns below the
-       pin. Open: the band's offset from the lanes, which the clock report
-       gives from top-s14's report.
+     - Clock Report (top-f17 and lane-f15, top-s15 and lane-s15): the
+       lane's insertion is 1.903 ns from its first buffer (open, pending
+       row ``lane_insertion``); the band's mean register lies 0.039 ns
+       before the lanes' at the slow corner and 0.005 ns after at the fast
+       one, within the clock budget's 0.1 ns.
    * - 27
      - On each lane-to-lane link both ends took the full flat figure and
        margin: three ring outputs missed their min budget by up to
@@ -423,7 +425,8 @@ first rebuild, and item 30 in the release 1.1 hand-off manifest.
        budgets (120 sums outside), passes on the new ones with the 1.1
        data. On top-f17 every port is within its budget; 8 of 120 link
        readings use up to 0.039 ns of the 0.15 ns allowance, so the check
-       fails there (open, ``runs/clock-power.rst``, section 5).
+       fails there (open, pending row ``port_links``;
+       ``runs/clock-power.rst``, section 5).
    * - 28
      - The lane's hold repair kept 0.1 ns of margin above min budgets that
        already carried 0.07 ns, and each lane kept a delay cell on each of
@@ -443,12 +446,25 @@ first rebuild, and item 30 in the release 1.1 hand-off manifest.
      - Fixed. A clone moves one site east off a taken point, and the tree
        stage of both levels stops on an open clock pin (FLW-9321).
      - The check fails on top-f16's tree-stage database; top-f17 keeps
-       every sink, and top-s14 passes ``constrained``.
+       every sink, and top-s15 passes ``constrained`` (19 of 19).
    * - 30
      - The release 1.1 hand-off manifest reads "with uncommitted changes",
        because the ``--record`` run had rewritten ``runs/signoff.csv``
        before ``make handoff``.
      - low
-     - The release 1.2 run from a clean checkout of the release commit
-       goes without ``--record``, so its manifest reads clean.
-     - Open until that run.
+     - Fixed in release 1.2: the run from a clean checkout of the release
+       commit goes without ``--record``.
+     - The manifest of that run's ``make handoff`` (lane-f16, top-f18)
+       names ``a155dbd`` with no uncommitted change
+       (``views/manifest.txt``).
+   * - 31
+     - With fuller clusters and ``buf_4`` leaves, the skew through the
+       hierarchy rose from 0.489 to 0.630 ns at the slow corner (limit
+       0.7 ns), and the lane's registers spread over 0.342 ns below its pin
+       against the plan's 0.2 ns (0.226 ns in release 1.1): more of each
+       register's clock runs on branches that the two ends of a lane port
+       path do not share.
+     - low
+     - None in release 1.2; the limit holds with 0.070 ns to spare.
+     - ``clock_checks`` on top-f17 (0.630 ns slow, 0.256 ns fast); lane
+       clock report of lane-f15; open, pending row ``lane_sink_spread``.

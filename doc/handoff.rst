@@ -6,22 +6,18 @@ Dessau-HARQ is the turbo symbol dematcher and HARQ soft combiner of the
 modem, a hard block of 3,440 x 2,300 um in IHP SG13G2 that runs at
 122.88 MHz. It sits between the demapper and the turbo decoder, and the chip
 has one instance of it. The top level ``harq`` holds the top logic in a band
-along the south edge (36,625 placed cells) and four instances of the hardened
+along the south edge (34,924 placed cells) and four instances of the hardened
 partition ``harq_lane`` in a row along the north edge, each with four
 two-port SRAMs. Its ports, registers and protocols are specified in the
 Interface, and its structure and budgets in the Specification.
 
-Release 1.1 is the block's last release, signed off on the databases of
-runs top-f15 and lane-f14 (``doc/release.rst``). This document describes
-the release 1.2 build, which recovers clock-network power: the databases of
-run lane-f15 (lane) end SIGNOFF PASS in the whole sign-off run lane-s15
-(made with ``--record``); the top's run top-s14 on top-f17 had passed every
-check but DRC, which was still running. Every own check passes on both, and
-the timing report was made from them. The clock report and the generated
-tables of this document are still those of release 1.1 (runs top-f14 and
-lane-f13 with top-s11 and lane-s13), since they read top-s14's report. The
-release run of 1.2, from a clean checkout of its release commit, has not
-been made.
+Release 1.2 is commit ``a155dbd``, signed off by the release runs lane-r3
+and top-r3 on the databases of runs lane-f16 and top-f18 from one
+``make -j2 signoff`` of a clean checkout (``doc/release.rst``); those
+databases equal the development builds lane-f15 and top-f17, whose runs
+most figures here name. The make's top run top-s17 had passed every check
+but DRC with the kit's extra rules when this was written (section 11).
+Release 1.1 is commit ``7714f2a`` (runs top-f15 and lane-f14).
 Figures in this document name the run they come from. The tables of pins,
 supply pins and IR drop are generated from the databases by
 ``make handoff_tables`` (section 12).
@@ -127,40 +123,40 @@ SRAM column has a root of its own (``clk_root_shared``, ``clk_root_south``,
 The arrivals at each level of the tree are given in the following table, in
 functional mode with each level's sign-off extraction (late arrival at the
 clock pins of registers). The figures come from the Clock Report, sections
-3.1 to 3.3 (runs top-f14 and lane-f13, extraction of top-s11 and lane-s13),
-and the lane's registers below its pin are the flat arrivals less the
-pin's.
+3.1 to 3.3 and 7 (runs top-f17 and lane-f15, extraction of top-s15 and
+lane-s15), and the lane's registers below its pin are the flat arrivals
+less the pin's.
 
 =====================================  ========================  ========================
 Point                                  Slow, ns                  Fast, ns
 =====================================  ========================  ========================
 lane ``clk`` pins, all four            0.710                     0.288
-band tap buffer input                  0.652                     0.259
-lane registers below the lane pin      1.486 to 1.718            0.644 to 0.752
-lane registers from ``clk``, flat      2.191 to 2.423            0.924 to 1.032
-                                       (mean 2.349)              (mean 0.997)
-band registers from ``clk``, flat      2.272 to 2.510            0.963 to 1.088
-                                       (mean 2.415)              (mean 1.033)
-insertion, latest sink                 2.510                     1.088
+band tap buffer input                  0.651                     0.258
+lane registers below the lane pin      1.548 to 1.903            0.658 to 0.811
+lane registers from ``clk``, flat      2.253 to 2.608            0.938 to 1.091
+                                       (mean 2.490)              (mean 1.034)
+band registers from ``clk``, flat      2.255 to 2.576            0.961 to 1.101
+                                       (mean 2.451)              (mean 1.040)
+insertion, latest sink                 2.608                     1.101
 =====================================  ========================  ========================
 
 The insertion limit is 5.1 ns. The four lane taps arrive within 0 ps of
-each other and all five taps within 53 ps (limit 80 ps), and the skew
+each other and all five taps within 54 ps (limit 80 ps), and the skew
 through the hierarchy with 5% OCV and reconvergence pessimism removed is
-0.489 ns at the slow corner and 0.217 ns at the fast one (limit 0.7 ns).
+0.630 ns at the slow corner and 0.256 ns at the fast one (limit 0.7 ns).
 
 Port budgets are measured from the mean clock arrival at a level's
-registers, which sign-off reads as 2.300 ns (slow), 1.464 ns (typical) and
-0.984 ns (fast) for the block in run top-s11, and 1.671, 1.056 and 0.717 ns
-for the lane alone in run lane-s14.
+registers, which sign-off reads as 2.335 ns (slow), 1.481 ns (typical) and
+0.990 ns (fast) for the block in run top-s15, and 1.807, 1.128 and 0.754 ns
+for the lane alone in run lane-s15.
 
 In the block the H-tree leaf brings the lane clock pins a slew of 127 ps at
 the slow corner and 64 ps at the fast one (an sta session on top-f10 with
-the top-s7 extraction; the leaves are the same in top-f15). The lane was
-signed off alone with its own ``buf_4`` drive, 148 ps and 58 ps at its clock pin, so at the fast corner
-the edge in the block is 6 ps slower than the lane's own run assumed. Flat
-timing across both levels covers it (hold +0.091 ns at the fast corner,
-run top-f15).
+the top-s7 extraction; the H-tree and its leaves are unchanged since). The
+lane was signed off alone with its own ``buf_4`` drive, 148 ps and 58 ps at
+its clock pin, so at the fast corner the edge in the block is 6 ps slower
+than the lane's own run assumed. Flat timing across both levels covers it
+(hold +0.091 ns at the fast corner, flat_timing on top-f17).
 
 2.5 Ring Clock
 --------------
@@ -171,12 +167,13 @@ tree drives each lane's ``ring_clk`` pin (Metal2, x = 36.00 um in lane
 coordinates) through ``clknet_1_0_2_ring_clk`` for lanes 0 and 1 and
 ``clknet_1_1_2_ring_clk`` for lanes 2 and 3. The lane ``ring_clk`` pins are
 reached at 0.955 ns with 93 to 103 ps of slew at the slow corner (run
-top-f10). Flat on top-f14, the band's 81 ring sinks arrive at 1.579 to
-1.624 ns and each lane's 54 at 1.270 to 1.305 ns (0.674 to 0.723 ns and
-0.572 to 0.602 ns at the fast corner). The largest skew through the
-hierarchy on this clock is 0.437 ns at the slow corner, from the top's ring
-reset synchronizer to lane 1's ring reset stage; the largest of all (0.489
-ns) is on ``clk``, from lane 3's response to a band clock gate's enable.
+top-f10). Flat on top-f17, the band's 81 ring sinks arrive at 1.589 to
+1.622 ns and each lane's 54 at 1.264 to 1.312 ns (0.677 to 0.711 ns and
+0.558 to 0.589 ns at the fast corner). The largest skew through the
+hierarchy on this clock is 0.429 ns at the slow corner, from the top's ring
+reset synchronizer to lane 2's ring reset stage; the largest of all (0.630
+ns) is on ``clk``, from lane 2's readout response register to a band clock
+gate clone's enable (Clock Report, section 4).
 
 
 3 Power
@@ -453,6 +450,10 @@ README's open items and the sign-off pending list.
 ==================================  ========================================================
 Item                                Figure and state
 ==================================  ========================================================
+top DRC, extra rules                The release make's top run top-s17 was still in the kit's
+                                    extra DRC rules when this was written. The whole run
+                                    top-s16 on equal databases passed them (SIGNOFF PASS
+                                    harq), and top-r3 passed the main rules.
 lane outline (pending row           820.32 x 1,833.30 um, 1:2.23 against about 1:1.2, with
 ``lane_outline``)                   1,503,893 um2 within the 1,505,000 um2 limit. A 1:1.2
                                     lane at 52% is 1,115 x 1,338 um, and four of them make
@@ -462,19 +463,24 @@ lane outline (pending row           820.32 x 1,833.30 um, 1:2.23 against about 1
 H-tree channel rows                 The four channel buffers stand on rows of their own
                                     width, but the tree script draws those rows' rails, not
                                     the grid script. The block's worst IR point is one of
-                                    them (4.79 mV, 0.44%, top-s11).
-lane insertion                      Registers up to 1.789 ns below the lane pin at the slow
-                                    corner (lane-f15), against the 1.2 ns from the first
-                                    buffer aimed at in release 1.2: the lane is held to at least 1.88 ns below
-                                    its pin at the tree stage so that the band, which can
-                                    only be delayed, reaches it (Design Plan, section 10.1).
+                                    them (4.79 mV, 0.44%, top-s15).
+lane insertion (pending row         1.903 ns from the lane's first buffer at the slow
+``lane_insertion``)                 corner (top-f17 with top-s15), against the 1.2 ns aimed
+                                    at in release 1.2: the lane is held to at least 1.88 ns
+                                    below its pin at the tree stage so that the band, which
+                                    can only be delayed, reaches it (Design Plan, section
+                                    10.1). The band's mean register lies 0.039 ns before
+                                    the lanes' (slow) and 0.005 ns after (fast).
+lane register spread (pending row   The lane's registers spread over 0.342 ns below its pin
+``lane_sink_spread``)               at the slow corner (lane clock report of lane-f15),
+                                    against the plan's 0.2 ns.
 read path margins                   The lanes' own read stages close with +0.253 ns (DOUT
                                     select into the output registers), the band's with
                                     +0.255 ns (``rd_req_*`` inputs), and lane 3's response
                                     with +2.07 ns (``doc/timing.rst``, top-f17). The band's
                                     cells fill its western two thirds.
-lane port budgets                   Derived from flat timing of release 1.1 with the links
-                                    between lanes split. On top-f17 every port is within its
+lane port budgets (pending row      Derived from flat timing of release 1.1 with the links
+``port_links``)                     between lanes split. On top-f17 every port is within its
                                     budget; eight link readings use up to 0.039 ns of the
                                     0.15 ns allowance for the neighbouring lanes' ring-clock
                                     offset and OCV, so ``make timing_report`` fails its link

@@ -700,14 +700,19 @@ and spine and below a gate clone and leaf buffer, and the band's balance can onl
 add delay. The lane's registers are therefore held to at least 1.88 ns below
 its pin at the tree stage, against 1.84 ns in release 1.1, so that the
 band's mean stays within 0.1 ns of the lanes' after routing, as in release
-1.1 (67 ps). The lane's insertion from its first buffer stays near 1.7 ns
-at the slow corner, and the 1.2 ns aimed at would need a shorter path to the
-band's regions, which this release leaves as it is.
+1.1 (67 ps). The lane's insertion from its first buffer is therefore set
+at 1.9 ns at the slow corner, not the 1.2 ns aimed at, which would need a
+shorter path to the band's regions; this release leaves that path as it is.
 
-As built (runs lane-s15 and top-s14, workload, slow corner), a lane's clock
+As built (runs lane-s15 and top-s15, workload, slow corner), a lane's clock
 network takes 2.75 mW and the band's and H-tree's 11.54 mW, so the block's
-takes 22.54 mW against the 32 mW budget. The lane's registers reach up to
-1.789 ns below its pin (lane clock report of lane-f15).
+takes 22.54 mW against the 32 mW budget. The lane's insertion from its first
+buffer is 1.903 ns and the band's from its tap buffer 1.925 ns (1.718 and
+1.858 ns in release 1.1), and the band's mean register lies 0.039 ns before
+the lanes' at the slow corner and 0.005 ns after at the fast one (Clock
+Report, sections 3.2 and 7, top-f17 and lane-f15 with top-s15 and lane-s15).
+The lane's registers reach up to 1.789 ns below its pin (lane clock report
+of lane-f15).
 
 
 11 Power and Routing

@@ -11,15 +11,17 @@ commit, the runs that sign it off, its hand-off views and what is left open.
 1 Release 1.2
 =============
 
-Release 1.2 recovers power in the block's clock network at both levels,
-derives the lane's budgets on the links between lanes from one split of
-each link, and counts the lane's hold margin once at its ports. The RTL and
-the testbench are those of release 1.1 and commit ``6fe4393``; the
-testbench and the test vectors are locked for this release. Release 1.2
-has no release commit yet: both levels are built, the lane is signed off
-with ``--record`` (run lane-s15), the top's run top-s14 had passed every
-check but DRC when this was written, and the run from a clean checkout of
-the release commit and the release runs remain (section 1.3).
+Release 1.2 is commit ``a155dbd``. It recovers power in the block's clock
+network at both levels, derives the lane's budgets on the links between
+lanes from one split of each link, and counts the lane's hold margin once at
+its ports. The RTL and the testbench are those of release 1.1 and commit
+``6fe4393``; the testbench and the test vectors are locked for this release.
+Its release runs lane-r3 and top-r3 (``signoff run --release``) end SIGNOFF
+PASS harq_lane and SIGNOFF PASS harq on the databases of one
+``make -j2 signoff`` from a clean checkout of the release commit, whose lane run
+lane-s16 ends SIGNOFF PASS harq_lane. That make's top run top-s17 passed
+every check but DRC and was still in the kit's extra rules when this was
+written, so the make had not ended (sections 1.2 and 1.3).
 
 1.1 Changes
 -----------
@@ -44,14 +46,45 @@ The following changes lead from release 1.1 to release 1.2.
   against 32 mW and compares it with release 1.1 by role.
 * The lane's timing views under ``views/harq_lane/`` follow the rebuilt
   lane; its abstract is unchanged.
+* ``signoff/pending`` gains three rows of the project's own for what the
+  release misses: ``port_links``, ``lane_insertion`` and
+  ``lane_sink_spread`` (section 1.3).
 
 1.2 Build and Sign-Off Runs
 ---------------------------
 
 ``make build/harq/final.odb`` built both levels in one development clone
-(runs lane-f15 and top-f17, ``runs/clock-power.rst``), and the whole
-sign-off runs were started with ``--record``; lane-s15 wrote its figures to
-``runs/signoff.csv``. The runs are given in the following table.
+(runs lane-f15 and top-f17, ``runs/clock-power.rst``). The lane's whole
+sign-off run lane-s15 was made with ``--record``. The top's whole run
+top-s14, with ``--record``, passed every other check but was still in DRC
+with the kit's extra rules when the session that ran it ended, and wrote no
+report. Run top-s15 then took the same databases through every check but
+DRC with ``--record``, which writes the figures of the checks it runs; the
+release commit holds the figures of lane-s15 and top-s15. Run top-s16, a
+whole run with ``--record`` on the same databases started after the release
+commit, ends SIGNOFF PASS harq with 31 passed (DRC with the kit's extra
+rules 14,216 s) and wrote the same figures.
+
+``make -j2 signoff``, without ``--record``, was started at 21:59 on 12-26 in
+a clean clone of the release commit with an empty home folder. It built the
+lane (lane-f16) and the top (top-f18) equal to lane-f15 and top-f17: the
+databases byte for byte, the GDS files record for record but for their time
+stamps, the SPEF files but for their date lines, and the lane's abstract and
+timing views byte for byte. Its hand-off manifest names the release commit
+with no uncommitted change (``views/manifest.txt``). The lane's run lane-s16
+ends SIGNOFF PASS harq_lane with 30 passed, its record check holding the
+figures of lane-s15. The top's run top-s17 passed every other check within
+14 minutes; its DRC with the kit's extra rules (a front-end table and the
+latch-up rules LU.c and LU.c1, each a single-thread KLayout run over the
+flat top GDS) was still running at 02:22 on 12-27, three hours into the DRC,
+when this was written, so the make had neither ended nor run its own checks.
+The own checks ran with ``make own_checks`` in the same clone, on its
+databases and on the netlists and extraction of lane-s16 and top-s17. The
+release runs lane-r3 and top-r3 ran on the same databases, each in its own
+output folder, while the make's top run was in DRC; at a release of over
+10,000 cells sign-off leaves out the kit's extra rules, and top-r3's DRC
+passed the kit's main rules on the same GDS. The runs are given in the
+following table.
 
 =========  =========  =========================================  ===============================
 Run        Level      Command                                    Verdict
@@ -59,72 +92,87 @@ Run        Level      Command                                    Verdict
 lane-s15   harq_lane  ``signoff run --record`` on lane-f15       SIGNOFF PASS, 29 passed, record
                       (commit 34306e4)                           written
 top-s14    harq       ``signoff run --record`` on top-f17        every check but DRC passed;
-                      (commit 9a0dc27)                           DRC still running
+                      (commit 9a0dc27)                           stopped in DRC, no report
+top-s15    harq       ``signoff run --record --only`` every      SIGNOFF PARTIAL, 30 passed, DRC
+                      check but DRC, on top-f17 (6d5a86d)        not run, record written
+top-s16    harq       ``signoff run --record`` on top-f17        SIGNOFF PASS, 31 passed, record
+                      (6d5a86d)                                  written, figures unchanged
+lane-s16   harq_lane  ``make -j2 signoff`` on a155dbd            SIGNOFF PASS, 30 passed, record
+                                                                 check passed
+top-s17    harq       ``make -j2 signoff`` on a155dbd            every check but DRC passed; DRC
+                                                                 extra rules still running
+lane-r3    harq_lane  ``signoff run --release``                  SIGNOFF PASS, 30 passed
+top-r3     harq       ``signoff run --release``                  SIGNOFF PASS, 32 passed, record
+                                                                 check passed
 =========  =========  =========================================  ===============================
 
-Every own check passes on top-f17 and lane-f15 with the extraction of those
-runs: the four-state reset check, scan shift of the 2 lane and 8 block
-chains, hold cells, TM2.bR, the clock checks at both corners and modes
-(tap spread 0 ps, skew through the hierarchy 0.630 ns slow and 0.256 ns
-fast), flat timing, floorplan and scan targets, and the landing on the lane
-clock pins. ``make timing_report`` fails its link check on eight readings
-(section 1.4).
+Every own check passes on the release databases (``make own_checks`` on
+lane-f16 and top-f18, with the netlists and extraction of lane-s16 and
+top-s17): the four-state reset check, scan shift of the 2 lane chains
+(1,719 bits) and the 8 block chains (1,783 bits), hold cells (2.25% of the
+lane's cell area, 0.46% of the top's), TM2.bR, the clock checks in both
+modes at both corners (tap spread 0 ps, skew through the hierarchy 0.630 ns
+slow and 0.256 ns fast, insertion 2.608 ns), flat timing (setup +0.253 ns,
+hold +0.091 ns), the floorplan and scan targets, and the landing on the
+lane clock pins. ``make timing_report`` fails its link check on eight
+readings (section 1.3).
 
-The main figures of the build are given in the following table, next to
+The main figures of release 1.2 are given in the following table, next to
 those of release 1.1.
 
 ====================================  ======================  ======================
-Figure                                Release 1.1             1.2 build
+Figure                                Release 1.1             Release 1.2
 ====================================  ======================  ======================
-top setup, slow corner                +0.126 ns (top-s12)     passes (top-s14)
-top hold, fast corner                 +0.091 ns (top-s12)     passes (top-s14)
+top setup, slow corner                +0.126 ns (top-s12)     +0.360 ns (top-s15)
+top hold, fast corner                 +0.091 ns (top-s12)     +0.091 ns (top-s15)
 lane setup and hold                   +0.291, +0.081 ns       +0.244, +0.056 ns
                                       (lane-s14)              (lane-s15)
 flat setup and hold, both modes       +0.153, +0.091 ns       +0.253, +0.091 ns
                                       (top-f15)               (top-f17)
 skew through the hierarchy, slow      0.489 ns (top-f15)      0.630 ns (top-f17)
 insertion delay, flat, slow           2.510 ns (top-f14)      2.608 ns (top-f17)
+lane insertion from its first buffer  1.718 ns                1.903 ns
+band mean after the lanes, slow       0.067 ns                -0.039 ns
 hold cells, lane and top              2.03%, 0.30%            2.25%, 0.46%
 clock network, block                  49.35 mW                22.54 mW
-power on the workload                 92.24 mW (top-s12)      65.02 mW (top-s14)
-static IR drop, top and lane          0.44%, 0.043%           passes, 0.036%
+clock network, lane and top           7.29, 20.20 mW          2.75, 11.54 mW
+power on the workload                 92.24 mW (top-s12)      65.02 mW (top-s15)
+top cell area                         684,785 um2             635,742 um2
+static IR drop, top and lane          0.44%, 0.043%           0.44%, 0.036%
+clock-pin slew, typical, top and      69.9, 53.9 ps           114.9, 87.4 ps
+lane                                  (top-s12, lane-s14)     (top-s15, lane-s15)
 ====================================  ======================  ======================
 
-1.3 Still to Run
-----------------
+The clock figures come from the Clock Report (sections 3.2, 6 and 7), made
+from top-f17 and lane-f15 with the extraction and power of top-s15 and
+lane-s15.
 
-One uninterrupted ``make -j2 signoff``, without ``--record``, from a clean
-checkout of the release commit, so that its record check tests the figures
-of ``runs/signoff.csv`` and its hand-off manifest reads clean; then
-``signoff run --release`` at both levels on the same databases, each in its
-own output folder. Neither has been run.
-
-1.4 Open Items
+1.3 Open Items
 --------------
 
-* ``make timing_report`` fails its link check: on eight readings, four
-  links in both modes, the two ends of a link between lanes use up to
-  0.039 ns of the 0.15 ns allowed for the neighbouring lanes' ring-clock
-  offset and OCV, since the rebuilt block's wires are up to 0.039 ns longer
-  than those of release 1.1. Every port is within its budget, each sum
-  covers the period and the wire, and flat timing holds the links; the
-  budgets were not derived again (``doc/timing.rst``, section 5).
-* The lane's registers reach up to 1.789 ns below its pin at the slow
-  corner, and its insertion stays near 1.7 ns from its first buffer, not
-  the 1.2 ns aimed at (Design Plan, section 10.1).
-* Top-s14's DRC with the kit's extra rules was still running at this
-  commit; its verdict, its record of the top's figures in
-  ``runs/signoff.csv``, the clock report (``doc/clock.rst``), the breakdown
-  by role (``runs/clock-breakdown.rst``) and the hand-off tables from it
-  are still to come. The clock report and hand-off tables in this commit
-  are those of release 1.1.
+* ``make timing_report`` fails its link check (pending row
+  ``port_links``): on eight readings, four links in both modes, the two
+  ends of a link between lanes use up to 0.039 ns of the 0.15 ns allowed
+  for the neighbouring lanes' ring-clock offset and OCV, since the rebuilt
+  block's wires are up to 0.039 ns longer than those of release 1.1. Every
+  port is within its budget, each sum covers the period and the wire, and
+  flat timing holds the links; the budgets were not derived again, which
+  needs a rebuild of both levels (Timing Report, section 5).
+* The lane's insertion is 1.903 ns from its first buffer at the slow
+  corner, not the 1.2 ns aimed at (pending row ``lane_insertion``; Design
+  Plan, section 10.1). The band follows it to within 0.039 ns.
 * The skew through the hierarchy rose from 0.489 to 0.630 ns at the slow
   corner, within its 0.7 ns limit, and the lane's registers spread over
   0.342 ns below its pin against the plan's 0.2 ns (0.226 ns in release
-  1.1).
+  1.1; pending row ``lane_sink_spread``).
 * The lane outline (pending row ``lane_outline``) and the other items of
   release 1.1 below stand.
-
+* The uninterrupted ``make -j2 signoff`` of the release commit had not
+  ended when this was written: its top run top-s17 had passed every check
+  but DRC and was still in the kit's extra rules, so its verdict and the
+  make's own step of own checks are not recorded. The whole run top-s16,
+  with ``--record``, on the equal development databases ends SIGNOFF PASS
+  harq with 31 passed; its DRC, with the extra rules, took 14,216 s.
 
 2 Release 1.1
 =============
@@ -164,8 +212,8 @@ that commit, which passed (mutants caught: top 28 of 30 and 17 of 20, lane
 ---------------------------
 
 ``make -j2 signoff SIGNOFF_FLAGS=--record`` ran once, without a stop, in a
-clean clone of commit ``7714f2a`` with an empty home folder, and took
-4 h 7 min on 15 cores. It built both levels (runs lane-f14 and top-f15), ran both
+clean clone of commit ``7714f2a`` with an empty home folder, and took 4 h 7
+min on 15 cores. It built both levels (runs lane-f14 and top-f15), ran both
 sign-off runs with ``--record`` and the own checks, and exited with status
 0. The release runs were made with ``signoff run --release`` on the same
 databases, each in its own output folder. The runs are given in the
@@ -305,9 +353,9 @@ The release runs' DRC did not run the kit's extra rules, which sign-off
 leaves out of a release of over 10,000 cells, and did not check density. The
 decks of run top-s9 ran the extra rules too and found nothing (8,813 s), as
 on the layouts of runs top-x3 (9,981 s) and top-f11 (top-s8, 10,560 s). The
-figures of top-s9 and top-r1 are equal. Sign-off's mutation check passes at both levels.
-Its survivors were read one by one, each with the reason that no port-level
-test reaches it (``runs/bench-mutants.rst``, section 4).
+figures of top-s9 and top-r1 are equal. Sign-off's mutation check passes at
+both levels. Its survivors were read one by one, each with the reason that
+no port-level test reaches it (``runs/bench-mutants.rst``, section 4).
 
 The main figures of the released block are given in the following table.
 

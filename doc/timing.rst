@@ -56,7 +56,7 @@ names are make variables, given in the following table with their values for
 the signed-off databases, so that the report can be made for another build.
 
 =========================  ====================================================
-Variable                   Value for run top-f15
+Variable                   Value for run top-f17
 =========================  ====================================================
 ``TIMING_TOP_ODB``         ``build/harq/final.odb``
 ``TIMING_LANE_ODB``        ``build/harq_lane/final.odb``
@@ -68,10 +68,10 @@ Variable                   Value for run top-f15
 ``TIMING_LIBS.fast``       ``FAST_LIBS.harq_lane`` of the Makefile
 ``TIMING_REPORT_DIR``      ``build/reports/timing`` (session logs, data, CSV)
 ``TIMING_TABLES``          ``doc/timing_tables.rst``
-``TOP_RUN_NAME``           ``top-f15``
-``LANE_RUN_NAME``          ``lane-f14``
-``TOP_SIGNOFF_RUN_NAME``   ``top-s12``
-``LANE_SIGNOFF_RUN_NAME``  ``lane-s14``
+``TOP_RUN_NAME``           ``top-f17``
+``LANE_RUN_NAME``          ``lane-f15``
+``TOP_SIGNOFF_RUN_NAME``   ``top-s15``
+``LANE_SIGNOFF_RUN_NAME``  ``lane-s15``
 =========================  ====================================================
 
 

@@ -3,7 +3,7 @@
    clock-power.rst : clock network power recovery, release 1.2
    ============================================================================
 
-Clock Network Power, Runs lane-x4 to top-s13
+Clock Network Power, Runs lane-x4 to top-s15
 ============================================
 
 1 Cause
@@ -107,6 +107,12 @@ Plan. ``make build/harq/final.odb`` built both levels.
   135 sinks of region 3. Its repair ended at +0.075 ns setup, and the
   sizing pass resized one cell for +0.122 ns setup and +0.090 ns hold on the
   flow's extraction.
+- Top-f17's whole sign-off run top-s14 (``--record``) passed every check
+  but DRC, whose extra rules were still running when the session that ran
+  it ended, and it wrote no report. Run top-s15 took the same databases
+  through every check but DRC with ``--record`` (``--only``, all 32 other
+  checks) and wrote the top's figures to ``runs/signoff.csv``: 30 passed,
+  the goals among them, with frozen, faults and record not applicable.
 
 4 Before and After
 ------------------
@@ -114,21 +120,21 @@ Plan. ``make build/harq/final.odb`` built both levels.
 The following table compares release 1.1 with the rebuild, slow corner for
 setup and fast for hold, on the sign-off extraction of each level; power is
 on the workload run at the slow corner. Skew, insertion and flat timing come
-from the own checks on top-f17 and lane-f15 with the extraction of top-s14
+from the own checks on top-f17 and lane-f15 with the extraction of top-s15
 and lane-s15, the link figures from the timing report of the same runs, and
 the hold cells from ``hold_share``.
 
 =====================================  ====================  ====================
 Figure                                 1.1 (lane-s14,        1.2 (lane-s15,
-                                       top-s12, top-f15)     top-s14, top-f17)
+                                       top-s12, top-f15)     top-s15, top-f17)
 =====================================  ====================  ====================
 lane setup, hold                       +0.291, +0.081 ns     +0.244, +0.056 ns
-top setup, hold                        +0.126, +0.091 ns     42 of 42 slack items pass
+top setup, hold                        +0.126, +0.091 ns     +0.360, +0.091 ns
 flat setup, hold                       +0.153, +0.091 ns     +0.253, +0.091 ns
 skew through the hierarchy, slow/fast  0.489, 0.217 ns       0.630, 0.256 ns
 insertion, flat, slow                  2.510 ns              2.608 ns
 lane cell area                         230,989 um2           207,869 um2
-top cell area                          684,785 um2           635,742 um2 (hold_share)
+top cell area                          684,785 um2           635,742 um2
 hold cells per lane, share             287, 2.03%            287, 2.25%
 lane hold cells on band-to-lane paths  60 a lane (240)       54 a lane (216)
 band hold cells, share                 124, 0.30%            178, 0.46%
@@ -139,15 +145,13 @@ lane power                             14.46 mW              9.83 mW
 block power                            92.24 mW              65.02 mW
 =====================================  ====================  ====================
 
-The top's figures come from top-s14's power run (``power/instances.tsv``
-and ``power/clocks.log``, summed by role as ``scripts/clock_breakdown.py``
-does) and its slack check, since its DRC was still running and its report
-unwritten when this was recorded; the block's power is the top's cells
-(25.68 mW) and four lanes of lane-s15. The block's clock network meets its
-target of 32 mW with 9.46 mW to spare, and each level meets its goal
-(lane 2.75 of 4.5 mW in lane-s15, top 11.54 of 14 mW). The breakdown by
-role (``runs/clock-breakdown.rst``) and the Clock Report's comparison are
-written from the finished run.
+The top's figures come from run top-s15 (power run, slack check and
+cell area) and the block's power is the top's cells (25.68 mW) and four
+lanes of lane-s15. The block's clock network meets its target of 32 mW
+with 9.46 mW to spare, and each level meets its goal (lane 2.75 of 4.5 mW
+in lane-s15, top 11.54 of 14 mW in top-s15). The breakdown by role is
+``runs/clock-breakdown.rst``, section 2, and the Clock Report, section 6,
+compares it with release 1.1 (both from top-s15 and lane-s15).
 
 5 Findings
 ----------
@@ -183,10 +187,14 @@ written from the finished run.
   split was derived. ``make timing_report``, and so ``make reports``,
   fails its link check on these readings; a derivation from the 1.2
   timing report and a rebuild of both levels were not run in this
-  release.
-- The lane's registers reach up to 1.789 ns below its pin at the slow
-  corner (lane clock report), and its insertion stays near 1.7 ns from its
-  first buffer, not the 1.2 ns aimed at. The band's mean offset from the
-  lanes is read by the clock report from top-s14's report, which was not
-  yet written; the ECO stage matched the band's regions to the lanes' mean
-  of 2.321 ns at the slow corner on the flow's extraction.
+  release (``signoff/pending``, ``port_links``).
+- The lane's insertion from its first buffer rose from 1.718 to 1.903 ns
+  at the slow corner (Clock Report, section 3.2), not down to the 1.2 ns
+  aimed at, and the band's from its tap buffer from 1.858 to 1.925 ns: the
+  tree stage holds the lane's registers to at least 1.88 ns below the pin
+  so that the band, which can only be delayed, reaches them. The band's
+  mean register comes 0.039 ns before the lanes' at the slow corner and
+  0.005 ns after them at the fast one (0.067 and 0.036 ns after in release
+  1.1), within the clock budget's 0.1 ns. Lower insertion at both levels
+  needs a shorter path from the band's tap to its regions' registers; it
+  is open (``signoff/pending``, ``lane_insertion``).

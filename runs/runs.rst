@@ -132,7 +132,15 @@ lane-s15 12-26 16:21 harq_lane signoff  +0.244 0.00   +0.056  0        n/a      
 top-f16  12-26 16:46 harq      repaired +0.316 0.00   +0.094  0        0        n/a    84%  0eb0a08
 top-s13  12-26 16:54 harq      signoff  +0.288 0.00   +0.094  n/a      n/a      n/a    n/a  0eb0a08
 top-f17  12-26 18:00 harq      repaired +0.369 0.00   +0.091  0        0        n/a    84%  9a0dc27
-top-s14  12-26 21:07 harq      signoff  n/a    n/a    n/a     running  n/a      n/a    n/a  9a0dc27
+top-s14  12-26 21:07 harq      signoff  n/a    n/a    n/a     stopped  n/a      n/a    n/a  9a0dc27
+top-s15  12-26 21:50 harq      signoff  +0.360 0.00   +0.091  n/a      n/a      34,924 85%  9a0dc27
+top-s16  12-27 01:49 harq      signoff  +0.360 0.00   +0.091  0        n/a      34,924 85%  9a0dc27
+lane-f16 12-26 22:13 harq_lane repaired +0.360 0.00   +0.095  0        0        n/a    52%  a155dbd
+lane-s16 12-26 22:39 harq_lane signoff  +0.244 0.00   +0.056  0        n/a      11,430 54%  a155dbd
+lane-r3  12-26 23:02 harq_lane release  +0.244 0.00   +0.056  0        n/a      11,430 54%  a155dbd
+top-f18  12-26 23:12 harq      repaired +0.369 0.00   +0.091  0        0        n/a    84%  a155dbd
+top-s17  12-26 23:14 harq      signoff  n/a    n/a    n/a     running  n/a      n/a    n/a  a155dbd
+top-r3   12-27 00:08 harq      release  +0.360 0.00   +0.091  0        n/a      34,924 85%  a155dbd
 ======== =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
@@ -183,7 +191,7 @@ brought to 7714f2a, which adds the ECO stage's sizing pass, and
 on its databases (``doc/release.rst``). Runs lane-f14 and top-f15 repeat
 lane-f13 and top-f14 exactly (equal databases).
 
-Runs lane-f15 to top-s14 are the build of release 1.2 in one clone
+Runs lane-f15 to top-s16 are the build of release 1.2 in one clone
 (``runs/clock-power.rst``). ``make build/harq/final.odb`` built the lane
 with the new clock trees (lane-f15), whose sign-off run lane-s15 was made
 with ``--record``, and the top (top-f16). Run top-s13 (``--only
@@ -191,10 +199,20 @@ timing,layout,goals``) failed ``constrained`` on two registers without a
 clock, and its goals, which need the bench figures that it did not run; the
 whole sign-off run on top-f16 was stopped. Commit 9a0dc27 fixed the cause;
 ``make build/harq/final.odb`` then built the lane again, equal to lane-f15
-byte for byte, and the top from its tree stage (top-f17), whose whole
+byte for byte, and the top from its tree stage (top-f17). Its whole
 sign-off run top-s14, with ``--record``, had passed every check but DRC
-and was still in DRC with the kit's extra rules when this table was
-written. The tree-stage trials
+and was still in DRC with the kit's extra rules when the session that ran
+it ended, so it wrote no report. Run top-s15 took the same databases
+through every check but DRC (``--only`` with the other 32 checks) with
+``--record``, which writes the figures of the checks it runs; run top-s16
+is a whole run with ``--record`` on the same databases. Runs lane-f16 to top-r3 are release 1.2: one
+``make -j2 signoff`` from a clean checkout of a155dbd and the release runs
+on its databases (``doc/release.rst``). Runs lane-f16 and top-f18 repeat
+lane-f15 and top-f17 exactly (equal databases). The development run
+top-s16, a whole run with ``--record`` on top-f17, ends SIGNOFF PASS harq
+(DRC with the kit's extra rules 14,216 s) and wrote the same figures as
+top-s15; the make's top run top-s17 was still in DRC with the extra rules
+when this table was written. The tree-stage trials
 lane-x4 to lane-x7, top-x4 and top-x5 that chose the new trees read only
 the clock power estimate and the register arrivals; they are given in
 ``runs/clock-power.rst``, section 2, and are not in the table above.
