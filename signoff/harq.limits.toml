@@ -1,7 +1,7 @@
 # Dessau-HARQ dematcher and combiner, top level: the specification's limits
 kind = "block"
 kit  = "ihp-sg13g2"
-cells = 30000                       # twice the top logic's own estimate of 15,000
+cells = 15000                       # the top logic's planned size
 
 [limits]
 ir_drop_pct = 1.0                   # top share of the 3% per rail; the lane holds 2%

@@ -1,7 +1,7 @@
 # Dessau-HARQ combiner lane partition: the specification's limits
 kind = "block"
 kit  = "ihp-sg13g2"
-cells = 28000                       # twice the lane's own estimate of 14,000
+cells = 14000                       # the lane's planned size
 
 [limits]
 ir_drop_pct = 2.0                   # lane share of the 3% per rail; the top holds 1%
