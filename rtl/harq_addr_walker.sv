@@ -136,11 +136,20 @@ module harq_addr_walker (
   logic [1:0]  walk_flags;
   logic [11:0] walk_beats;
 
+  logic        clk_first;
+
   harq_clock_gate u_walk_gate (
     .clk         (clk),
     .enable      (advance & (setup_first | walk_data)),
     .test_enable (scan_en),
     .gated_clk   (clk_walk)
+  );
+
+  harq_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (advance & setup_first),
+    .test_enable (scan_en),
+    .gated_clk   (clk_first)
   );
 
   // Row r of column J-1 is pruned when BRO_m(r) >= N - 2^m (J-1). The limit
@@ -206,19 +215,23 @@ module harq_addr_walker (
   assign flag_row2 = ({1'b0, reversed_row2} >= walk_limit);
   assign flag_row3 = ({1'b0, reversed_row3} >= walk_limit);
 
+  // descriptor fields of the walk, loaded by the first beat alone
+  always_ff @(posedge clk_first) begin
+    walk_limit <= scaled_limit;
+    walk_m <= setup_m;
+    walk_j <= setup_j;
+    walk_u_beats <= setup_n[12:2];
+    walk_v_beats <= setup_n[12:1];
+    walk_region_flag <= (11'd512 >= scaled_limit);
+    walk_base0 <= setup_base0;
+    walk_base1 <= setup_base1;
+    walk_base2 <= setup_base2;
+    walk_base3 <= setup_base1 + {1'b0, setup_n, 1'b0};
+    walk_base4 <= setup_base4;
+  end
+
   always_ff @(posedge clk_walk) begin
     if (setup_first) begin
-      walk_limit <= scaled_limit;
-      walk_m <= setup_m;
-      walk_j <= setup_j;
-      walk_u_beats <= setup_n[12:2];
-      walk_v_beats <= setup_n[12:1];
-      walk_region_flag <= (11'd512 >= scaled_limit);
-      walk_base0 <= setup_base0;
-      walk_base1 <= setup_base1;
-      walk_base2 <= setup_base2;
-      walk_base3 <= setup_base1 + {1'b0, setup_n, 1'b0};
-      walk_base4 <= setup_base4;
       walk_region <= setup_region;
       walk_pair <= (setup_region != 2'd0);
       walk_last <= (region_end - setup_pos == 15'd4);

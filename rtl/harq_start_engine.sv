@@ -104,6 +104,40 @@ module harq_start_engine (
     .gated_clk   (clk_work)
   );
 
+  // registers loaded in fixed steps
+  logic clk_start;
+  logic clk_size;
+  logic clk_scale;
+  logic clk_chunk;
+
+  harq_clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start & ~busy),
+    .test_enable (scan_en),
+    .gated_clk   (clk_start)
+  );
+
+  harq_clock_gate u_size_gate (
+    .clk         (clk),
+    .enable      (step == SIZE),
+    .test_enable (scan_en),
+    .gated_clk   (clk_size)
+  );
+
+  harq_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (step == SCALE),
+    .test_enable (scan_en),
+    .gated_clk   (clk_scale)
+  );
+
+  harq_clock_gate u_chunk_gate (
+    .clk         (clk),
+    .enable      (step == FILL || step == COARSE),
+    .test_enable (scan_en),
+    .gated_clk   (clk_chunk)
+  );
+
   // size class
   always_comb begin
     msb = 4'd7;
@@ -137,6 +171,25 @@ module harq_start_engine (
   assign chunk_pass = (remaining >= 13'(chunk_count));
   assign row_pass = (remaining >= 13'(row_count));
 
+  always_ff @(posedge clk_start) begin
+    size <= start_n;
+    offset <= start_s;
+  end
+
+  always_ff @(posedge clk_size) begin
+    order <= msb - 4'd2;
+    size_triple <= 15'(size) + 15'({size, 1'b0});
+  end
+
+  always_ff @(posedge clk_scale) begin
+    limit <= 11'(limit_raw << (4'd10 - order));
+  end
+
+  always_ff @(posedge clk_chunk) begin
+    chunk_count <= {columns, 4'd0} - 8'(scan_pruned);
+    chunk_flags <= scan_flags;
+  end
+
   // The search counts in-range values (J per row, J-1 in a pruned row) over
   // chunks of sixteen rows until the chunk holding value i, then walks that
   // chunk row by row. The flags of the next chunk are computed one cycle
@@ -144,16 +197,6 @@ module harq_start_engine (
   // most 86 cycles after its descriptor is marked pending.
   always_ff @(posedge clk_work) begin
     unique case (step)
-      IDLE: begin
-        size <= start_n;
-        offset <= start_s;
-      end
-
-      SIZE: begin
-        order <= msb - 4'd2;
-        size_triple <= 15'(size) + 15'({size, 1'b0});
-      end
-
       SPLIT: begin
         columns_m1 <= quotient + 3'(fraction) - 3'd1;
         if (offset < 15'(size)) begin
@@ -169,20 +212,15 @@ module harq_start_engine (
       end
 
       SCALE: begin
-        limit <= 11'(limit_raw << (4'd10 - order));
         scan_row <= '0;
       end
 
       FILL: begin
-        chunk_count <= {columns, 4'd0} - 8'(scan_pruned);
-        chunk_flags <= scan_flags;
         scan_row <= scan_row + 10'd16;
         row <= '0;
       end
 
       COARSE: begin
-        chunk_count <= {columns, 4'd0} - 8'(scan_pruned);
-        chunk_flags <= scan_flags;
         scan_row <= scan_row + 10'd16;
         fine_flags <= chunk_flags;
         row_count <= columns - 4'(chunk_flags[0]);
