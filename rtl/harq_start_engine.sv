@@ -156,17 +156,27 @@ module harq_start_engine (
   assign columns = {1'b0, columns_m1} + 4'd1;
 
   // pruning flags of sixteen rows
+  // The rows of a chunk differ only in the top four bits of their reversal,
+  // so the low six bits are compared once for all of them.
+  logic [9:0] chunk_reversed;
+  logic       low_reached;
+
+  assign chunk_reversed = reverse_row({scan_row[9:4], 4'd0});
+  assign low_reached    = chunk_reversed[5:0] >= limit[5:0];
+
   always_comb begin
-    scan_pruned = '0;
     for (int offset_row = 0; offset_row < 16; offset_row++) begin
-      logic [9:0] candidate;
       logic [9:0] reversed;
-      candidate = {scan_row[9:4], 4'(offset_row)};
-      reversed = reverse_row(candidate);
-      scan_flags[offset_row] = ({1'b0, reversed} >= limit);
-      scan_pruned = scan_pruned + 5'(scan_flags[offset_row]);
+      reversed = reverse_row({6'd0, 4'(offset_row)});
+      scan_flags[offset_row] = ({1'b0, reversed[9:6]} > limit[10:6])
+                             | (({1'b0, reversed[9:6]} == limit[10:6]) & low_reached);
     end
   end
+
+  // The top bits take every value once over the chunk, so the rows above
+  // the limit's top bits all prune and the one equal to them prunes on the
+  // low compare.
+  assign scan_pruned = limit[10] ? 5'd0 : 5'd15 - 5'(limit[9:6]) + 5'(low_reached);
 
   assign chunk_pass = (remaining >= 13'(chunk_count));
   assign row_pass = (remaining >= 13'(row_count));
