@@ -378,11 +378,13 @@ module harq_addr_walker (
   logic [14:0] value_even_base;
   logic [14:0] value_odd_base;
 
+  // The column sits above the ten reversed row bits, so for m up to 10 one
+  // right shift of both gives 2^m * column + BRO_m(row).
   always_ff @(posedge clk_pipe) begin
     for (int slot = 0; slot < 4; slot++) begin
-      logic [9:0] reversed;
-      reversed = reverse_row(slot_row[slot]);
-      value[slot] <= (13'(slot_column[slot]) << slot_m) | 13'(reversed >> (4'd10 - slot_m));
+      logic [12:0] packed_row;
+      packed_row = {slot_column[slot], reverse_row(slot_row[slot])};
+      value[slot] <= packed_row >> (4'd10 - slot_m);
     end
     value_pair <= slot_pair;
     value_even_base <= slot_even_base;
