@@ -268,9 +268,8 @@ Ports                                       Input delay, max    Output delay,
 every port in ``shift``                     16 ns (40%)         16 ns (40%)
 ==========================================  ==================  ==============
 
-The lane's ports on ``clk`` have input and output delays of 4.0 ns, its
-ring ports and ring chain 40% of the ring period, and every lane port 16 ns
-in ``shift``.
+The lane's own port budgets, minimum delays included, are given in
+section 10.
 
 
 5 Resets
@@ -320,10 +319,10 @@ A descriptor is programmed in this order:
 #. Send the subpacket. Its first beat waits until the start state is ready and
    the tag's clear is done, so no beat is lost if it comes early.
 
-A subpacket that is in flight keeps the values that it started with, so the
-next subpacket's descriptor can be written while the current one runs. For a
-retransmission only ``DESC_S`` changes, and the entry is committed again with
-first = 0.
+A subpacket keeps the values that its first beat took, also while that beat
+waits, so the next subpacket's descriptor can be written while the current
+one waits or runs. For a retransmission only ``DESC_S`` changes, and the
+entry is committed again with first = 0.
 
 A descriptor costs no throughput when it is committed early enough. Every
 commit needs at most 90 cycles for the start state. A first transmission

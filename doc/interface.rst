@@ -71,13 +71,17 @@ subpacket always holds a multiple of 4 LLRs. There is no limit on its length.
 ``dm_ready`` is low while the core is in reset and can be low at any other
 time. The input stalls, and beats already accepted are kept, in these cases:
 
-* the first beat of tag T waits while T's start state is not ready
-  (``DESC_CTRL[1]`` low) or T's clear is pending or running
-  (``DESC_CTRL[2]`` high)
+* a first beat after an idle input waits one cycle for its descriptor
+  lookup (behind a last beat this cycle is the fence)
+* the first beat of tag T with a valid descriptor waits while T's start
+  state is not ready (``DESC_CTRL[1]`` low) or T's clear is pending or
+  running (``DESC_CTRL[2]`` high)
 * the crossbar FIFOs have no room for the next beat
 * the generator pushes a fence after a last beat (one cycle)
 * the generator holds the fence after a last beat while 16 earlier
-  subpackets still wait for their done strobe
+  subpackets have passed their fence into the crossbar and wait for their
+  done strobe. More subpackets, closed ones included, can still be accepted
+  at the port behind the held fence, and their number is free.
 
 The generator takes up to one beat per cycle, 4 LLRs per cycle at peak. The
 sustained rate is at least 3 LLRs per cycle over any subpacket of a supported
@@ -92,7 +96,9 @@ pruning. Any legal N works functionally.
 
 Beats are always accepted and the input never stalls for ever. The outcome of
 every other sequence is given in the following table. The STATUS bits are
-sticky (section 10).
+sticky (section 10). A bit is set before the done strobe of the subpacket
+that holds its beat (for first_in_packet, the one that it closes), and an
+orphan's bit within 4 cycles of its beat while the input does not stall.
 
 .. list-table::
    :header-rows: 1
@@ -238,15 +244,20 @@ last word, where only the first L = 5N - 16(W - 1) sums (4, 8, 12 or 16) are
 cleared and the rest are left alone.
 
 A queued clear is sent once its tag has no subpacket in flight (started and
-without its done strobe). Clears run one at a time, lowest pending tag first.
-The first beat of the tag waits until the clear is done. A queued clear runs
-with the values of its commit, and later writes to the entry, an invalidate
-included, do not cancel it.
+without its done strobe, ``DESC_CTRL[4]``). A subpacket starts when its first
+beat leaves the waits of section 2.1, so a first beat that waits for its start
+state or its clear is not in flight. Clears run one at a time, lowest pending
+tag first. Commits with first = 1 of lower tags can therefore delay a higher
+tag's clear, and the input behind its waiting first beat, for as long as they
+come. The first beat of the tag waits until the clear is done. A queued clear
+runs with the values of its commit, and later writes to the entry, an
+invalidate included, do not cancel it.
 
 The lead of a commit is counted from the latest of these events: the commit
 write reaching the core, the end of any earlier clear, and the done strobe of
 the tag's previous subpacket. A first-transmission descriptor committed at
-least 5N/48 + 128 cycles before its first beat costs no throughput, also
+least 5N/48 + 128 cycles before its first beat costs no throughput, which
+means that this beat does not wait for the start state or the clear, also
 while another tag combines at full rate. This lead is guaranteed and covers
 the start state as well. The lead measured in the throughput model is at most
 max(90, ceil(5N/48) + 34) cycles (Specification, section 7). A descriptor
@@ -320,8 +331,8 @@ the fact that the order is free, is given in the following table.
        whether the earlier region is cleared too is free
    * - a field write or invalidate while a subpacket of that tag is in flight
      - the subpacket keeps its values, the entry becomes invalid, and
-       subpackets of the tag that start before the next commit are dropped
-       (``bad_descriptor``)
+       subpackets of the tag whose first beat takes the entry before the next
+       commit are dropped (``bad_descriptor``)
    * - a commit while a subpacket of that tag is in flight
      - the subpacket keeps its values, and later subpackets use the new ones
    * - a register write to an entry at the edge at which a first beat of that
@@ -382,8 +393,9 @@ during the access. A read that fails returns data 0.
 --------------
 
 The host sends one frame at a time and waits for it to return. A frame is in
-the ring from its first byte taken at ``ring_in`` to its last byte at
-``ring_out``. Bytes that arrive while a frame is in the ring are dropped and
+the ring from its first byte taken at ``ring_in`` until the edge at which its
+last byte appears at ``ring_out``, and a byte taken at that edge starts the
+next frame. Bytes that arrive while a frame is in the ring are dropped and
 set ``RING_STATUS[0]``. The return time depends on the stop and on the
 crossing into the core, so the host waits for the frame, not for a fixed
 count.
@@ -406,11 +418,17 @@ Address  Name             Access   Content
 0x01+4T  ``DESC_S``       rw core  [14:0] s, a write clears valid
 0x02+4T  ``DESC_B``       rw core  [15] first, [10:0] B, a write clears valid
 0x03+4T  ``DESC_CTRL``    rw core  write: [0] commit, [1] invalidate.
-                                   read: [0] valid, [1] start state ready,
+                                   read: [0] valid, [1] start state ready
+                                   (0 while the entry is invalid),
                                    [2] clear pending or running,
-                                   [3] rejected, [4] subpacket in flight
+                                   [3] rejected, [4] subpacket in flight,
+                                   set one edge after a first beat of T
+                                   leaves its wait and cleared at the edge
+                                   that raises the done strobe of T's last
+                                   subpacket in flight
 0x40     ``STATUS``       W1C      [0] orphan, [1] first_in_packet,
-                          core     [2] tag_mismatch, [3] bad_descriptor
+                          core     [2] tag_mismatch, [3] bad_descriptor,
+                                   each set as in section 2.2
 0x41     ``DESC_VALID``   ro core  bit T set when entry T is valid
 0x80     ``RING_STATUS``  W1C      [0] overrun
                           ring
@@ -426,8 +444,9 @@ Address  Name             Access   Content
                                    clears it.
 =======  ===============  =======  ===========================================
 
-Unlisted bits read as 0 and ignore writes. "core" registers live in the
-``clk`` domain and are reset by ``rst_n``, "ring" registers live in the
+Unlisted bits read as 0 and ignore writes. A write to a read-only register
+is ignored and returns error = 0. "core" registers live in the ``clk``
+domain and are reset by ``rst_n``, "ring" registers live in the
 ``ring_clk`` domain and are reset by ``ring_rst_n``.
 
 
@@ -478,9 +497,9 @@ The outcome of each reset is given in the following table.
        read requests and responses in flight are lost, and STATUS and
        ``LANE_SAT`` clear. The soft buffer keeps its contents. The ring keeps
        working: ``RING_STATUS`` is served, and accesses to core registers end
-       with error = 1. An access that reaches its stop within 4 ring cycles
-       after the core's release edge may still end with error = 1 (free), and
-       later ones are served.
+       with error = 1. An access whose first byte is taken at ``ring_in``
+       within 4 ring cycles after the core's release edge may still end with
+       error = 1 (free), and later ones are served.
    * - ``ring_rst_n`` alone
      - Ring flops reset, ``ring_out_valid`` is low, a frame in the ring is lost
        (bytes already sent at ``ring_out`` stay sent), and ``RING_STATUS``

@@ -1011,13 +1011,20 @@ N = 128, back-to-back subpackets of 256 and     4.00
 640 LLRs, depths 8 to 32
 ==============================================  ===========
 
-No supported size or offset falls below 3.31 LLRs per cycle. The lowest case
-at every depth is N = 5,120 at s = 5,116 with sequential reads and
-L = 12,800. The large sizes are the slowest, because ``w[1:0]`` stays constant
-for 16 to 20 cycles, so a lane sends all its entries to one macro, and a
-sequential read takes that macro's port B one cycle in four. The back-to-back
-subpackets at N = 128 run at 4.00 each and 3.97 overall, with the fence cycles
-counted.
+In the model no supported size or offset falls below 3.31 LLRs per cycle,
+and these figures are estimates. The lowest case at every depth is N = 5,120
+at s = 5,116 with sequential reads and L = 12,800. The large sizes are the
+slowest, because ``w[1:0]`` stays constant for 16 to 20 cycles, so a lane
+sends all its entries to one macro, and a sequential read takes that macro's
+port B one cycle in four. The back-to-back subpackets at N = 128 run at 4.00
+each and 3.97 overall, with the fence cycles counted.
+
+On the RTL, every supported size at offsets 0, 5N - 4 and random, with
+lengths 3N/2 to 5N, the lead met and sequential reads of another region at
+one word per cycle, runs at 3.193 LLRs per cycle at the lowest (N = 5,120,
+s = 17,136, L = 7,680). The loaded first transmission of the workload gives
+3.215 in such a run. For short subpackets behind a long one,
+[to be completed].
 
 The 25,600-LLR subpacket (N = 5,120, s = 0) takes the cycles given in the
 following table from its first beat to its done strobe (throughput model,
@@ -1087,8 +1094,8 @@ RTL freeze                       declared at commit 6bd243b; later changes need
                                  test
 cell counts, FIFO depth          counted at the first synthesis, depth 16 kept
                                  (section 3.1)
-throughput figures               from the throughput model and the workload
-                                 run (section 14)
+throughput figures               from the throughput model, the RTL sweep
+                                 and the workload run (section 14)
 top setup                        +0.166 ns slow, +0.089 ns hold fast at
                                  sign-off (release run top-r1)
 lane outline                     1:2.23, not about 1:1.2 (pending row

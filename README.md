@@ -62,8 +62,8 @@ top-s17 and lane-s16, with the same results.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 25,600-LLR subpacket, first beat to done | at most 8,700 cycles | 6,770 | bench workload |
-| Rate averaged over any subpacket | at least 3.0 LLRs/cycle | 3.23 (loaded first transmission with full-rate reads) | bench workload |
-| Rate over every supported size and offset, full-rate reads | at least 3.0 LLRs/cycle | 3.31 worst (estimate) | throughput model sweep |
+| Rate averaged over any subpacket | at least 3.0 LLRs/cycle | 3.193 lowest (N = 5,120, s = 17,136, L = 7,680, full-rate sequential reads of another region, lead met); the workload's loaded first transmission gives 3.215 in such a run. For short subpackets behind a long one, [to be completed]. | RTL sweep of every supported size at offsets 0, 5N - 4 and random, lengths 3N/2 to 5N |
+| Rate over every supported size and offset, full-rate reads | at least 3.0 LLRs/cycle | 3.31 lowest (throughput model's estimate, above the RTL's 3.193) | throughput model sweep |
 | Peak rate | 4.0 LLRs/cycle | 4.00 | bench workload |
 | Read latency, uncontended | at most 7 cycles | 5 | bench workload, readout |
 | Same-word accumulate on the next cycle | allowed | passes | bench rmw_hazards |
