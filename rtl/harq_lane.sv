@@ -46,8 +46,11 @@ module harq_lane (
   logic core_rst_n;
   logic ring_core_rst_n;
 
+  // The core reset is asserted at a clk edge as well as released at one, so
+  // the macro enables and addresses never change between edges.
   harq_reset_sync #(
-    .STAGES (1)
+    .STAGES         (1),
+    .CLOCKED_ASSERT (1'b1)
   ) u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),

@@ -27,7 +27,9 @@ module harq_lane_readout (
   logic       r1_valid;
   logic [1:0] r1_macro;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // r1_valid reaches the macros' port-B enables through gates only, so it
+  // takes the reset at D, timed as a setup path.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
     end else begin

@@ -147,7 +147,10 @@ module harq_rmw #(
   // --------------------------------------------------------------------------
   // S1 operation register
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  // s1_valid and write_valid reach the macro enables through gates only, so
+  // they take the reset at D: its assertion is then timed to the macro pins
+  // as a setup path, which a clear pin's arc is not.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
     end else if (fifo_pop) begin
@@ -313,13 +316,19 @@ module harq_rmw #(
   // --------------------------------------------------------------------------
   // S4 port A write register
   // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= s3_valid | (clear_step & (clear_mask != 4'h0));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_valid     <= 1'b0;
       write_rmw       <= 1'b0;
       write_saturated <= 1'b0;
     end else begin
-      write_valid     <= s3_valid | (clear_step & (clear_mask != 4'h0));
       write_rmw       <= s3_valid;
       write_saturated <= s3_valid & s3_clamped;
     end
