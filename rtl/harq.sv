@@ -61,14 +61,30 @@ module harq #(
     .rst_n_out (lane_rst_n)
   );
 
+  // The top's core and the lanes' cores sample the assertion at a clk edge
+  // as well, so the flops that feed the lanes' macro pins never change
+  // between edges.
   harq_reset_sync #(
-    .STAGES (1)
+    .STAGES         (1),
+    .CLOCKED_ASSERT (1'b1)
   ) u_top_reset_sync (
     .clk       (clk),
     .rst_n_in  (lane_rst_n),
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_n)
   );
+
+  // The core leaves its handshakes one edge after rst_n falls, so the ports
+  // are forced low by the asynchronous reset until then.
+  logic core_dm_ready;
+  logic core_rd_req_ready;
+  logic core_rd_resp_valid;
+  logic core_done_valid;
+
+  assign dm_ready      = core_dm_ready & lane_rst_n;
+  assign rd_req_ready  = core_rd_req_ready & lane_rst_n;
+  assign rd_resp_valid = core_rd_resp_valid & lane_rst_n;
+  assign done_valid    = core_done_valid & lane_rst_n;
 
   harq_reset_sync #(
     .STAGES (3)
@@ -194,7 +210,7 @@ module harq #(
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .dm_valid      (dm_valid),
-    .dm_ready      (dm_ready),
+    .dm_ready      (core_dm_ready),
     .dm_llr        (dm_llr),
     .dm_tag        (dm_tag),
     .dm_first      (dm_first),
@@ -280,9 +296,9 @@ module harq #(
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .rd_req_valid  (rd_req_valid),
-    .rd_req_ready  (rd_req_ready),
+    .rd_req_ready  (core_rd_req_ready),
     .rd_req_addr   (rd_req_addr),
-    .rd_resp_valid (rd_resp_valid),
+    .rd_resp_valid (core_rd_resp_valid),
     .rd_resp_data  (rd_resp_data),
     .rq_valid      (rq_valid),
     .rq_row        (rq_row),
@@ -304,7 +320,7 @@ module harq #(
     .fence_tag       (gen_tag),
     .fence_full      (fence_full),
     .xb_fence_done   (xb_fence_done),
-    .done_valid      (done_valid),
+    .done_valid      (core_done_valid),
     .done_tag        (done_tag),
     .clr_req         (clr_req),
     .clr_tag         (clr_tag),
