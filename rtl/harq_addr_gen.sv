@@ -170,6 +170,8 @@ module harq_addr_gen (
   logic        look_ready;
   logic        look_busy;
   logic        look_fresh;
+  logic        look_load;
+  logic        clk_look;
   logic [12:0] look_n;
   logic [10:0] look_base;
   logic [3:0]  look_m;
@@ -180,6 +182,12 @@ module harq_addr_gen (
 
   assign lu_tag = beat_tag;
 
+  // The entry is held from the first lookup that finds it invalid or with
+  // its start state ready, so a beat waiting for its clear keeps the values
+  // of its arrival whatever the host writes meanwhile. The clear is still
+  // followed in every cycle.
+  assign look_load = ~look_fresh | (look_valid & ~look_ready);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look_valid <= 1'b0;
@@ -187,14 +195,23 @@ module harq_addr_gen (
       look_busy <= 1'b0;
       look_fresh <= 1'b0;
     end else begin
-      look_valid <= lu_valid;
-      look_ready <= lu_ready;
+      if (look_load) begin
+        look_valid <= lu_valid;
+        look_ready <= lu_ready;
+      end
       look_busy <= clear_busy[beat_tag];
       look_fresh <= ~take;
     end
   end
 
-  always_ff @(posedge clk) begin
+  harq_clock_gate u_look_gate (
+    .clk         (clk),
+    .enable      (look_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_look)
+  );
+
+  always_ff @(posedge clk_look) begin
     look_n <= lu_n;
     look_base <= lu_base;
     look_m <= lu_m;
