@@ -127,6 +127,8 @@ module harq_done (
   end
 
   // subpackets in flight per tag
+  logic [15:0] starting;
+
   for (genvar tag = 0; tag < 16; tag++) begin : g_inflight
     logic [4:0] count;
     logic       start;
@@ -144,6 +146,7 @@ module harq_done (
     end
 
     assign inflight[tag] = count != 5'd0;
+    assign starting[tag] = start;
   end
 
   // ==========================================================================
@@ -201,8 +204,9 @@ module harq_done (
     assign store_lanes[tag] = tag_lanes;
   end
 
-  // lowest pending tag with nothing in flight
-  assign eligible   = pending & ~inflight;
+  // Lowest pending tag with nothing in flight. A subpacket counts as in
+  // flight one edge after it starts, so the tag of sp_start is left out too.
+  assign eligible   = pending & ~inflight & ~starting;
   assign clear_pick = ~clear_running & (eligible != 16'd0);
 
   always_comb begin
@@ -227,7 +231,9 @@ module harq_done (
       end
     end
 
-    assign clear_busy[tag] = pending[tag] | (clear_running & clear_tag == 4'(tag));
+    // The request already counts, so that a first beat that leaves its wait
+    // before the pick is in sp_start when its clear is picked.
+    assign clear_busy[tag] = pending[tag] | (clr_req && clr_tag == 4'(tag)) | (clear_running & clear_tag == 4'(tag));
   end
 
   // one clear at a time: pick, launch, wait for all lanes
