@@ -170,7 +170,8 @@ A write with both bits set only invalidates. After a core reset every entry
 is invalid, and its fields N, s, B and first are 0.
 
 A subpacket takes its descriptor's values at its first beat and keeps them to
-its end, whatever is written to the entry meanwhile.
+its end, whatever is written to the entry meanwhile, with the one exception
+given in section 8.
 
 
 4 Addressing
@@ -324,6 +325,10 @@ the fact that the order is free, is given in the following table.
        (``bad_descriptor``)
    * - a commit while a subpacket of that tag is in flight
      - the subpacket keeps its values, and later subpackets use the new ones
+   * - a field write or invalidate while a first beat of that tag waits for
+       its start state (``DESC_CTRL[1]`` low)
+     - the subpacket keeps its values, or it is dropped (``bad_descriptor``)
+       if the start state of its commit was not yet being computed
    * - a register write to an entry at the edge at which a first beat of that
        tag takes the entry
      - the subpacket uses the entry as before or as after the write, free

@@ -139,6 +139,10 @@ module harq #(
   logic [1:0]  lu_region;
   logic [14:0] lu_pos;
   logic [12:0] lu_t;
+  logic [12:0] lu_held_n;
+  logic [14:0] lu_held_pos;
+  logic        lu_result;
+  logic        lu_computing;
   logic        clr_req;
   logic [3:0]  clr_tag;
   logic [10:0] clr_base;
@@ -180,6 +184,10 @@ module harq #(
     .lu_region       (lu_region),
     .lu_pos          (lu_pos),
     .lu_t            (lu_t),
+    .lu_held_n       (lu_held_n),
+    .lu_held_pos     (lu_held_pos),
+    .lu_result       (lu_result),
+    .lu_computing    (lu_computing),
     .clr_req         (clr_req),
     .clr_tag         (clr_tag),
     .clr_base        (clr_base),
@@ -209,6 +217,10 @@ module harq #(
     .lu_region     (lu_region),
     .lu_pos        (lu_pos),
     .lu_t          (lu_t),
+    .lu_held_n     (lu_held_n),
+    .lu_held_pos   (lu_held_pos),
+    .lu_result     (lu_result),
+    .lu_computing  (lu_computing),
     .clear_busy    (clear_busy),
     .fence_full    (fence_full),
     .gen_valid     (gen_valid),

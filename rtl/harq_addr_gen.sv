@@ -23,6 +23,10 @@ module harq_addr_gen (
   input  logic [1:0]  lu_region,
   input  logic [14:0] lu_pos,
   input  logic [12:0] lu_t,
+  output logic [12:0] lu_held_n,
+  output logic [14:0] lu_held_pos,
+  input  logic        lu_result,
+  input  logic        lu_computing,
 
   input  logic [15:0] clear_busy,
   input  logic        fence_full,
@@ -170,8 +174,9 @@ module harq_addr_gen (
   logic        look_ready;
   logic        look_busy;
   logic        look_fresh;
-  logic        look_load;
+  logic        look_state_load;
   logic        clk_look;
+  logic        clk_look_state;
   logic [12:0] look_n;
   logic [10:0] look_base;
   logic [3:0]  look_m;
@@ -181,12 +186,15 @@ module harq_addr_gen (
   logic [12:0] look_t;
 
   assign lu_tag = beat_tag;
+  assign lu_held_n = look_n;
+  assign lu_held_pos = look_pos;
 
-  // The entry is held from the first lookup that finds it invalid or with
-  // its start state ready, so a beat waiting for its clear keeps the values
-  // of its arrival whatever the host writes meanwhile. The clear is still
-  // followed in every cycle.
-  assign look_load = ~look_fresh | (look_valid & ~look_ready);
+  // The entry is taken at the first lookup. A start state that is not ready
+  // then is taken when the search of the held N and s ends, whatever the
+  // host writes meanwhile. If a write cancels the commit before its search
+  // begins, no result can come, and the beat is released as an invalid
+  // entry. The clear is followed in every cycle.
+  assign look_state_load = ~look_fresh | (look_valid & ~look_ready & lu_result);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -195,9 +203,12 @@ module harq_addr_gen (
       look_busy <= 1'b0;
       look_fresh <= 1'b0;
     end else begin
-      if (look_load) begin
+      if (!look_fresh) begin
         look_valid <= lu_valid;
         look_ready <= lu_ready;
+      end else if (look_valid & ~look_ready) begin
+        look_valid <= lu_result | lu_computing;
+        look_ready <= lu_result;
       end
       look_busy <= clear_busy[beat_tag];
       look_fresh <= ~take;
@@ -206,18 +217,28 @@ module harq_addr_gen (
 
   harq_clock_gate u_look_gate (
     .clk         (clk),
-    .enable      (look_load),
+    .enable      (~look_fresh),
     .test_enable (scan_en),
     .gated_clk   (clk_look)
+  );
+
+  harq_clock_gate u_look_state_gate (
+    .clk         (clk),
+    .enable      (look_state_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_look_state)
   );
 
   always_ff @(posedge clk_look) begin
     look_n <= lu_n;
     look_base <= lu_base;
+    look_pos <= lu_pos;
+  end
+
+  always_ff @(posedge clk_look_state) begin
     look_m <= lu_m;
     look_j <= lu_j;
     look_region <= lu_region;
-    look_pos <= lu_pos;
     look_t <= lu_t;
   end
 

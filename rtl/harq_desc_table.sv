@@ -23,6 +23,10 @@ module harq_desc_table (
   output logic [1:0]  lu_region,
   output logic [14:0] lu_pos,
   output logic [12:0] lu_t,
+  input  logic [12:0] lu_held_n,
+  input  logic [14:0] lu_held_pos,
+  output logic        lu_result,
+  output logic        lu_computing,
 
   output logic        clr_req,
   output logic [3:0]  clr_tag,
@@ -92,6 +96,9 @@ module harq_desc_table (
   logic [2:0]  engine_j;
   logic [1:0]  engine_region;
   logic [12:0] engine_t;
+  logic [12:0] engine_run_n;
+  logic [14:0] engine_run_s;
+  logic        engine_written;
 
   always_comb begin
     engine_pick = '0;
@@ -116,14 +123,20 @@ module harq_desc_table (
     .state_m      (engine_m),
     .state_j      (engine_j),
     .state_region (engine_region),
-    .state_t      (engine_t)
+    .state_t      (engine_t),
+    .run_n        (engine_run_n),
+    .run_s        (engine_run_s)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_tag <= '0;
-    end else if (engine_start) begin
-      engine_tag <= engine_pick;
+      engine_written <= 1'b0;
+    end else begin
+      if (engine_start) begin
+        engine_tag <= engine_pick;
+      end
+      engine_written <= engine_done;
     end
   end
 
@@ -387,5 +400,13 @@ module harq_desc_table (
   assign lu_region = entry_region[lu_tag];
   assign lu_pos = entry_s[lu_tag];
   assign lu_t = entry_t[lu_tag];
+
+  // Start state for a first beat that waits for it. A result counts only
+  // when its search ran on the N and s that the beat holds, so a field
+  // write after the search began does not matter. The result is given in
+  // the cycle after engine_done, when the entry holds it and the engine
+  // still holds its inputs.
+  assign lu_result = engine_written & (engine_tag == lu_tag) & (engine_run_n == lu_held_n) & (engine_run_s == lu_held_pos);
+  assign lu_computing = (lu_valid & ~lu_ready) | (engine_busy & (engine_tag == lu_tag));
 
 endmodule

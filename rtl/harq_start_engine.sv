@@ -13,7 +13,9 @@ module harq_start_engine (
   output logic [3:0]  state_m,
   output logic [2:0]  state_j,
   output logic [1:0]  state_region,
-  output logic [12:0] state_t
+  output logic [12:0] state_t,
+  output logic [12:0] run_n,
+  output logic [14:0] run_s
 );
 
   // bit reversal of a row index
@@ -213,5 +215,9 @@ module harq_start_engine (
   assign state_j = columns_m1;
   assign state_region = region;
   assign state_t = {row, column};
+
+  // inputs of the current or last search
+  assign run_n = size;
+  assign run_s = offset;
 
 endmodule
