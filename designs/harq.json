@@ -63,9 +63,9 @@
       "+test=workload",
       "+test=vectors",
       "+test=rmw_hazards",
-      "+test=readout",
-      "+test=illegal",
-      "+test=resets",
+      "+test=readout,short_rates",
+      "+test=illegal,waiting_first",
+      "+test=resets,reset_traffic",
       "+test=ring",
       "+test=stress +seed=1",
       "+test=stress +seed=2",

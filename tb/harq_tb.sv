@@ -97,6 +97,9 @@ module harq_tb;
   // ==========================================================================
 
   string       test_name;
+  string       test_list;
+  int          tests_done;
+  realtime     test_start_ns;
   int unsigned seed;
   real         clk_period;
   real         ring_phase;
@@ -160,6 +163,17 @@ module harq_tb;
   bit         sum_known [BUFFER_LLRS];
   logic [7:0] history_value [BUFFER_LLRS][$];
   int         history_seq   [BUFFER_LLRS][$];
+
+  // After a core reset a sum with adds in flight may hold any of its
+  // unsettled values (loose), and a sum under a clear that was not seen to
+  // end holds its value from before the clear or 0.
+  localparam int PRIOR_NONE    = 0;
+  localparam int PRIOR_KNOWN   = 1;
+  localparam int PRIOR_UNKNOWN = 2;
+
+  bit         sum_loose   [BUFFER_LLRS];
+  logic [7:0] prior_value [BUFFER_LLRS];
+  logic [1:0] prior_state [BUFFER_LLRS];
 
   int         lane_saturations       [4];
   bit         lane_saturations_known [4];
@@ -244,6 +258,7 @@ module harq_tb;
   int done_seq;
 
   function automatic void prune(input int address);
+    if (sum_loose[address]) return;
     while (history_seq[address].size() != 0 && history_seq[address][0] <= done_seq) begin
       sum_base[address] = history_value[address].pop_front();
       void'(history_seq[address].pop_front());
@@ -254,6 +269,8 @@ module harq_tb;
     int lane;
     int total;
     lane = lane_of(address);
+    if (prior_state[address] == PRIOR_KNOWN) prior_state[address] = PRIOR_UNKNOWN;
+    if (sum_loose[address]) forget_sums(address, 1);
     if (!sum_known[address]) begin
       lane_saturations_known[lane] = 1'b0;
       return;
@@ -274,6 +291,7 @@ module harq_tb;
       sum_value[address] = 8'd0;
       sum_base[address]  = 8'd0;
       sum_known[address] = 1'b1;
+      sum_loose[address] = 1'b0;
       history_value[address].delete();
       history_seq[address].delete();
     end
@@ -282,6 +300,7 @@ module harq_tb;
   function automatic void forget_sums(input int first, input int count);
     for (int address = first; address < first + count; address++) begin
       sum_known[address] = 1'b0;
+      sum_loose[address] = 1'b0;
       history_value[address].delete();
       history_seq[address].delete();
     end
@@ -377,6 +396,14 @@ module harq_tb;
   endfunction
 
   function automatic void run_clear(input int tag);
+    for (int address = clear_start[tag]; address < clear_start[tag] + clear_count[tag]; address++) begin
+      if (prior_state[address] == PRIOR_NONE) begin
+        prune(address);
+        prior_value[address] = sum_value[address];
+        prior_state[address] = sum_known[address] && !sum_loose[address] && history_seq[address].size() == 0
+                             ? PRIOR_KNOWN : PRIOR_UNKNOWN;
+      end
+    end
     clear_sums(clear_start[tag], clear_count[tag] / 16 * 16);
     for (int group = 0; group < clear_count[tag] % 16 / 4; group++) begin
       clear_sums(clear_start[tag] + clear_count[tag] / 16 * 16 + 4 * group, 4);
@@ -389,6 +416,13 @@ module harq_tb;
       if (clear_open[tag] && address >= clear_start[tag] && address < clear_start[tag] + clear_count[tag]) return 1'b1;
     end
     return 1'b0;
+  endfunction
+
+  function automatic void clear_seen(input int tag);
+    clear_open[tag] = 1'b0;
+    for (int address = clear_start[tag]; address < clear_start[tag] + clear_count[tag]; address++) begin
+      prior_state[address] = PRIOR_NONE;
+    end
   endfunction
 
   function automatic void close_subpacket();
@@ -418,7 +452,7 @@ module harq_tb;
         open_s               = desc_s[open_tag];
         open_b               = desc_b[open_tag];
         open_slot            = perm_slot(open_n);
-        clear_open[open_tag] = 1'b0;
+        if (clear_open[open_tag]) clear_seen(open_tag);
       end else begin
         open_drop          = 1'b1;
         status_expected[3] = 1'b1;
@@ -964,7 +998,7 @@ module harq_tb;
     for (int poll = 0; poll < 100; poll++) begin
       reg_read(0, 4 * tag + 3, control);
       if (control[1] === 1'b1 && control[2] === 1'b0) begin
-        clear_open[tag] = 1'b0;
+        if (clear_open[tag]) clear_seen(tag);
         return;
       end
     end
@@ -1071,11 +1105,31 @@ module harq_tb;
     for (int address = 0; address < BUFFER_LLRS; address++) begin
       if (history_seq[address].size() != 0) begin
         prune(address);
-        if (history_seq[address].size() != 0) forget_sums(address, 1);
+        if (history_seq[address].size() != 0) sum_loose[address] = 1'b1;
       end
     end
+
+    // clears that were run in the model but not seen to end
     for (int tag = 0; tag < TAGS; tag++) begin
-      if (clear_open[tag]) forget_sums(clear_start[tag], clear_count[tag]);
+      if (clear_open[tag] && !clear_deferred[tag]) begin
+        for (int address = clear_start[tag]; address < clear_start[tag] + clear_count[tag]; address++) begin
+          if (prior_state[address] == PRIOR_KNOWN) begin
+            history_value[address].delete();
+            history_seq[address].delete();
+            sum_base[address]  = prior_value[address];
+            sum_value[address] = 8'd0;
+            sum_loose[address] = 1'b1;
+            history_value[address].push_back(8'd0);
+            history_seq[address].push_back(started_seq);
+          end else if (prior_state[address] == PRIOR_UNKNOWN) begin
+            forget_sums(address, 1);
+          end
+        end
+      end
+    end
+    for (int address = 0; address < BUFFER_LLRS; address++) prior_state[address] = PRIOR_NONE;
+
+    for (int tag = 0; tag < TAGS; tag++) begin
       clear_open[tag]     = 1'b0;
       clear_deferred[tag] = 1'b0;
       desc_valid[tag]     = 1'b0;
@@ -1140,10 +1194,13 @@ module harq_tb;
     fail("core registers still answer with error after a core reset");
   endtask
 
+  // A later test of a run resets the core at a rising clk edge, so that only
+  // the reset tests assert rst_n between edges.
   task automatic start_clean();
     rst_n         = 1'b1;
     ring_rst_n    = 1'b1;
-    #1.0;
+    if (tests_done == 0) #1.0;
+    else @(posedge clk);
     rst_n         = 1'b0;
     ring_rst_n    = 1'b0;
     core_checked  = 1'b1;
@@ -2526,12 +2583,253 @@ module harq_tb;
   endtask
 
   // ==========================================================================
+  // Test: first beat that waits for its clear
+  // ==========================================================================
+
+  // Tags 8 to 10 queue three clears of 1,600 words ahead of the clear of
+  // tag 12, so the first beat of tag 12 waits some 600 cycles. DESC_S of
+  // tag 12 is written during the wait, and with commit_again the entry is
+  // committed once more. The subpacket must keep the values of its first
+  // beat and combine at s = 0 after the clear.
+  task automatic waiting_first(input bit commit_again);
+    int          tags [4];
+    int          seq;
+    logic [15:0] control;
+
+    tags = '{8, 9, 10, 12};
+    foreach (tags[index]) begin
+      desc_write_fields(tags[index], tags[index] == 12 ? 1024 : 5120, 0, tags[index] == 12 ? 1700 : 0, 1'b1);
+    end
+    foreach (tags[index]) begin
+      reg_write(0, 4 * tags[index] + 3, 1);
+      apply_commit(tags[index]);
+    end
+
+    // 16 beats of +1, the first taken at once
+    push_subpacket(12, 64, VALUES_CONSTANT, 1, 0);
+    wait_beats(1);
+    seq = open_seq;
+    reg_read(0, 4 * 12 + 3, control);
+    if (control[2] !== 1'b1) fail("bench: the clear of tag 12 ended before its entry was written");
+
+    reg_write(0, 4 * 12 + 1, 4000);
+    desc_s[12]     = 4000;
+    desc_valid[12] = 1'b0;
+
+    // The clear of this commit runs before the waiting subpacket, which the
+    // model already placed after the clear of the first commit.
+    if (commit_again) begin
+      reg_write(0, 4 * 12 + 3, 1);
+      desc_valid[12]    = 1'b1;
+      desc_rejected[12] = 1'b0;
+    end
+
+    wait_idle(4000);
+    for (int tag = 8; tag < 11; tag++) desc_wait_ready(tag);
+    check_status();
+    verify_words(1700, 320);
+    check_desc_valid();
+    $display("harq_tb: tag 12 %s, first beat waited %0d cycles, subpacket %0d done at edge %0d",
+             commit_again ? "written and committed again" : "written", subpacket_wait[seq % MAX_SUBPACKETS], seq,
+             subpacket_done[seq % MAX_SUBPACKETS]);
+  endtask
+
+  task automatic test_waiting_first();
+    start_clean();
+    watchdog_ns = 1.0e6;
+    waiting_first(1'b0);
+    waiting_first(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Test: core reset between clock edges under full-rate traffic
+  // ==========================================================================
+
+  // rst_n falls between two clk edges, so the macros' next access must stop
+  // cleanly and every sum ends at its old value or one of its unsettled adds.
+  task automatic reset_between_edges();
+    @(posedge clk);
+    #(real'(random_range(30, int'(clk_period * 100.0) - 30)) / 100.0);
+    beat_queue.delete();
+    beat_loaded = 1'b0;
+    read_queue.delete();
+    read_loaded = 1'b0;
+    core_reset_pulse(RESET_LENGTH_NS);
+    repeat (8) @(posedge clk);
+    wait_core_registers();
+  endtask
+
+  // Tag 0 combines in words 0 to 639 with reads of words 640 to 1919, and
+  // tag 1 (N = 4,096) clears words 640 to 1919 under that load.
+  task automatic test_reset_traffic();
+    int start;
+
+    start_clean();
+    watchdog_ns = 1.0e6;
+
+    // filled regions
+    desc_load(0, 2048, 0, 0, 1'b1);
+    desc_load(1, 4096, 0, 640, 1'b1);
+    desc_wait_ready(0);
+    desc_wait_ready(1);
+    push_subpacket(0, 10240, VALUES_RANDOM, 0, 0);
+    push_subpacket(1, 20480, VALUES_RANDOM, 0, 0);
+    wait_idle(12000);
+
+    // mid-traffic, at full rate
+    for (int round = 0; round < 2; round++) begin
+      start = 4 * random_range(0, 2559);
+      desc_load(0, 2048, start, 0, 1'b0);
+      desc_wait_ready(0);
+      push_subpacket(0, 10240, VALUES_RANDOM, 0, 0);
+      push_reads(640, 1280, 1, 4000, 0);
+      wait_beats(random_range(200, 1200));
+      reset_between_edges();
+      verify_words(0, 1920);
+      check_status();
+    end
+
+    // during a clear of tag 1 that shares port A with tag 0
+    desc_load(0, 2048, 0, 0, 1'b0);
+    desc_write_fields(1, 4096, 0, 640, 1'b1);
+    desc_wait_ready(0);
+    push_subpacket(0, 10240, VALUES_RANDOM, 0, 0);
+    wait_beats(200);
+    reg_write(0, 4 * 1 + 3, 1);
+    apply_commit(1);
+    repeat (random_range(0, 200)) @(negedge clk);
+    if (!open_active) fail("bench: tag 0 ended before the reset");
+    reset_between_edges();
+    verify_words(0, 1920);
+    check_status();
+    check_desc_valid();
+  endtask
+
+  // ==========================================================================
+  // Test: short subpackets behind a long one
+  // ==========================================================================
+
+  string rate_case    [int];
+  int    rate_members [int];
+  int    rate_next;
+
+  // One long subpacket of tag 0, then twelve of the given length on tags 1
+  // to 3, queued back to back so that dm_valid stays high.
+  function automatic void rate_round(input int llrs, input bit reads);
+    string load;
+    load = reads ? "full-rate reads" : "no reads";
+    push_subpacket(0, 4 * random_range(3000, 3250), VALUES_RANDOM, 0, 0);
+    rate_case[rate_next]    = $sformatf("long subpacket before L = %0d, %s", llrs, load);
+    rate_members[rate_next] = 1;
+    rate_next++;
+    for (int index = 0; index < 12; index++) begin
+      push_subpacket(1 + index % 3, llrs, VALUES_RANDOM, 0, 0);
+      rate_case[rate_next]    = $sformatf("L = %0d behind a long one, %s", llrs, load);
+      rate_members[rate_next] = index == 0 ? 12 : 0;
+      rate_next++;
+    end
+  endfunction
+
+  function automatic void rate_burst(input int llrs);
+    for (int index = 0; index < 12; index++) begin
+      push_subpacket(1 + index % 3, llrs, VALUES_RANDOM, 0, 0);
+      rate_case[rate_next]    = $sformatf("L = %0d in an idle block, no reads", llrs);
+      rate_members[rate_next] = index == 0 ? 12 : 0;
+      rate_next++;
+    end
+  endfunction
+
+  // Reads of words 1,600 to 2,047 in sequence run from the first beat to the
+  // last.
+  task automatic rate_drain(input bit reads);
+    int word;
+    word = 0;
+    while (beat_loaded || beat_queue.size() != 0) begin
+      while (reads && read_queue.size() < 16) begin
+        push_read(1600 + word, 0);
+        word = (word + 1) % 448;
+      end
+      @(negedge clk);
+    end
+    read_queue.delete();
+    wait_idle(4000);
+    if (started_seq != rate_next - 1) fail("bench: other subpackets among the measured ones");
+  endtask
+
+  function automatic real lowest_single(input int first_seq, input int count);
+    real lowest;
+    lowest = 4.0;
+    for (int seq = first_seq; seq < first_seq + count; seq++) begin
+      if (subpacket_rate(seq) < lowest) lowest = subpacket_rate(seq);
+    end
+    return lowest;
+  endfunction
+
+  task automatic test_short_rates();
+    int  with_reads [6];
+    int  without_reads [4];
+    int  llrs;
+    int  last;
+    real rate;
+    real lowest;
+    int  lowest_seq;
+
+    start_clean();
+    watchdog_ns = 2.0e6;
+    for (int tag = 0; tag < 4; tag++) desc_load(tag, 5120, 4 * random_range(0, 6399), 0, 1'b0);
+    for (int tag = 0; tag < 4; tag++) desc_wait_ready(tag);
+    rate_case.delete();
+    rate_members.delete();
+
+    // behind a long subpacket, without reads, then with them
+    without_reads = '{4, 12, 16, 24};
+    with_reads    = '{4, 12, 24, 64, 128, 256};
+    rate_next = started_seq + 1;
+    foreach (without_reads[index]) rate_round(without_reads[index], 1'b0);
+    rate_drain(1'b0);
+    rate_next = started_seq + 1;
+    foreach (with_reads[index]) rate_round(with_reads[index], 1'b1);
+    rate_drain(1'b1);
+
+    // one and two beats in an idle block
+    rate_next = started_seq + 1;
+    rate_burst(4);
+    rate_drain(1'b0);
+    rate_next = started_seq + 1;
+    rate_burst(8);
+    rate_drain(1'b0);
+
+    // each subpacket, and each run of twelve from its first beat offered
+    lowest     = 4.0;
+    lowest_seq = 0;
+    foreach (rate_case[seq]) begin
+      if (subpacket_rate(seq) < lowest) begin
+        lowest     = subpacket_rate(seq);
+        lowest_seq = seq;
+      end
+      if (rate_members[seq] > 1) begin
+        llrs = 0;
+        for (int member = seq; member < seq + rate_members[seq]; member++) llrs += 4 * subpacket_beats[member % MAX_SUBPACKETS];
+        last = subpacket_last[(seq + rate_members[seq] - 1) % MAX_SUBPACKETS];
+        rate = real'(llrs) / real'(last - subpacket_offer[seq % MAX_SUBPACKETS] + 1);
+        $display("harq_tb: %s, lowest single %0.2f, run of 12 %0.2f LLRs per cycle", rate_case[seq],
+                 lowest_single(seq, rate_members[seq]), rate);
+      end
+    end
+    $display("harq_tb: lowest rate %0.2f LLRs per cycle, subpacket %0d, %s", lowest, lowest_seq, rate_case[lowest_seq]);
+    if (lowest < 3.0) begin
+      fail($sformatf("subpacket %0d (%s) ran at %0.2f LLRs per cycle, below 3.0", lowest_seq, rate_case[lowest_seq],
+                     lowest));
+    end
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
   task automatic watchdog();
     #(10.0);
-    while ($realtime < watchdog_ns) #(1000.0);
+    while ($realtime - test_start_ns < watchdog_ns) #(1000.0);
     fail($sformatf("watchdog after %0.0f ns", watchdog_ns));
   endtask
 
@@ -2563,7 +2861,7 @@ module harq_tb;
     drivers_on    = 1'b0;
     watchdog_ns   = 1.0e6;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 8.138;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed} ^ ({32'h0, seed} << 40);
@@ -2574,6 +2872,8 @@ module harq_tb;
       sum_value[address] = 8'h00;
       sum_base[address]  = 8'h00;
       sum_known[address] = 1'b0;
+      sum_loose[address] = 1'b0;
+      prior_state[address] = PRIOR_NONE;
     end
     for (int tag = 0; tag < TAGS; tag++) begin
       desc_n[tag]        = 0;
@@ -2629,22 +2929,39 @@ module harq_tb;
       watchdog();
     join_none
 
-    case (test_name)
-      "workload":    test_workload();
-      "vectors":     test_vectors();
-      "rmw_hazards": test_rmw_hazards();
-      "readout":     test_readout();
-      "illegal":     test_illegal();
-      "resets":      test_resets();
-      "ring":        test_ring();
-      "stress":      test_stress();
-      "corners":     test_corners();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    // tests of the run, separated by commas
+    test_name     = "";
+    tests_done    = 0;
+    test_start_ns = 0.0;
+    for (int index = 0; index <= test_list.len(); index++) begin
+      if (index < test_list.len() && test_list[index] != ",") begin
+        test_name = {test_name, string'(test_list[index])};
+        continue;
+      end
+      test_start_ns = $realtime;
+      case (test_name)
+        "workload":      test_workload();
+        "vectors":       test_vectors();
+        "rmw_hazards":   test_rmw_hazards();
+        "readout":       test_readout();
+        "illegal":       test_illegal();
+        "resets":        test_resets();
+        "ring":          test_ring();
+        "stress":        test_stress();
+        "corners":       test_corners();
+        "waiting_first": test_waiting_first();
+        "reset_traffic": test_reset_traffic();
+        "short_rates":   test_short_rates();
+        default:         fail($sformatf("unknown test %s", test_name));
+      endcase
 
-    // late strobes or responses
-    repeat (64) @(negedge clk);
-    if (!traffic_idle()) fail("traffic left at the end of the test");
+      // late strobes or responses
+      repeat (64) @(negedge clk);
+      if (!traffic_idle()) fail("traffic left at the end of the test");
+      tests_done++;
+      test_name = "";
+    end
+    test_name = test_list;
 
     if (!failed) begin
       $display("FIGURE cycles %0d", cycle);
