@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=vectors",
       "+test=rmw_hazards",
-      "+test=readout,short_rates",
+      "+test=readout",
       "+test=illegal,waiting_first",
       "+test=resets,reset_traffic",
       "+test=ring",
