@@ -461,13 +461,18 @@ domain and are reset by ``rst_n``, "ring" registers live in the
 11.1 Length and Release
 -----------------------
 
-Both resets are asserted asynchronously. Each must last at least 4 ring
-cycles (130.2 ns). A core reset that meets a ring access has to last until
-the ring stop has seen it through its two-flop synchronizer and dropped its
-request, which takes up to 4 ring edges. The core samples the request at the
-earliest 4 ``clk`` edges (32.6 ns) after ``rst_n`` rises, so ``rst_n`` must
-last more than 130.2 - 32.6 = 97.6 ns, and 130.2 ns leaves about 4 core
-cycles to spare (Specification, section 8.1). The same length applies to
+Both resets are asserted asynchronously, with both clocks running. The core
+enters reset at the first ``clk`` edge after ``rst_n`` falls (the second if
+the sampling stage goes metastable), so the soft buffer's macros see their
+inputs change only at ``clk`` edges and an access started before that edge
+completes. Each reset must last at least 4 ring cycles (130.2 ns). A core
+reset that meets a ring access has to last until the ring stop has seen it
+through its two-flop synchronizer and dropped its request, which takes up to
+4 ring edges after the core enters reset (16.3 ns after ``rst_n`` falls at
+the latest). The core samples the request at the earliest 4 ``clk`` edges
+(32.6 ns) after ``rst_n`` rises, so ``rst_n`` must last more than
+16.3 + 130.2 - 32.6 = 113.9 ns, and 130.2 ns leaves about 2 core cycles to
+spare (Specification, section 8.1). The same length applies to
 ``ring_rst_n``, although a ring reset alone needs no more than the flops'
 minimum reset pulse.
 
@@ -480,9 +485,9 @@ after it: ``dm_ready`` and ``rd_req_ready`` stay low through the first 4
 R+1, so the first transfer can happen at edge R+2. The ring counts the same on
 ``ring_clk``, and ``ring_in`` bytes are taken from its edge R+1.
 
-No port accepts a transfer while the logic behind it is in reset. While the
-core is in reset, ``dm_ready``, ``rd_req_ready``, ``rd_resp_valid`` and
-``done_valid`` are low. While the ring is in reset, ``ring_in_valid`` is
+No port accepts a transfer while the logic behind it is in reset. While
+``rst_n`` is low and until the core's release, ``dm_ready``,
+``rd_req_ready``, ``rd_resp_valid`` and ``done_valid`` are low. While the ring is in reset, ``ring_in_valid`` is
 ignored and ``ring_out_valid`` is low.
 
 11.2 Outcome of Each Reset

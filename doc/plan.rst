@@ -373,12 +373,18 @@ and the core by a four-phase request and acknowledge on ``harq_sync``
 two-flop synchronizers, with the data held until the acknowledge.
 
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
-asserted asynchronously through every stage at once and released through
-``harq_reset_sync`` in the top (two stages), one pipeline register that drives
-the lanes' reset ports, and one more stage in each lane and in the top logic.
-Every core flop of the block therefore leaves reset on the same edge, the
-fourth ``clk`` edge after ``rst_n`` rises (fifth if the first stage goes
-metastable). The ring domain counts the same on ``ring_clk``. The pipeline
+released through ``harq_reset_sync`` in the top (two stages), one pipeline
+register that drives the lanes' reset ports, and one more stage in each lane
+and in the top logic. Every core flop of the block therefore leaves reset on
+the same edge, the fourth ``clk`` edge after ``rst_n`` rises (fifth if the
+first stage goes metastable). ``ring_rst_n`` is asserted through every stage
+at once. ``rst_n`` is asserted at once up to the lanes' reset ports, where
+the last stage of each lane and of the top logic samples it, so every core
+flop enters reset at the first ``clk`` edge after ``rst_n`` falls (second if
+that stage goes metastable). The macros' enables, addresses and data
+therefore change only at ``clk`` edges, and an access started before that
+edge completes. The handshake outputs are held low from the fall of
+``rst_n``. The ring domain counts the same on ``ring_clk``. The pipeline
 registers sit inside the reset wrappers, which pass the reset pin straight
 through in ``scan_mode``.
 
@@ -393,8 +399,8 @@ of ``rst_n``.
 ===================  ==========================================================
 Ring edge after 0    Event
 ===================  ==========================================================
-at once              the core's alive flag (``core_alive``) falls
-                     (asynchronous reset)
+at once              the core's alive flag (``core_alive``) falls, within
+                     2 ``clk`` edges (16.3 ns) of the assertion
 1 (2 if metastable)  first ``harq_sync`` stage in the ring stop samples it low
 2 (3)                second stage, the stop sees the core in reset
 3 (4)                the stop drops its request and marks the frame's error
@@ -406,9 +412,9 @@ synchronizer is held in reset until the core's release edge, so its first
 sample of the request comes at least 4 ``clk`` edges (32.6 ns) after
 ``rst_n`` rises. If the request were still high then, the core could take it
 as a new one and apply a write that the ring has already reported as failed.
-The reset pin must therefore last more than 130.2 - 32.6 = 97.6 ns. Four ring
-cycles (130.2 ns) are kept as the minimum, which leaves about 4 core cycles
-to spare.
+The reset pin must therefore last more than 16.3 + 130.2 - 32.6 = 113.9 ns.
+Four ring cycles (130.2 ns) are kept as the minimum, which leaves about 2 core
+cycles to spare.
 
 A ring reset alone drops the ring's request at once. The core's two-flop
 synchronizer sees it fall within 3 core edges and drops its acknowledge on the
