@@ -86,7 +86,10 @@ time. The input stalls, and beats already accepted are kept, in these cases:
 The generator takes up to one beat per cycle, 4 LLRs per cycle at peak. The
 sustained rate is at least 3 LLRs per cycle over any subpacket of a supported
 packet size, when the descriptor was committed at least the lead time of
-section 6 ahead of its first beat. The supported sizes are those of 1xEV-DO and cdma2000 packet data:
+section 6 ahead of its first beat, except for short subpackets: one of fewer
+than about 256 LLRs behind a long one can run below 3, down to 1.0 LLRs per
+cycle for a one-beat subpacket with full-rate reads, and one- and two-beat
+subpackets back to back run at 2.0 and 2.67 (Specification, section 14). The supported sizes are those of 1xEV-DO and cdma2000 packet data:
 128, 256, 408, 512, 768, 792, 1,024, 1,536, 1,560, 2,048, 2,328, 3,072, 3,096,
 3,864, 4,096 and 5,120. Sizes 408, 792, 1,560, 2,328, 3,096 and 3,864 exercise
 pruning. Any legal N works functionally.

@@ -1029,8 +1029,36 @@ On the RTL, every supported size at offsets 0, 5N - 4 and random, with
 lengths 3N/2 to 5N, the lead met and sequential reads of another region at
 one word per cycle, runs at 3.193 LLRs per cycle at the lowest (N = 5,120,
 s = 17,136, L = 7,680). The loaded first transmission of the workload gives
-3.215 in such a run. For short subpackets behind a long one,
-[to be completed].
+3.215 in such a run. That sweep was run outside the repository's tests and
+is not repeated by them.
+
+Short subpackets miss the 3.0 target. Each last beat is followed by a fence
+that takes a generator cycle and an entry in every crossbar FIFO and lane
+link, and a short subpacket behind a long one waits for the room that the
+long one's entries leave in the FIFOs. With full-rate reads the lanes drain
+below 4 LLRs per cycle, so the FIFOs stay full, and a one-beat subpacket
+reaches 3.0 only if it is taken in the cycle it is offered. The following
+table gives the lowest rates of ``tests/rates/run.sh`` (seeds 1 to 4, depth
+16, tags at N = 5,120 committed long before, a long subpacket of 12,000 to
+13,000 LLRs followed by twelve of L LLRs, ``dm_valid`` held high), in LLRs
+per cycle.
+
+===============================  =====  ==============  =============
+Case                             L      Single, lowest  Run of twelve
+===============================  =====  ==============  =============
+behind a long one, no reads      4      2.00            2.29
+behind a long one, no reads      12     2.40            2.94
+behind a long one, no reads      16     2.29            2.87
+behind a long one, no reads      24     2.67            3.16
+behind a long one, reads         4      1.00            1.60
+behind a long one, reads         12     1.33            2.48
+behind a long one, reads         24     2.00            2.72
+behind a long one, reads         64     2.67            3.25
+behind a long one, reads         128    2.78            3.19
+behind a long one, reads         256    3.12            3.27
+idle block, no reads             4      2.00            2.29
+idle block, no reads             8      2.67            2.74
+===============================  =====  ==============  =============
 
 The 25,600-LLR subpacket (N = 5,120, s = 0) takes the cycles given in the
 following table from its first beat to its done strobe (throughput model,

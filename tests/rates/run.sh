@@ -19,7 +19,8 @@ files=$(python3 -c 'import json; d = json.load(open("designs/harq.json")); print
 files="tests/scan/sg13g2_slgcp_1.v $files"
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-  -Wno-MODDUP -Wno-TIMESCALEMOD --top-module harq_tb -Mdir "$out/obj" -j 4 $files \
+  -Wno-MODDUP -Wno-TIMESCALEMOD --output-groups 4 --output-split-cfuncs 1000 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module harq_tb -Mdir "$out/obj" -j 4 $files \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "FAIL  the testbench did not build"; exit 1; }
 
 status=0

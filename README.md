@@ -62,7 +62,7 @@ top-s17 and lane-s16, with the same results.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | 25,600-LLR subpacket, first beat to done | at most 8,700 cycles | 6,770 | bench workload |
-| Rate averaged over any subpacket | at least 3.0 LLRs/cycle | 3.193 lowest (N = 5,120, s = 17,136, L = 7,680, full-rate sequential reads of another region, lead met); the workload's loaded first transmission gives 3.215 in such a run. For short subpackets behind a long one, [to be completed]. | RTL sweep of every supported size at offsets 0, 5N - 4 and random, lengths 3N/2 to 5N |
+| Rate averaged over any subpacket | at least 3.0 LLRs/cycle | long subpackets: 3.193 lowest (N = 5,120, s = 17,136, L = 7,680, full-rate sequential reads of another region, lead met), 3.215 for the workload's loaded first transmission in such a run; short subpackets miss: 1.00 for a one-beat subpacket behind a long one with full-rate reads, 2.00 and 2.67 for one- and two-beat subpackets back to back in an idle block, open | long: RTL sweep of every supported size at offsets 0, 5N - 4 and random, lengths 3N/2 to 5N, run outside the repository's tests; short: `tests/rates/run.sh 1 2 3 4` (Specification, section 14; pending row `short_rates`) |
 | Rate over every supported size and offset, full-rate reads | at least 3.0 LLRs/cycle | 3.31 lowest (throughput model's estimate, above the RTL's 3.193) | throughput model sweep |
 | Peak rate | 4.0 LLRs/cycle | 4.00 | bench workload |
 | Read latency, uncontended | at most 7 cycles | 5 | bench workload, readout |
