@@ -2634,11 +2634,44 @@ module harq_tb;
              subpacket_done[seq % MAX_SUBPACKETS]);
   endtask
 
+  // Tag 13 (N = 5,120, s = 5,116) searches some 86 cycles for its start
+  // state. The first beat is offered about 40 cycles after the commit lands,
+  // so it waits for the search and must then combine at s = 5,116.
+  task automatic waiting_start();
+    int seq;
+
+    desc_load(13, 5120, 0, 0, 1'b1);
+    desc_wait_ready(13);
+    desc_write_fields(13, 5120, 5116, 0, 1'b0);
+    fork
+      begin
+        reg_write(0, 4 * 13 + 3, 1);
+      end
+      begin
+        repeat (100) @(negedge clk);
+        apply_commit(13);
+        push_subpacket(13, 64, VALUES_RANDOM, 0, 0);
+      end
+    join
+    wait_idle(2000);
+    seq = started_seq;
+    // 16 beats back to back take 16 cycles
+    if (subpacket_last[seq % MAX_SUBPACKETS] - subpacket_offer[seq % MAX_SUBPACKETS] < 36) begin
+      fail("bench: the first beat of tag 13 did not wait for its start state");
+    end
+    check_status();
+    verify_words(0, 1600);
+    check_desc_valid();
+    $display("harq_tb: tag 13 subpacket took %0d cycles from its first beat offered to its last accepted",
+             subpacket_last[seq % MAX_SUBPACKETS] - subpacket_offer[seq % MAX_SUBPACKETS] + 1);
+  endtask
+
   task automatic test_waiting_first();
     start_clean();
     watchdog_ns = 1.0e6;
     waiting_first(1'b0);
     waiting_first(1'b1);
+    waiting_start();
   endtask
 
   // ==========================================================================
