@@ -67,7 +67,7 @@ top-s17 and lane-s16, with the same results.
 | Peak rate | 4.0 LLRs/cycle | 4.00 | bench workload |
 | Read latency, uncontended | at most 7 cycles | 5 | bench workload, readout |
 | Same-word accumulate on the next cycle | allowed | passes | bench rmw_hazards |
-| Unique cells (top + one lane) | about 29,000 | 28,516 at FIFO depth 16 | synth-depth-16 |
+| Unique cells (top + one lane) | about 29,000; size check at most 22,500 top and 21,000 lane | first synthesis 28,516 at FIFO depth 16; sign-off count 28,109 (top 22,023, lane 6,086, buffers and ties aside; 24,195 and 6,508 with them) | synth-depth-16; size check on top-f19 and lane-f17 |
 | Lane starting utilization | 52% | 52.1% | check_floorplan on the placed lane |
 | Block outline | 1.5:1, at most 7,920,000 um2 | 3,440 x 2,300 um (1.50:1), 7,912,000 um2 | top-f17 |
 | Partition outline | about 1:1.2, at most 1,505,000 um2 | 820 x 1,833 um (1:2.23), open; 1,503,900 um2 | lane-s15 |
