@@ -6,21 +6,22 @@ Dessau-HARQ is the turbo symbol dematcher and HARQ soft combiner of the
 modem, a hard block of 3,440 x 2,300 um in IHP SG13G2 that runs at
 122.88 MHz. It sits between the demapper and the turbo decoder, and the chip
 has one instance of it. The top level ``harq`` holds the top logic in a band
-along the south edge (34,924 placed cells) and four instances of the hardened
-partition ``harq_lane`` in a row along the north edge, each with four
-two-port SRAMs. Its ports, registers and protocols are specified in the
+along the south edge (34,412 placed cells, top-s18) and four instances of
+the hardened partition ``harq_lane`` in a row along the north edge, each
+with four two-port SRAMs. Its ports, registers and protocols are specified in the
 Interface, and its structure and budgets in the Specification.
 
-Release 1.2 is commit ``a155dbd``, signed off by the release runs lane-r3
-and top-r3 on the databases of runs lane-f16 and top-f18 from one
-``make -j2 signoff`` of a clean checkout (``doc/release.rst``); those
-databases equal the development builds lane-f15 and top-f17, whose runs
-most figures here name. The make's top run top-s17 had passed every check
-but DRC with the kit's extra rules when this was written (section 11).
-Release 1.1 is commit ``7714f2a`` (runs top-f15 and lane-f14).
-Figures in this document name the run they come from. The tables of pins,
-supply pins and IR drop are generated from the databases by
-``make handoff_tables`` (section 12).
+Release 1.3 is built as runs lane-f17 and top-f19 from commit ``25e2cdf``,
+and most figures here name those runs (Release Notes, section 1). The lane's
+sign-off run lane-s17 ends SIGNOFF PASS harq_lane. The top's run top-s18
+took every check but DRC and failed only LVS and the check of the levels,
+because lane-s17 had not ended when top-s18 started. The release run top-r5
+repeats them on the same databases (section 11). Release 1.2 is commit
+``a155dbd`` (runs lane-f16 and top-f18), and release 1.1 is commit
+``7714f2a`` (runs top-f15 and lane-f14), whose flat timing set the lane's
+port budgets (section 10). Figures in this document name the run they come
+from. The tables of pins, supply pins and IR drop are generated from the
+databases by ``make handoff_tables`` (section 12).
 
 
 1 Instantiation and Pins
@@ -94,9 +95,9 @@ scripted equal-length tree of special-wired TopMetal1 and TopMetal2 nets with
 via stacks, and every buffer in it is a ``buf_16`` with no delay cell. The
 nets run as follows.
 
-#. ``clk``, from the pin to ``htree_root``, 11.5 um.
+#. ``clk``, from the pin to ``htree_root``, 12.2 um.
 #. ``htree_trunk``, north on TopMetal1 in the channel between lanes 1 and 2
-   to ``htree_trunk_top`` at the height of the lanes' clock pins, 1,342.6 um.
+   to ``htree_trunk_top`` at the height of the lanes' clock pins, 1,343.0 um.
 #. ``htree_branch``, on TopMetal2 in a gap of the grid's straps to the branch
    buffers ``htree_branch_west`` and ``htree_branch_east`` in the outer
    channels, 853.1 um. It also feeds ``htree_band_depth`` in the middle
@@ -106,8 +107,8 @@ nets run as follows.
 #. ``htree_leaf_band`` from ``htree_band_depth`` to ``htree_band_tap`` in
    the band, whose net ``clk_band`` roots the band's own tree.
 
-Every tap is 2,647.38 um of wire from the clock pin (run top-f14). Once
-routing is done the tree nets are written again as signal wiring, shape for
+Every tap is 2,648.20 um of wire from the clock pin (run top-f19, Clock
+Report, section 2.3). Once routing is done the tree nets are written again as signal wiring, shape for
 shape, so that extraction annotates them. Below the band tap a buffered spine of halves and
 quarters reaches eight region roots along x. Each clock gate is split into
 clones that drive clusters of at most eight registers through a ``buf_4``
@@ -123,40 +124,41 @@ SRAM column has a root of its own (``clk_root_shared``, ``clk_root_south``,
 The arrivals at each level of the tree are given in the following table, in
 functional mode with each level's sign-off extraction (late arrival at the
 clock pins of registers). The figures come from the Clock Report, sections
-3.1 to 3.3 and 7 (runs top-f17 and lane-f15, extraction of top-s15 and
-lane-s15), and the lane's registers below its pin are the flat arrivals
+3.1 to 3.3 and 7 (runs top-f19 and lane-f17, extraction of top-s18 and
+lane-s17), and the lane's registers below its pin are the flat arrivals
 less the pin's.
 
 =====================================  ========================  ========================
 Point                                  Slow, ns                  Fast, ns
 =====================================  ========================  ========================
-lane ``clk`` pins, all four            0.710                     0.288
-band tap buffer input                  0.651                     0.258
-lane registers below the lane pin      1.548 to 1.903            0.658 to 0.811
-lane registers from ``clk``, flat      2.253 to 2.608            0.938 to 1.091
-                                       (mean 2.490)              (mean 1.034)
-band registers from ``clk``, flat      2.255 to 2.576            0.961 to 1.101
-                                       (mean 2.451)              (mean 1.040)
-insertion, latest sink                 2.608                     1.101
+lane ``clk`` pins, all four            0.706                     0.286
+band tap buffer input                  0.649                     0.258
+lane registers below the lane pin      1.706 to 1.863            0.724 to 0.796
+lane registers from ``clk``, flat      2.407 to 2.565            1.003 to 1.075
+                                       (mean 2.486)              (mean 1.035)
+band registers from ``clk``, flat      2.223 to 2.642            0.944 to 1.106
+                                       (mean 2.462)              (mean 1.041)
+insertion, latest sink                 2.642                     1.106
 =====================================  ========================  ========================
 
 The insertion limit is 5.1 ns. The four lane taps arrive within 0 ps of
-each other and all five taps within 54 ps (limit 80 ps), and the skew
+each other and all five taps within 52 ps (limit 80 ps), and the skew
 through the hierarchy with 5% OCV and reconvergence pessimism removed is
-0.630 ns at the slow corner and 0.256 ns at the fast one (limit 0.7 ns).
+0.676 ns at the slow corner and 0.288 ns at the fast one (limit 0.7 ns).
 
 Port budgets are measured from the mean clock arrival at a level's
-registers, which sign-off reads as 2.335 ns (slow), 1.481 ns (typical) and
-0.990 ns (fast) for the block in run top-s15, and 1.807, 1.128 and 0.754 ns
-for the lane alone in run lane-s15.
+registers, which sign-off reads as 2.345 ns (slow), 1.484 ns (typical) and
+0.991 ns (fast) for the block in run top-s18, and 1.799, 1.125 and 0.754 ns
+for the lane alone in run lane-s17.
 
-In the block the H-tree leaf brings the lane clock pins a slew of 127 ps at
-the slow corner and 64 ps at the fast one (an sta session on top-f10 with
-the top-s7 extraction; the H-tree and its leaves are unchanged since). The
-lane was signed off alone with its own ``buf_4`` drive, 148 ps and 58 ps at
-its clock pin, so at the fast corner the edge in the block is 6 ps slower
-than the lane's own run assumed. Flat timing across both levels covers it
-(hold +0.091 ns at the fast corner, flat_timing on top-f17).
+In the block the H-tree leaf brings the lane clock pins a slew of 122 ps at
+the slow corner and 61 ps at the fast one, and the lane's first clock
+buffers behind the pin 123 to 127 ps and 58 to 65 ps (the clock report's
+sessions on top-f19 with the top-s18 extraction). The lane is signed off
+alone with its own ``buf_4`` drive on its clock pin, which gave 148 ps and
+58 ps there in run lane-s12, so at the fast corner the edge in the block
+can be slower than the lane's own run assumes. Flat timing across both levels covers it
+(hold +0.091 ns at the fast corner, flat_timing on top-f19).
 
 2.5 Ring Clock
 --------------
@@ -167,13 +169,13 @@ tree drives each lane's ``ring_clk`` pin (Metal2, x = 36.00 um in lane
 coordinates) through ``clknet_1_0_2_ring_clk`` for lanes 0 and 1 and
 ``clknet_1_1_2_ring_clk`` for lanes 2 and 3. The lane ``ring_clk`` pins are
 reached at 0.955 ns with 93 to 103 ps of slew at the slow corner (run
-top-f10). Flat on top-f17, the band's 81 ring sinks arrive at 1.589 to
-1.622 ns and each lane's 54 at 1.264 to 1.312 ns (0.677 to 0.711 ns and
-0.558 to 0.589 ns at the fast corner). The largest skew through the
-hierarchy on this clock is 0.429 ns at the slow corner, from the top's ring
-reset synchronizer to lane 2's ring reset stage; the largest of all (0.630
-ns) is on ``clk``, from lane 2's readout response register to a band clock
-gate clone's enable (Clock Report, section 4).
+top-f10). Flat on top-f19, the band's 81 ring sinks arrive at 1.684 to
+1.710 ns and each lane's 54 at 1.277 to 1.323 ns (0.721 to 0.749 ns and
+0.562 to 0.591 ns at the fast corner). The largest skew through the
+hierarchy on this clock is 0.507 ns at the slow corner, from the top's ring
+reset synchronizer to lane 2's ring reset stage. The largest of all
+(0.676 ns) is on ``clk``, from lane 2's readout response register to a band
+clock gate clone's enable (Clock Report, section 4).
 
 
 3 Power
@@ -278,11 +280,16 @@ section 10.
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
 active low, may be asserted asynchronously, and are released through
 synchronizers inside the block, so they need no timing relation to any clock.
-Each must stay low for at least 4 ring cycles (130.2 ns), with both clocks
-running. Either can be applied alone, and the two may be released in either
-order. A core reset keeps the soft buffer contents and invalidates every
-descriptor, so the host programs the descriptors again after it. The outcome
-of each reset is given in the Interface, section 11.
+The core enters reset at the first ``clk`` edge after ``rst_n`` falls (the
+second if the sampling stage goes metastable), so the SRAM macros' inputs
+change only at ``clk`` edges. ``dm_ready``, ``rd_req_ready``,
+``rd_resp_valid`` and ``done_valid`` are low from the fall of ``rst_n``
+until the core's release. The ring domain enters reset as ``ring_rst_n``
+falls. Each reset must stay low for at least 4 ring cycles (130.2 ns), with
+both clocks running. Either can be applied alone, and the two may be
+released in either order. A core reset keeps the soft buffer contents and
+invalidates every descriptor, so the host programs the descriptors again
+after it. The outcome of each reset is given in the Interface, section 11.
 
 In test mode (``scan_mode`` high) both reset pins go straight through to the
 flops, so the tester controls them directly.
@@ -355,7 +362,7 @@ subpacket. A read of a word still being combined returns a partial sum.
 The block has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, on
 Metal3 at the west edge, each through a ``buf_2`` port buffer beside its pin.
 The chains are given in the following table, with the lengths that the scan
-check traced on top-f17 and lane-f15.
+check traced on top-f19 and lane-f17.
 
 =======  ============  ===================================================  =====
 Chain    Clock         Contents                                             Flops
@@ -364,8 +371,9 @@ Chain    Clock         Contents                                             Flop
                        core flops nearest that lane's ``scan_out[0]``       each
 4        ``ring_clk``  the top's 81 ring flops, then chain 1 of lanes 0     297
                        to 3 (54 flops each)
-5 to 7   ``clk``       the other top core flops, one strip of the band      1,717
-                       each, starting and ending at the west edge           each
+5 to 7   ``clk``       the other top core flops, one strip of the band      1,717,
+                       each, starting and ending at the west edge           1,717,
+                                                                            1,718
 =======  ============  ===================================================  =====
 
 A full load takes 1,719 shift cycles, 68.8 us at 25 MHz. The tester drives
@@ -449,48 +457,74 @@ README's open items and the sign-off pending list.
 ==================================  ========================================================
 Item                                Figure and state
 ==================================  ========================================================
-top DRC, extra rules                The release make's top run top-s17 was still in the kit's
-                                    extra DRC rules when this was written. The whole run
-                                    top-s16 on equal databases passed them (SIGNOFF PASS
-                                    harq), and top-r3 passed the main rules.
+top sign-off of top-f19             Run top-s18 took every check but DRC and failed only LVS
+                                    and the check of the levels, which found no finished run
+                                    of the lane, because lane-s17 had not ended when top-s18
+                                    started. The release run top-r5 repeats them, with the
+                                    kit's main DRC rules. The kit's extra DRC rules were not
+                                    run on top-f19.
 lane outline (pending row           820.32 x 1,833.30 um, 1:2.23 against about 1:1.2, with
 ``lane_outline``)                   1,503,893 um2 within the 1,505,000 um2 limit. A 1:1.2
-                                    lane at 52% is 1,115 x 1,338 um, and four of them make
-                                    a 2.72:1 block in the built row, or meet 1.5:1 two by
-                                    two only with the block on its side
+                                    lane at 52% is 1,115 x 1,338 um, and four of them make a
+                                    2.72:1 block in the built row, or meet 1.5:1 two by two
+                                    only with the block on its side
                                     (``runs/lane-outline.rst``).
 H-tree channel rows                 The four channel buffers stand on rows of their own
                                     width, but the tree script draws those rows' rails, not
                                     the grid script. The block's worst IR point is one of
-                                    them (4.79 mV, 0.44%, top-s15).
-lane insertion (pending row         1.903 ns from the lane's first buffer at the slow
-``lane_insertion``)                 corner (top-f17 with top-s15), against the 1.2 ns aimed
-                                    at in release 1.2: the lane is held to at least 1.88 ns
-                                    below its pin at the tree stage so that the band, which
-                                    can only be delayed, reaches it (Design Plan, section
-                                    10.1). The band's mean register lies 0.039 ns before
-                                    the lanes' (slow) and 0.005 ns after (fast).
-lane register spread (pending row   The lane's registers spread over 0.342 ns below its pin
-``lane_sink_spread``)               at the slow corner (lane clock report of lane-f15),
-                                    against the plan's 0.2 ns.
-read path margins                   The lanes' own read stages close with +0.253 ns (DOUT
-                                    select into the output registers), the band's with
-                                    +0.255 ns (``rd_req_*`` inputs), and lane 3's response
-                                    with +2.07 ns (``doc/timing.rst``, top-f17). The band's
-                                    cells fill its western two thirds.
-lane port budgets (pending row      Derived from flat timing of release 1.1 with the links
-``port_links``)                     between lanes split. On top-f17 every port is within its
-                                    budget; eight link readings use up to 0.039 ns of the
-                                    0.15 ns allowance for the neighbouring lanes' ring-clock
-                                    offset and OCV, so ``make timing_report`` fails its link
-                                    check there. Flat timing holds those links
-                                    (``runs/clock-power.rst``, section 5).
-link input hold cells               Each lane keeps 54 delay cells on its band-to-lane paths
+                                    them (``htree_trunk_top``, 4.79 mV, 0.44%, top-s18).
+lane insertion (pending row         1.863 ns from the lane's first buffer at the slow corner
+``lane_insertion``)                 (top-f19 and lane-f17 with top-s18 and lane-s17),
+                                    against the 1.2 ns aimed at in release 1.2. The lane is
+                                    held to at least 1.88 ns below its pin at the tree stage
+                                    so that the band, which can only be delayed, reaches it
+                                    (Design Plan, section 10.1). The band's mean register
+                                    lies 0.024 ns before the lanes' (slow) and 0.006 ns
+                                    after (fast).
+read path margins                   The lanes' own read stages close with at least +0.306 ns
+                                    (request registers to the SRAM's port B enable), the
+                                    band's with +0.177 ns (``rd_req_*`` inputs), and lane
+                                    3's response with +1.917 ns (Top-Level Timing, section
+                                    3, top-f19). In run top-f12 the band's cells filled its
+                                    western two thirds.
+lane port links (pending row        The budgets are derived from flat timing of release 1.1
+``port_links``)                     with the links between lanes split. On top-f19 (with
+                                    top-s18 and lane-s17) nine sums of lane-to-lane links,
+                                    in both modes, miss the 0.15 ns allowance for the
+                                    neighbouring lanes' ring-clock offset and OCV. The ring
+                                    budgets sum to 34.100 ns in ``func``, where lane 2's
+                                    link into lane 3 needs 34.201 ns, and the scan chain 1
+                                    min budgets come up to 0.009 ns short.
+                                    ``make timing_report`` fails its link check there. Flat
+                                    timing holds every link (Top-Level Timing, section 5).
+lane port readings (pending row     On top-f19, 14 of 1,920 port readings lie outside the
+``port_budgets``)                   lane's budgets. ``rst_n`` of lanes 2 and 3 arrives at
+                                    2.234 and 2.308 ns against the 1.85 ns max budget in
+                                    ``func`` (18.301 and 18.375 ns against 17.75 ns in
+                                    ``shift``), because the lane samples it at a D pin,
+                                    while the release 1.1 timing that set the budget met it
+                                    at clear pins. Five fast-corner min readings of
+                                    ``cl_base``, ``cl_valid`` and ``cl_done`` in each mode
+                                    come at 0.056 to 0.079 ns against 0.06 to 0.12 ns. Flat
+                                    timing holds every such path (setup +0.171 ns, hold
+                                    +0.091 ns, flat_timing on top-f19). The budgets were not
+                                    derived again, since new budgets need a rebuild of both
+                                    levels (Top-Level Timing, section 5).
+link input hold cells               Each lane keeps 48 delay cells on its band-to-lane paths
                                     (60 in release 1.1). Flat timing would hold those paths
-                                    without them by about 0.058 ns (estimate).
+                                    without them by about 0.026 ns (estimate, top-f19).
 lane clock pin width                The router check passes with the 1.2 um pin. On a 2 um
                                     pin it marks both cuts of the landing although they meet
                                     the rule.
+short subpacket rate (pending       Short subpackets run below 3 LLRs per cycle
+row ``short_rates``)                (``tests/rates/run.sh``, seeds 1 to 4, depth 16). Behind
+                                    a long subpacket with full-rate reads the lowest single
+                                    rate is 1.00 at 4 LLRs and 3.12 at 256 LLRs, and without
+                                    reads 2.00 to 2.67 up to 24 LLRs. One- and two-beat
+                                    subpackets back to back in an idle block run at 2.00 and
+                                    2.67. Each last beat is followed by a fence that takes
+                                    an entry in every crossbar FIFO and lane link
+                                    (Specification, section 14).
 ==================================  ========================================================
 
 

@@ -566,15 +566,17 @@ and the two branch points, all in channels. Every lane leaf is
 own tree spans about 920 um rather than 1,830. A fifth leaf leaves the trunk
 top, returns south beside the trunk, and with a buffer at the same depth and a
 jog that makes it 2,653 um long, ends at the top logic's tap in the band.
-These lengths follow from the floorplan. As built (run top-f12), every tap
-is 2,647.38 um from the clock pin: 11.53 um to the root, 1,343.04 um of trunk,
-853.23 and 853.07 um of branch and about 440 um of leaf. All coordinates lie on the
-kit's 5 nm manufacturing grid. The tree wires are 2 um wide, below the 5 um
-at which TM2.bR applies, and the two TopMetal2 lines keep 5.7 um from each
-other and from the straps. Every tree buffer is a ``buf_16``, and the tree
-holds no delay cell. The lane's clock pin is a 1.2 x 2.0 um Metal5 pad,
-narrower than the 1.4 um from which Metal5 asks for two cuts, and each leaf
-lands on it through two TopVia1 cuts of a via built from the kit's generate
+These lengths follow from the floorplan. As built (run top-f19, Clock
+Report, section 2.3), every tap is 2,648.20 um of wire from the clock pin,
+with 12.21 um to the root, 1,343.04 um of trunk, 853.07 to 854.28 um of
+branch and 438.68 to 439.88 um of leaf. All coordinates lie on the kit's
+5 nm manufacturing grid. The tree wires are 2 um wide, below the 5 um at
+which TM2.bR applies. The branch and the lane leaves, the two TopMetal2
+lines at the trunk top, are 5.34 um apart edge to edge (top-f19), and in
+run top-f12 they kept 5.7 um from the straps. Every tree buffer is a
+``buf_16``, and the tree holds no delay cell. The lane's clock pin is a
+1.2 x 2.0 um Metal5 pad, narrower than the 1.4 um from which Metal5 asks for
+two cuts, and each leaf lands on it through two TopVia1 cuts of a via built from the kit's generate
 rule, cut out of the grid's TopMetal1 obstruction over the lane.
 
 The root and the band tap buffer stand in the band's rows. The channels
@@ -616,10 +618,11 @@ before the lane's registers. ``ring_clk`` has an ordinary tree of its own
 at both levels.
 
 The clock budgets are given in the following table. The plan figures were
-estimates made before the trees were built. As built, the lane's registers
-arrive 1.571 to 1.796 ns below its pin at the slow corner (run lane-f10),
-longer than the 1.3 ns planned, and the skew through the hierarchy reads
-0.493 ns at the slow corner (run top-f12).
+estimates made before the trees were built. As built (runs top-f19 and
+lane-f17), the lane's registers arrive 1.706 to 1.863 ns below its first
+clock buffer at the slow corner, longer than the 1.3 ns planned, and the
+skew through the hierarchy reads 0.676 ns at the slow corner (Clock Report,
+sections 3 and 4).
 
 ======================================  =======  ==============================
 Item                                    Limit    Plan
@@ -631,14 +634,14 @@ insertion, pin to register              5.1 ns   H-tree 0.9 ns + lane 1.3 ns
 skew through the hierarchy, 5% OCV      0.7 ns   0.25 + 0.20 = 0.45 ns
 ======================================  =======  ==============================
 
-Measured on the final databases of the release, run top-f12 (flat, with
-each level's sign-off extraction and reconvergence pessimism removed), the
-spread at the lane taps is 0 ps at both corners and 55 ps over all five
-taps at the slow corner, the insertion 2.540 ns at the slow corner, and the
-skew through the hierarchy 0.493 ns at the slow corner (0.229 ns fast). The
-lanes' registers arrive at 2.163 to 2.387 ns (mean 2.338 ns) and the band's
-at 2.262 to 2.540 ns (mean 2.411 ns), 72 ps apart in the mean; the gate
-clones' clock pins come about 0.3 ns before the registers behind them
+Measured on runs top-f19 and lane-f17 (flat, with the sign-off extraction
+of top-s18 and lane-s17 and reconvergence pessimism removed), the spread at
+the lane taps is 0 ps at every corner and 52 ps over all five taps at the
+slow corner, the insertion 2.642 ns at the slow corner, and the skew
+through the hierarchy 0.676 ns at the slow corner (0.288 ns fast). The
+lanes' registers arrive at 2.407 to 2.565 ns (mean 2.486 ns) and the
+band's at 2.223 to 2.642 ns (mean 2.462 ns), 24 ps apart in the mean. The
+gate clones' clock pins come about 0.35 ns before the registers behind them
 (Clock Report, section 3).
 
 Skew is budgeted as the raw spread of arrivals plus 10% of the clock latency
@@ -713,15 +716,17 @@ band's mean stays within 0.1 ns of the lanes' after routing, as in release
 at 1.9 ns at the slow corner, not the 1.2 ns aimed at, which would need a
 shorter path to the band's regions; this release leaves that path as it is.
 
-As built (runs lane-s15 and top-s15, workload, slow corner), a lane's clock
-network takes 2.75 mW and the band's and H-tree's 11.54 mW, so the block's
-takes 22.54 mW against the 32 mW budget. The lane's insertion from its first
-buffer is 1.903 ns and the band's from its tap buffer 1.925 ns (1.718 and
-1.858 ns in release 1.1), and the band's mean register lies 0.039 ns before
-the lanes' at the slow corner and 0.005 ns after at the fast one (Clock
-Report, sections 3.2 and 7, top-f17 and lane-f15 with top-s15 and lane-s15).
-The lane's registers reach up to 1.789 ns below its pin (lane clock report
-of lane-f15).
+As built (runs lane-s17 and top-s18, workload, slow corner), a lane's clock
+network takes 2.78 mW and the band's and H-tree's 10.60 mW, so the block's
+takes 21.72 mW against the 32 mW budget. The lane's insertion from its first
+buffer is 1.863 ns and the band's from its tap buffer 1.993 ns (1.718 and
+1.858 ns in release 1.1), and the band's mean register lies 0.024 ns before
+the lanes' at the slow corner and 0.006 ns after at the fast one (Clock
+Report, sections 3.2 and 7, top-f19 and lane-f17 with top-s18 and
+lane-s17). The lane's registers reach up to 1.755 ns below its pin and
+spread over 0.151 ns in the lane's own clock report (lane-f17), and over
+0.157 ns in the flat analysis (2.407 to 2.565 ns from the block's pin),
+within the plan's 0.2 ns.
 
 
 11 Power and Routing
@@ -949,8 +954,8 @@ which on the lane's ring-clock latency of 1.302 ns at the slow corner (mean
 arrival at lane 0's ``ring_clk`` registers from the block's pin, run
 top-f15) adds 0.065 ns. The sum of 0.145 ns is taken as 0.15 ns. The tap
 limit is stated for the H-tree of ``clk``, and ``ring_clk`` has an ordinary
-tree whose lanes read within 28 ps of each other in the mean, so it is
-applied here as a bound.
+tree whose lanes read within 28 ps of each other in the mean (39 ps in run
+top-f19), so it is applied here as a bound.
 
 The four link groups are also band ends, so each takes the stricter of its
 link figure and the release 1.1 rule on the band end's own lane (lane 0 for
@@ -989,10 +994,10 @@ link paths (979.8 um2): its repair kept 0.1 ns of hold margin above minimum
 input delays that already carried 0.07 ns, and flat timing would have held
 those paths without them by about 0.12 ns (run top-f15). From release 1.2
 the lane's repair keeps 0.03 ns at its ports (``flow/lib/port_hold.tcl``),
-so the margin is counted once. As built (top-f17, lane-f15) the lanes hold
-216 cells on those paths, 54 a lane, and flat timing would hold them
-without their cells by about 0.058 ns (estimate, timing report); the lane's
-own sign-off keeps +0.056 ns of hold (lane-s15).
+so the margin is counted once. As built (top-f19, lane-f17) the lanes hold
+192 cells on those paths, 48 a lane, and flat timing would hold them
+without their cells by about 0.026 ns (estimate, Top-Level Timing,
+section 4). The lane's own sign-off keeps +0.048 ns of hold (lane-s17).
 
 
 14 Throughput and Latency
@@ -1133,14 +1138,15 @@ cell counts, FIFO depth          counted at the first synthesis, depth 16 kept
                                  (section 3.1)
 throughput figures               from the throughput model, the RTL sweep
                                  and the workload run (section 14)
-top setup                        +0.166 ns slow, +0.089 ns hold fast at
-                                 sign-off (release run top-r1)
+top setup                        +0.171 ns slow, +0.091 ns hold fast at
+                                 sign-off (top-s18)
 lane outline                     1:2.23, not about 1:1.2 (pending row
                                  lane_outline)
-lane insertion                   1.75 ns at the slow corner, where about 1 ns
-                                 would serve its size; the tree stage's
-                                 estimate of the strip trunk asked for root
-                                 buffers that routing did not need
+lane insertion                   1.863 ns from its first buffer at the slow
+                                 corner (top-f19 and lane-f17), not the
+                                 1.2 ns aimed at, since the band's registers
+                                 must reach the lanes' (section 10.1,
+                                 pending row lane_insertion)
 H-tree buffer rows               the four channel buffers stand on rows of
                                  their own width, whose rails the tree script
                                  draws, since the grid is built before the

@@ -56,22 +56,22 @@ names are make variables, given in the following table with their values for
 the signed-off databases, so that the report can be made for another build.
 
 =========================  ====================================================
-Variable                   Value for run top-f17
+Variable                   Value for run top-f19
 =========================  ====================================================
 ``TIMING_TOP_ODB``         ``build/harq/final.odb``
 ``TIMING_LANE_ODB``        ``build/harq_lane/final.odb``
-``TIMING_TOP_SIGNOFF``     ``build/signoff/harq`` (netlist and extraction
-                           of the sign-off run)
+``TIMING_TOP_SIGNOFF``     ``build/signoff/harq_nodrc`` (netlist and
+                           extraction of the sign-off run)
 ``TIMING_LANE_SIGNOFF``    ``build/signoff/harq_lane``
 ``TIMING_CONSTRAINTS``     ``constraints`` (both levels' SDC of each mode)
 ``TIMING_LIBS.slow``       ``SLOW_LIBS.harq_lane`` of the Makefile
 ``TIMING_LIBS.fast``       ``FAST_LIBS.harq_lane`` of the Makefile
 ``TIMING_REPORT_DIR``      ``build/reports/timing`` (session logs, data, CSV)
 ``TIMING_TABLES``          ``doc/timing_tables.rst``
-``TOP_RUN_NAME``           ``top-f17``
-``LANE_RUN_NAME``          ``lane-f15``
-``TOP_SIGNOFF_RUN_NAME``   ``top-s15``
-``LANE_SIGNOFF_RUN_NAME``  ``lane-s15``
+``TOP_RUN_NAME``           ``top-f19``
+``LANE_RUN_NAME``          ``lane-f17``
+``TOP_SIGNOFF_RUN_NAME``   ``top-s18``
+``LANE_SIGNOFF_RUN_NAME``  ``lane-s17``
 =========================  ====================================================
 
 
@@ -108,14 +108,16 @@ recovery and removal               every recovery and removal check
    :start-after: .. begin classes
    :end-before: .. end classes
 
-On run top-f17 the least setup margin of these classes is on the
-``rd_req_*`` inputs, which close with 0.255 ns after their 3.3 ns budget,
-into the readout's busy registers. The least hold margin is a scan chain
-step (+0.091 ns at the fast corner), the figure that flat timing reports
-for the whole block. The ``scan_in*`` pins have 0.57 ns of setup in
-``func`` mode, where the test
-pins take the 3.3 ns budget of the core inputs, and the chains that start in
-a lane carry the pin's arrival across the band to the lane's first flop.
+On run top-f19 the least setup margin of these classes is on the
+``rd_req_*`` inputs, which close with 0.177 ns after their 3.3 ns budget,
+into a clone of the readout's issue gate. The block's least setup margin,
++0.171 ns, lies outside the classes, in the band's crossbar FIFO of lane 0
+from its read pointer to its output row register (flat_timing on top-f19).
+The least hold margin is a scan chain step (+0.091 ns at the fast corner),
+the figure that flat timing reports for the whole block. The ``scan_in*``
+pins have 0.523 ns of setup in ``func`` mode, where the test pins take the
+3.3 ns budget of the core inputs, and the chains that start in a lane carry
+the pin's arrival across the band to the lane's first flop.
 
 
 3 Read Path
@@ -132,15 +134,14 @@ at a later edge, and its stage is timed from the buffer's registers.
    :start-after: .. begin read path
    :end-before: .. end read path
 
-On run top-f17 the stages in the band and on the link keep at least
-0.255 ns (the ``rd_req_*`` inputs), and lane 3's response, which leaves the
-lane at the east end of the row, keeps 2.07 ns. The lanes' own stages keep
-+0.30 ns (request registers to the SRAM's port B enable), +0.53 ns (SRAM
-read to the DOUT registers) and +0.25 ns (DOUT select into the output
-registers); the last is the least setup margin of the flat block. These are paths inside the lane, the same in all four
-instances. Every stage closes
-within its cycle, so the latency stays at 5 cycles and the 2 spare cycles of
-the 7 are unused.
+On run top-f19 the stages in the band and on the link keep at least
+0.177 ns (the ``rd_req_*`` inputs), and lane 3's response, which leaves the
+lane at the east end of the row, keeps 1.917 ns. The lanes' own stages keep
++0.306 ns (request registers to the SRAM's port B enable), +0.582 ns (SRAM
+read to the DOUT registers) and +0.355 ns (DOUT select into the output
+registers). These are paths inside the lane, the same in all four
+instances. Every stage closes within its cycle, so the latency is 5 cycles
+and 2 of the 7 allowed are spare.
 
 
 4 Hold Across the H-tree Branches
@@ -158,16 +159,17 @@ timing views.
    :start-after: .. begin hold
    :end-before: .. end hold
 
-On run top-f17 every link path holds with at least 0.171 ns at the fast
-corner. The clock derate takes 0.085 ns of each path's margin at the fast
-corner and 0.20 ns at the slow one, which is 5% of the launch and capture
-clock latencies below the trunk. Repair names its hold cells ``hold<n>``,
-and every one in both netlists is an ``sg13g2_dlygate4sd3_1``. The lanes'
-repair placed 216 hold cells on the band-to-lane paths, 54 in each lane,
-against 240 in release 1.1: from release 1.2 it keeps 0.03 ns at the ports
-above minimum input delays that carry their own margin, where it kept
-0.1 ns. Flat timing would keep the same paths positive without them, by an
-estimated 0.058 ns at the fast corner, against 0.12 ns in release 1.1.
+On run top-f19 every link path holds with at least 0.116 ns at the fast
+corner (band to lane) and 0.223 ns from the lanes to the band. The clock
+derate takes a median of 0.082 to 0.086 ns of a path's margin at the fast
+corner (at most 0.089 ns) and 0.190 to 0.198 ns at the slow one (at most
+0.203 ns), which is 5% of the launch and capture clock latencies below the
+trunk. Repair names its hold cells ``hold<n>``, and every one in both
+netlists is an ``sg13g2_dlygate4sd3_1``. The lanes' repair placed 192 hold
+cells on the band-to-lane paths, 48 in each lane, against 240 in release
+1.1, because it keeps 0.03 ns at the ports above minimum input delays that
+carry their own margin, where release 1.1 kept 0.1 ns. Flat timing would keep the same paths positive without them, by an
+estimated 0.026 ns at the fast corner, against 0.12 ns in release 1.1.
 
 
 5 Lane Port Budgets
@@ -206,20 +208,46 @@ registers.
    :start-after: .. begin budgets
    :end-before: .. end budgets
 
-On run top-f17 every port lies within its budget (1,920 readings). The
-check of the link rule finds eight readings, four links in both modes,
-where the two ends use up to 0.039 ns of the 0.15 ns allowance:
-``ring_out_data[7]`` of lanes 0 and 1 into the next lane, whose max delays
-sum to 34.100 ns against 34.106 and 34.140 ns in ``func`` mode,
-``scan_out[1]`` of lane 2 into lane 3 (33.700 against 33.722 ns), and
-``scan_out[1]`` of lane 0 into lane 1, whose min delays sum to -0.110 ns
-against -0.112 ns. The wires of the rebuilt block are up to 0.039 ns longer
-than those of release 1.1, from which the split was taken. Each sum still
-covers the period and the wire with at least 0.111 ns to spare, and flat
-timing holds these links (ring, stop to stop, +28.8 ns setup and +0.471 ns
-hold; scan chains +0.091 ns hold). ``make timing_report`` fails its link
-check on them; the budgets were not derived again from this run
-(``runs/clock-power.rst``, section 5).
+On run top-f19, 14 of the 1,920 readings lie outside their budgets, seven
+ports in each mode, as given in the following table. The lane's core reset
+samples ``rst_n`` at the D pin of its reset stage, a setup check, while the
+release 1.1 timing from which the budget was derived met ``rst_n`` at clear
+pins. Flat timing holds every one of these paths.
+
+======================  ======  =====  =========  ========  ==========
+Port                    Corner  Check  Mode       Seen, ns  Budget, ns
+======================  ======  =====  =========  ========  ==========
+``u_lane2/rst_n``       slow    max    ``func``   2.234     1.85
+``u_lane3/rst_n``       slow    max    ``func``   2.308     1.85
+``u_lane2/rst_n``       slow    max    ``shift``  18.301    17.75
+``u_lane3/rst_n``       slow    max    ``shift``  18.375    17.75
+``u_lane0/cl_base[7]``  fast    min    both       0.056     0.06
+``u_lane0/cl_base[5]``  fast    min    both       0.059     0.06
+``u_lane0/cl_base[1]``  fast    min    both       0.059     0.06
+``u_lane1/cl_valid``    fast    min    both       0.057     0.06
+``u_lane2/cl_done``     fast    min    both       0.079     0.12
+======================  ======  =====  =========  ========  ==========
+
+The check of the link rule finds nine sums outside the rule, five in
+``func`` and four in ``shift`` mode. The max delays of ``ring_out_data``
+and ``ring_in_data`` sum to 34.100 ns in ``func`` mode, against the
+34.102 ns, 34.127 ns and 34.201 ns that the links of lanes 0, 1 and 2 into
+the next lane need (41.550 ns against 41.575 ns and 41.649 ns in ``shift``
+for lanes 1 and 2). The min delays of ``scan_out[1]`` and ``scan_in[1]``
+sum to -0.110 ns, against -0.119 ns and -0.112 ns for the links of lanes 1
+and 2 in both modes. The two ends therefore use up to 0.101 ns of the
+0.15 ns allowance, and each sum still covers the period and the wire with
+at least 0.049 ns to spare. The links differ from those of release 1.1,
+from which the split was taken. The greatest ring wire, lane 2's
+``ring_out_data[5]`` into lane 3, reads 1.499 ns against 1.376 ns, and the
+least scan chain 1 wire, lane 1's into lane 2, 0.031 ns against 0.041 ns
+(each the link's need less the period and the allowance). Flat timing holds
+these links (ring, stop to stop, +28.843 ns setup and +0.454 ns hold, scan
+chains +0.091 ns hold).
+
+``make timing_report`` fails its budget check and its link check on this
+run. The budgets were not derived again, since new budgets need a rebuild
+of both levels.
 
 
 6 Limits

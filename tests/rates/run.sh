@@ -18,9 +18,11 @@ mkdir -p "$out"
 files=$(python3 -c 'import json; d = json.load(open("designs/harq.json")); print(*(d["files"] + d["bench"]["files"]))')
 files="tests/scan/sg13g2_slgcp_1.v $files"
 
+# The testbench compiles to one C++ file of about 27 MB, which took GCC over
+# an hour at -O1, so the build stays at -O0.
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD --output-groups 4 --output-split-cfuncs 1000 \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module harq_tb -Mdir "$out/obj" -j 4 $files \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module harq_tb -Mdir "$out/obj" -j 4 $files \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; echo "FAIL  the testbench did not build"; exit 1; }
 
 status=0

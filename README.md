@@ -11,53 +11,50 @@ top level `harq` holds the top logic and places the hardened partition
 
 ![Routed block: four lanes in one row over the top-logic band, with the H-tree](runs/images/harq_routed.png)
 
-The picture is the repaired block of the release 1.2 build (run top-f17): the four
-lanes in blue, the top-logic cells in green, the pins in red, and the H-tree
-in orange, on TopMetal1 and TopMetal2 from the clock pin at the middle of
-the south edge to the four lane clock pins and the band's tap. The routed
-lane of run lane-f15 is in `runs/images/harq_lane_routed.png`.
+The picture is the repaired block of run top-f19: the four lanes in blue,
+the top-logic cells in green, the pins in red, and the H-tree in orange, on
+TopMetal1 and TopMetal2 from the clock pin at the middle of the south edge
+to the four lane clock pins and the band's tap. The routed lane of run
+lane-f17 is in `runs/images/harq_lane_routed.png`.
 
-**Status: release 1.2 is commit `a155dbd`. Its release runs lane-r3 and
-top-r3 end SIGNOFF PASS harq_lane and SIGNOFF PASS harq; the uninterrupted
-`make -j2 signoff` from a clean checkout of that commit had passed every
-check at both levels but the top's DRC with the kit's extra rules, which
-was still running when this was written (open items); the whole top run
-top-s16 on equal databases, with those rules, ends SIGNOFF PASS harq.**
-Release 1.2 recovers power in the clock network: the block's clock network
-takes 22.54 mW on the workload, against 49.35 mW in release 1.1 and a
-target of 32 mW (`runs/clock-power.rst`, `runs/clock-breakdown.rst`). The
-make built both levels (lane-f16, top-f18) equal to the development builds
-lane-f15 and top-f17; its lane run lane-s16 ends SIGNOFF PASS harq_lane
-(30 passed, the record check holding the committed figures), its hand-off
-manifest reads clean, and every own check passes on its databases. The
-release commit's figures in `runs/signoff.csv` come from lane-s15 (a whole
-run with `--record`) and top-s15 (`--record` with every check but DRC);
-top-r3's record check holds them. `make timing_report`, and so
-`make reports`, fails its check of the links between lanes on eight
-readings, and the lane's insertion misses the 1.2 ns aimed at (open items,
-`signoff/pending`).
-Release 1.1 (`7714f2a`) was signed off by `make -j2 signoff
-SIGNOFF_FLAGS=--record` from a clean checkout (lane-s14, top-s12) and the
-release runs lane-r2 and top-r2; release 1.0 is commit `0f64afa`. The
-release note is `doc/release.rst`, the clock report `doc/clock.rst`, the
-top-level timing report `doc/timing.rst` and the hand-off notes
-`doc/handoff.rst`. RTL freeze is declared at commit `6bd243b`: later RTL
-changes need a reason from a report, a review or a failing test; release
-1.2 changes none.
+**Status: release 1.3. Its layout, runs lane-f17 and top-f19, was built
+from the RTL and flow of commit `25e2cdf`; the later commits change the
+testbench, the lane's committed views and the documents only. The lane's whole sign-off run lane-s17 and its release
+run lane-r4 end SIGNOFF PASS harq_lane. The top's run top-s18 passed every
+check but DRC, LVS and the check of the levels, and those two failed only
+because the lane's run had not ended when it started; the top's release run
+top-r5 repeats every check with the kit's main DRC deck (its verdict is
+given in `doc/release.rst`, section 1.2). The top's DRC with the kit's
+extra rules, about four hours at this size, was not run on the rebuilt
+layout (open items).** Release 1.3 mends three faults of release 1.2: a
+first beat that waits for its clear or its start state keeps the entry it
+arrived with, a clear is not picked while its tag's subpacket starts, and
+the core reset enters the lanes and the top logic at a `clk` edge, so the
+SRAM macros' inputs change only at edges. Short subpackets still run below
+3 LLRs per cycle (`tests/rates/run.sh` fails, pending row `short_rates`).
+The top logic counts 22,023 cells at the size check against 22,500. The
+block's clock network takes 21.72 mW on the workload (target 32 mW) and the
+block 64.06 mW. `make timing_report`, and so `make reports`, fails its
+checks of the lane budgets and of the links between lanes, since the
+budgets were not derived again (open items, `signoff/pending`).
+Release 1.2 is commit `a155dbd`, release 1.1 `7714f2a` and release 1.0
+`0f64afa`. The release note is `doc/release.rst`, the clock report
+`doc/clock.rst`, the top-level timing report `doc/timing.rst` and the
+hand-off notes `doc/handoff.rst`. RTL freeze is declared at commit
+`6bd243b`: later RTL changes need a reason from a report, a review or a
+failing test, and release 1.3's come from the failing tests of
+`runs/repairs.rst`.
 
 ## Targets and results
 
 The table gives each target of the specification against what has been
-measured, with the run behind each figure, from release 1.2. Bench figures
-come from commit `6bd243b` and were read again by runs lane-s15, top-s15,
-lane-r3 and top-r3. Layout runs are named in `runs/runs.rst`, which gives
-their inputs: lane-f15 (from commit `b0dde6e`) and top-f17 (from `9a0dc27`)
-are the development builds, and lane-f16 and top-f18, built from the release
-commit `a155dbd` with the same flow inputs, equal them; the sign-off runs
-lane-s15, top-s15, lane-s16, lane-r3 and top-r3 read the same figures from
-them. The own checks ran on top-f17 and lane-f15 with the extraction of
-top-s14 and lane-s15, and again on top-f18 and lane-f16 with that of
-top-s17 and lane-s16, with the same results.
+measured, with the run behind each figure, from release 1.3. Bench figures
+come from commit `deff732` and were read by runs lane-s17, top-s18, lane-r4
+and top-r5. Layout runs are named in `runs/runs.rst`, which gives their
+inputs: lane-f17 and top-f19 are the builds, and the sign-off runs lane-s17,
+top-s18, top-s19 (power alone, after the lane's run), lane-r4 and top-r5 read
+them. The own checks ran on top-f19 and lane-f17 with the extraction of
+top-s18 and lane-s17.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -69,30 +66,30 @@ top-s17 and lane-s16, with the same results.
 | Same-word accumulate on the next cycle | allowed | passes | bench rmw_hazards |
 | Unique cells (top + one lane) | about 29,000; size check at most 22,500 top and 21,000 lane | first synthesis 28,516 at FIFO depth 16; sign-off count 28,109 (top 22,023, lane 6,086, buffers and ties aside; 24,195 and 6,508 with them) | synth-depth-16; size check on top-f19 and lane-f17 |
 | Lane starting utilization | 52% | 52.1% | check_floorplan on the placed lane |
-| Block outline | 1.5:1, at most 7,920,000 um2 | 3,440 x 2,300 um (1.50:1), 7,912,000 um2 | top-f17 |
-| Partition outline | about 1:1.2, at most 1,505,000 um2 | 820 x 1,833 um (1:2.23), open; 1,503,900 um2 | lane-s15 |
-| Channels between partitions | at most 40 um | 39.7 um | top-f17 |
-| Lane setup and hold, every mode and corner | not negative | setup +0.244 ns (slow), hold +0.056 ns (fast), sign-off extraction | lane-s15 |
-| Top setup and hold, every mode and corner | not negative | setup +0.360 ns (slow), hold +0.091 ns (fast), sign-off extraction, all 42 slack items | top-s15 |
-| Flat timing, both levels, both modes | not negative | setup +0.253 ns (slow), hold +0.091 ns (fast) | flat_timing on top-f17 |
-| Lane ports within their budgets (from release 1.2) | every port, max and min; each link between lanes covers period and wire with 0.15 ns | every port; 8 link readings use up to 0.039 ns of the 0.15 ns, open | timing report on top-f17 |
-| Spread of arrival at the lane taps | at most 80 ps | 0 ps at both corners; with the band tap 54 ps slow and 22 ps fast flat, 59 and 30 ps through the lane's views | clock_checks on top-f17; Clock Report, section 3.1 (top-f17, top-s15) |
-| Skew through the hierarchy | at most 0.7 ns | 0.630 ns slow, 0.256 ns fast (reconvergence pessimism removed; 1.1: 0.489, 0.217) | clock_checks on top-f17 |
-| Insertion delay | at most 5.1 ns | 2.608 ns slow (flat) | clock_checks on top-f17 |
-| Hold buffers | under 10% of cell area | lane 2.25%, top 0.46% | hold_share on lane-f15, top-f17 |
-| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.036%, top 0.44% (4.79 mV) | lane-s15, top-s15 |
-| Clock-pin slew at the typical corner | at most 150 ps | lane 87.4 ps, top 114.9 ps (1.1: 53.9 and 69.9 ps) | lane-s15, top-s15 |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation in either GDS | tm2_spacing on lane-f15, top-f17 |
-| Scan chains shift | every chain | lane 2 chains shift 1,719 bits and top 8 chains 1,783 bits | scan_shift on lane-f15, top-f17 |
-| Line and branch coverage | 90% | 99.2% / 98.6% (top), 99.4% / 97.9% (lane) | top-s15, lane-s15 |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30 and 17 of 20 (top, survivors listed by the run), 27 of 30 and 19 of 20 (lane) | top-s15, lane-s15 |
-| Lane sink spread below its pin | 0.2 ns (plan) | registers 1.447 to 1.789 ns slow (0.342 ns; 1.1: 0.226 ns), from the pin without a driving cell | lane clock report of lane-f15 |
-| Band to lane register latency, mean | 0.1 ns (clock budget) | band 0.039 ns before the lanes (slow), 0.005 ns after (fast); 1.1: 0.067 and 0.036 ns after | Clock Report, section 7 (top-f17, lane-f15, top-s15, lane-s15) |
-| Lane insertion from its first buffer | 1.2 ns, slow (release 1.2 aim) | 1.903 ns (1.1: 1.718 ns), open; band from its tap 1.925 ns (1.1: 1.858 ns) | Clock Report, section 3.2 (same runs) |
-| Clock network on the workload, block | at most 32 mW (release 1.2 goal) | 1.1: 49.35 mW; 1.2: 22.54 mW | 1.1: top-s12, lane-s14; 1.2: top-s15, lane-s15 (clock report) |
-| Clock network, lane / band and H-tree | 4.5 / 14 mW (goals) | 1.1: 7.29 / 20.20 mW; 1.2: 2.75 / 11.54 mW | 1.1: lane-s14, top-s12; 1.2: lane-s15, top-s15 |
-| Power on the workload | not limited | 1.1: lane 14.46 mW, block 92.24 mW; 1.2: lane 9.83 mW, block 65.02 mW | 1.1: lane-s14, top-s12; 1.2: lane-s15, top-s15 |
-| Spare cells | about 1% | lane 96, band 264, with their tie cells (1.09% and 0.98% of the cells as counted in lane-f12 and top-f12) | hand-off spare lists of lane-f15 and top-f17 |
+| Block outline | 1.5:1, at most 7,920,000 um2 | 3,440 x 2,300 um (1.50:1), 7,912,000 um2 | top-f19 |
+| Partition outline | about 1:1.2, at most 1,505,000 um2 | 820 x 1,833 um (1:2.23), open; 1,503,900 um2 | lane-s17 |
+| Channels between partitions | at most 40 um | 39.7 um | top-f19 |
+| Lane setup and hold, every mode and corner | not negative | setup +0.230 ns (slow), hold +0.048 ns (fast), sign-off extraction | lane-s17 |
+| Top setup and hold, every mode and corner | not negative | setup +0.171 ns (slow), hold +0.091 ns (fast), sign-off extraction, all 42 slack items | top-s18 |
+| Flat timing, both levels, both modes | not negative | setup +0.171 ns (slow), hold +0.091 ns (fast) | flat_timing on top-f19 |
+| Lane ports within their budgets (from release 1.2) | every port, max and min; each link between lanes covers period and wire with 0.15 ns | 14 of 1,920 readings outside (rst_n of lanes 2 and 3, five fast min readings), 9 link sums short by up to 0.101 ns, open | timing report on top-f19 |
+| Spread of arrival at the lane taps | at most 80 ps | 0 ps at both corners; with the band tap 52 ps slow and 21 ps fast flat, 56 and 28 ps through the lane's views | clock_checks on top-f19; Clock Report, section 3.1 (top-f19, top-s18) |
+| Skew through the hierarchy | at most 0.7 ns | 0.676 ns slow, 0.288 ns fast (reconvergence pessimism removed; 1.2: 0.630, 0.256) | clock_checks on top-f19 |
+| Insertion delay | at most 5.1 ns | 2.642 ns slow (flat) | clock_checks on top-f19 |
+| Hold buffers | under 10% of cell area | lane 2.32%, top 0.28% | hold_share on lane-f17, top-f19 |
+| Static IR drop, lane / top | 2% / 1% of the supply | lane 0.044%, top 0.44% (4.79 mV) | lane-s17, top-s18 |
+| Clock-pin slew at the typical corner | at most 150 ps | lane 81.9 ps, top 116.5 ps | lane-s17, top-s18 |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no violation in either GDS | tm2_spacing on lane-f17, top-f19 |
+| Scan chains shift | every chain | lane 2 chains shift 1,719 bits and top 8 chains 1,783 bits | scan_shift on lane-f17, top-f19 |
+| Line and branch coverage | 90% | 99.2% / 98.7% (top), 99.4% / 98.0% (lane) | top-s18, lane-s17 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30 and 17 of 20 (top), 27 of 30 and 19 of 20 (lane); survivors listed by the runs | top-s18, lane-s17 |
+| Lane sink spread below its pin | 0.2 ns (plan) | registers 2.407 to 2.565 ns from the block pin, slow (0.157 ns; 1.2: 0.342 ns) | Clock Report, section 5 (top-f19, lane-f17) |
+| Band to lane register latency, mean | 0.1 ns (clock budget) | band 0.024 ns before the lanes (slow), 0.006 ns after (fast) | Clock Report, section 7 (top-f19, lane-f17, top-s18, lane-s17) |
+| Lane insertion from its first buffer | 1.2 ns, slow (release 1.2 aim) | 1.863 ns (1.1: 1.718 ns), open; band from its tap 1.993 ns | Clock Report, section 3.2 (same runs) |
+| Clock network on the workload, block | at most 32 mW (release 1.2 goal) | 21.72 mW (1.1: 49.35 mW) | top-s18, lane-s17 (clock report) |
+| Clock network, lane / band and H-tree | 4.5 / 14 mW (goals) | 2.78 / 10.60 mW | lane-s17, top-s18 |
+| Power on the workload | not limited | lane 9.91 mW, block 64.06 mW | lane-s17, top-s19 |
+| Spare cells | about 1% | lane 96, band 264, with their tie cells (1.09% and 0.98% of the cells as counted in lane-f12 and top-f12) | hand-off spare lists of lane-f17 and top-f19 |
 
 The runs are listed in `runs/runs.rst`, with records of the runs that
 decided something. The bench figures are printed by the workload run of
@@ -103,47 +100,49 @@ decided something. The bench figures are printed by the workload run of
 Open items stand in `signoff/pending`, each with its figure and reason. The
 main ones are these.
 
+- Short subpackets run below 3 LLRs per cycle (pending row `short_rates`):
+  with full-rate reads a one-beat subpacket behind a long one runs at 1.00,
+  and one- and two-beat subpackets back to back in an idle block at 2.00
+  and 2.67 (Specification, section 14). Each last beat is followed by a
+  fence that takes a generator cycle and a FIFO entry, and behind a long
+  subpacket the FIFOs drain below 4 LLRs per cycle while reads take port B.
+  `tests/rates/run.sh` fails on it and stays outside CI. Carrying the fence
+  on the last beat lifted the cases without reads in simulation but not
+  those with reads, and is kept unapplied as
+  `runs/patches/fence-on-last-beat.patch` (`runs/repairs.rst`).
+- The top's DRC with the kit's extra rules (a front-end table and the
+  latch-up rules LU.c and LU.c1, single-thread KLayout runs over the flat
+  top, 14,216 s on release 1.2) was not run on the rebuilt layout; the
+  release run top-r5 judges the kit's main deck.
+- `make timing_report`, and so `make reports`, fails two checks (pending
+  rows `port_budgets` and `port_links`): 14 of 1,920 port readings lie
+  outside the lane's budgets, among them `rst_n` of lanes 2 and 3 at 2.234
+  and 2.308 ns against 1.85 ns, since the lane's core reset now samples it at
+  a D pin, and 9 sums of the links between lanes fall short by up to
+  0.101 ns. Flat timing holds every such path (setup +0.171 ns, hold
+  +0.091 ns); the budgets were not derived again, which needs a rebuild of
+  both levels (`doc/timing.rst`, section 5).
 - The lane outline is about 1:2.23 instead of 1:1.2 (pending row
   `lane_outline`). A 1:1.2 lane at 52% is 1,115 x 1,338 um; four of them
   make a 2.72:1 block in the built row, 14.23 mm2 in a row held to 1.5:1,
   or a 1:1.47 block two by two that meets the figures only turned on its
   side, with lanes 2 and 3 1,398 um from the band (`runs/lane-outline.rst`).
-- The uninterrupted `make -j2 signoff` of the release commit had not
-  ended when this was written: its top run top-s17 had passed every check
-  but DRC and was still in the kit's extra rules (a front-end table and the
-  latch-up rules LU.c and LU.c1, single-thread KLayout runs over the flat
-  top) at 02:22 on 12-27, three hours into the DRC, so its verdict and the make's own-check step
-  are not recorded; the own checks ran on its databases separately and
-  pass. The whole run top-s16 with `--record` on the equal development
-  databases ends SIGNOFF PASS harq (31 passed, its DRC with the extra rules
-  14,216 s), and the release runs, whose DRC leaves out the extra rules at
-  this size, pass (`doc/release.rst`, section 1.3).
-- `make timing_report`, and so `make reports`, fails its link check: on
-  eight readings (four links between lanes, both modes) the two ends of a
-  link use up to 0.039 ns of the 0.15 ns allowed for the neighbouring
-  lanes' ring-clock offset and OCV, because the rebuilt block's wires are
-  up to 0.039 ns longer than those of release 1.1, from which the split was
-  derived. Every port is within its budget, each sum covers the period and
-  the wire, and flat timing holds the links; the budgets were not derived
-  again (`doc/timing.rst`, section 5; pending row `port_links`).
-- The lane's insertion from its first buffer is 1.903 ns at the slow
-  corner (1.718 ns in release 1.1), not the 1.2 ns aimed at (pending row
-  `lane_insertion`): the band's registers, which can only be delayed, came
-  0.30 ns after the lanes' at the top's tree stage, so the lane is held to
-  at least 1.88 ns below its pin (Design Plan, section 10.1). The band's
-  mean register then lies 0.039 ns before the lanes' (slow) and 0.005 ns
-  after (fast), within the clock budget's 0.1 ns.
-- The skew through the hierarchy rose from 0.489 to 0.630 ns at the slow
-  corner (limit 0.7 ns), and the lane's registers spread over 0.342 ns
-  below its pin against the plan's 0.2 ns (pending row `lane_sink_spread`).
-- The lanes keep 54 delay cells each on their band-to-lane link paths (60
-  in release 1.1); flat timing would hold those paths without them by
-  about 0.058 ns (estimate).
-- Inside the lanes the read path's own stages close with +0.297 ns
-  (request registers to the SRAM's port B enable), +0.531 ns and +0.253 ns;
-  the band's with at least +0.255 ns (`rd_req_*` inputs), lane 3's response
-  with +2.07 ns (`doc/timing.rst`, section 3). The band's cells fill its
-  western two thirds.
+- The lane's insertion from its first buffer is 1.863 ns at the slow
+  corner, not the 1.2 ns aimed at (pending row `lane_insertion`): the
+  lane's registers are held to at least 1.88 ns below its pin so that the
+  band's registers, which can only be delayed, stay within the clock
+  budget's 0.1 ns of them (Design Plan, section 10.1). The skew through the
+  hierarchy is 0.676 ns slow, close to its 0.7 ns limit.
+- The test `waiting_start` has a first beat wait about 24 cycles for its
+  start state, by a delay estimated from the start engine's timing; a field
+  write during that wait cannot be sent over the ring, whose writes land
+  about 170 cycles apart, so the exact-values path for it has no test.
+- Mutant survivors of the top's draw in the new logic: the clear request's
+  running term of `clear_busy` (`rtl/harq_done.sv`) and the start engine's
+  common low-bit compare (`rtl/harq_start_engine.sv`) have no test that
+  catches their mutants; the bars are met (26 of 30, 17 of 20).
+- The bench's twelve runs take about 42 s of simulation, over the 40 s that
+  keeps gate-level and mutant runs short.
 - The router check passes with the 1.2 um lane clock pin. On a 2 um pin it
   marks both cuts of a two-cut landing, which meets the rule;
   `tests/landing` keeps that case.
@@ -182,6 +181,7 @@ layout that CI does not build. The CI run of the last landing took
 | `make port_budgets` | the lane's budget constraints, the budget entries of its sign-off configuration and the budget tables, from the committed flat figures |
 | `make ci` | the CI checks above |
 | `make -j2 signoff` | every level to GDS, the hand-off views, both sign-off runs and the own checks; with `-j2` the lane's sign-off run goes while the top is built |
+| `tests/rates/run.sh [seed ...]` | the short-subpacket rate test (`+test=short_rates`), outside CI; it fails (open items) |
 | `tests/landing/run.sh` | the router check on the lane clock pin's landing, once the lane views are built |
 
 Stages depend on the content of their inputs, not on file dates. `build/`
