@@ -16,8 +16,8 @@ and most figures here name those runs (Release Notes, section 1). The lane's
 sign-off run lane-s17 ends SIGNOFF PASS harq_lane. The top's run top-s18
 took every check but DRC and failed only LVS and the check of the levels,
 because lane-s17 had not ended when top-s18 started. The release run top-r5
-repeats them on the same databases (section 11). Release 1.2 is commit
-``a155dbd`` (runs lane-f16 and top-f18), and release 1.1 is commit
+repeats every check on the same databases and ends SIGNOFF PASS harq (section
+11). Release 1.2 is commit ``a155dbd`` (runs lane-f16 and top-f18), and release 1.1 is commit
 ``7714f2a`` (runs top-f15 and lane-f14), whose flat timing set the lane's
 port budgets (section 10). Figures in this document name the run they come
 from. The tables of pins, supply pins and IR drop are generated from the
@@ -457,12 +457,10 @@ README's open items and the sign-off pending list.
 ==================================  ========================================================
 Item                                Figure and state
 ==================================  ========================================================
-top sign-off of top-f19             Run top-s18 took every check but DRC and failed only LVS
-                                    and the check of the levels, which found no finished run
-                                    of the lane, because lane-s17 had not ended when top-s18
-                                    started. The release run top-r5 repeats them, with the
-                                    kit's main DRC rules. The kit's extra DRC rules were not
-                                    run on top-f19.
+top DRC, extra rules                The release run top-r5 ends SIGNOFF PASS harq with the
+                                    kit's main DRC rules; the kit's extra rules (front-end
+                                    table, latch-up LU.c and LU.c1), about four hours at this
+                                    size, were not run on top-f19.
 lane outline (pending row           820.32 x 1,833.30 um, 1:2.23 against about 1:1.2, with
 ``lane_outline``)                   1,503,893 um2 within the 1,505,000 um2 limit. A 1:1.2
                                     lane at 52% is 1,115 x 1,338 um, and four of them make a

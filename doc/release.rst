@@ -8,7 +8,144 @@ both levels by the project's sign-off command. Each release below names its
 commit, the runs that sign it off, its hand-off views and what is left open.
 
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is the commit that adds this section. It repairs three faults of release 1.2
+in the RTL and lays both levels out again: a first beat that waits for its
+clear or its start state keeps the entry it arrived with, and a clear is
+not picked while its tag's subpacket starts; the core reset enters the
+lanes and the top logic at a ``clk`` edge, so the SRAM macros' inputs change
+only at edges; and the top logic is smaller by about 420 cells. Short
+subpackets still run below 3 LLRs per cycle and stay open (section 1.3).
+The testbench gains a check of the macros' input timing in the SRAM model
+and the tests ``waiting_first``, ``waiting_start`` and ``reset_traffic``;
+``short_rates`` runs on its own through ``tests/rates/run.sh`` and fails.
+
+1.1 Changes
+-----------
+
+The following changes lead from release 1.2 to release 1.3.
+
+* A first beat keeps the lookup of its first beat while it waits for its
+  clear or its start state, and its start state comes from the computation
+  that used its own N and s (Interface, sections 3 and 8).
+* The clear pick leaves out the tag of a starting subpacket, and a clear
+  request counts as busy from its first cycle.
+* The core reset of the lanes and of the top logic is sampled by its last
+  synchronizer stage, so it asserts at a ``clk`` edge. The flops that reach
+  the macro pins through gates alone take the reset at D, and the four
+  handshake outputs are held low from the fall of ``rst_n`` (Interface,
+  section 11.1; Specification, section 8).
+* The start engine and the address walker load their one-step registers
+  through clock gates, compare the pruning rows' common bits once and shift
+  column and reversed row together. The top logic counts 22,023 cells at
+  the size check, against 22,500 (Specification, section 1).
+* The Interface closes the gaps of section 2.1 (stall causes, fence hold),
+  section 6 (start of a subpacket, the lead), sections 2.2 and 10 (STATUS,
+  ``DESC_CTRL``), section 9.2 (frame edge) and section 11.2, and the
+  hand-off notes refer to section 10 for the lane's budgets.
+* The lane's timing views under ``views/harq_lane/`` follow the rebuilt
+  lane; its abstract is unchanged.
+
+1.2 Build and Sign-Off Runs
+---------------------------
+
+``make build/harq/final.odb`` built both levels in one clone of commit
+25e2cdf with an empty home folder: the lane (lane-f17) and the top (top-f19).
+The later commits change the testbench, the lane's committed views and the
+documents, and no input of the flow. The lane's timing views were committed
+from lane-f17 and equal those that ``make handoff`` writes from it. The runs
+that judge the databases were made in the same clone at commit deff732 and
+are given in the following table.
+
+=========  =========  =========================================  ===============================
+Run        Level      Command                                    Verdict
+=========  =========  =========================================  ===============================
+lane-s17   harq_lane  ``signoff run --record``                   SIGNOFF PASS, 28 passed, record
+                                                                 written
+top-s18    harq       ``signoff run --record --only`` every      SIGNOFF FAIL, 27 passed; LVS and
+                      check but DRC                              levels failed, DRC not run
+top-s19    harq       ``signoff run --record --only power``      power 64.05 mW with the lanes,
+                                                                 record written
+lane-r4    harq_lane  ``signoff run --release``                  SIGNOFF PASS, 29 passed
+top-r4     harq       ``signoff run --release``                  stopped with top-s18's cause
+top-r5     harq       ``signoff run --release``                  SIGNOFF PASS, 31 passed, record
+                                                                 check passed
+=========  =========  =========================================  ===============================
+
+Run top-s18 started while lane-s17 was still running. Its LVS found no
+finished run of the lane to show the lane clean, its check of the levels
+found no run of the lane's own on that GDS, and its power counted the lanes
+as zero. Every other check passed, with the figures that the record holds.
+Run top-s19 measured the block's power once the lane's run had ended, and
+top-r5 repeats every check. The top's DRC with the kit's extra rules, which
+took 14,216 s on release 1.2, was not run on top-f19.
+
+Every own check passes on top-f19 and lane-f17 with the extraction of
+top-s18 and lane-s17 (``make own_checks``): the four-state reset check, scan
+shift of the 2 lane chains (1,719 bits) and the 8 block chains (1,783 bits),
+hold cells (2.32% of the lane's cell area, 0.28% of the top's), TM2.bR, the
+clock checks in both modes at both corners (tap spread 0 ps, skew through
+the hierarchy 0.676 ns slow and 0.288 ns fast, insertion 2.642 ns), flat
+timing (setup +0.171 ns, hold +0.091 ns), the floorplan and scan targets,
+and the landing on the lane clock pins. ``make timing_report`` fails its
+checks of the lane budgets and of the links between lanes (section 1.3).
+``tests/rates/run.sh`` fails (section 1.3).
+
+The main figures of release 1.3 are given in the following table, next to
+those of release 1.2.
+
+====================================  ======================  ======================
+Figure                                Release 1.2             Release 1.3
+====================================  ======================  ======================
+top setup, slow corner                +0.360 ns (top-s15)     +0.171 ns (top-s18)
+top hold, fast corner                 +0.091 ns (top-s15)     +0.091 ns (top-s18)
+lane setup and hold                   +0.244, +0.056 ns       +0.230, +0.048 ns
+                                      (lane-s15)              (lane-s17)
+flat setup and hold, both modes       +0.253, +0.091 ns       +0.171, +0.091 ns
+skew through the hierarchy, slow      0.630 ns                0.676 ns
+insertion delay, flat, slow           2.608 ns                2.642 ns
+lane insertion from its first buffer  1.903 ns                1.863 ns
+lane registers' spread, slow          0.342 ns                0.157 ns
+hold cells, lane and top              2.25%, 0.46%            2.32%, 0.28%
+clock network, block                  22.54 mW                21.72 mW
+clock network, lane and top           2.75, 11.54 mW          2.78, 10.60 mW
+power on the workload, block          65.02 mW (top-s15)      64.05 mW (top-s19)
+top logic cells at the size check     22,300                  22,023
+top cell area                         635,742 um2             633,489 um2
+static IR drop, top and lane          0.44%, 0.036%           0.44%, 0.044%
+clock-pin slew, typical, top and      114.9, 87.4 ps          116.5, 81.9 ps
+lane
+====================================  ======================  ======================
+
+The clock figures come from the Clock Report, made from top-f19 and lane-f17
+with the extraction of top-s18 and lane-s17 and the block's power of top-s19.
+
+1.3 Open Items
+--------------
+
+* Short subpackets run below 3 LLRs per cycle: 1.00 for a one-beat
+  subpacket behind a long one with full-rate reads, 2.00 and 2.67 for one-
+  and two-beat subpackets back to back in an idle block (pending row
+  ``short_rates``; Specification, section 14; ``runs/repairs.rst``).
+  ``tests/rates/run.sh`` fails on them.
+* ``make timing_report`` fails two of its checks (pending rows
+  ``port_budgets`` and ``port_links``): 14 of 1,920 port readings lie
+  outside the lane's budgets, rst_n of lanes 2 and 3 because it now meets a
+  D pin in the lane, and 9 sums of lane-to-lane links fall short by up to
+  0.101 ns. Flat timing holds every such path, and the budgets were not
+  derived again, which needs a rebuild of both levels.
+* The top's DRC with the kit's extra rules was not run on top-f19; the
+  kit's main deck is judged by top-r5.
+* The lane's insertion is 1.863 ns from its first buffer at the slow corner,
+  not the 1.2 ns aimed at (pending row ``lane_insertion``). The skew through
+  the hierarchy is 0.676 ns slow, within its 0.7 ns limit.
+* The lane outline (pending row ``lane_outline``) and the items of release
+  1.1 below stand.
+
+
+2 Release 1.2
 =============
 
 Release 1.2 is commit ``a155dbd``. It recovers power in the block's clock
@@ -21,9 +158,9 @@ PASS harq_lane and SIGNOFF PASS harq on the databases of one
 ``make -j2 signoff`` from a clean checkout of the release commit, whose lane run
 lane-s16 ends SIGNOFF PASS harq_lane. That make's top run top-s17 passed
 every check but DRC and was still in the kit's extra rules when this was
-written, so the make had not ended (sections 1.2 and 1.3).
+written, so the make had not ended (sections 2.2 and 2.3).
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The following changes lead from release 1.1 to release 1.2.
@@ -48,9 +185,9 @@ The following changes lead from release 1.1 to release 1.2.
   lane; its abstract is unchanged.
 * ``signoff/pending`` gains three rows of the project's own for what the
   release misses: ``port_links``, ``lane_insertion`` and
-  ``lane_sink_spread`` (section 1.3).
+  ``lane_sink_spread`` (section 2.3).
 
-1.2 Build and Sign-Off Runs
+2.2 Build and Sign-Off Runs
 ---------------------------
 
 ``make build/harq/final.odb`` built both levels in one development clone
@@ -115,7 +252,7 @@ modes at both corners (tap spread 0 ps, skew through the hierarchy 0.630 ns
 slow and 0.256 ns fast, insertion 2.608 ns), flat timing (setup +0.253 ns,
 hold +0.091 ns), the floorplan and scan targets, and the landing on the
 lane clock pins. ``make timing_report`` fails its link check on eight
-readings (section 1.3).
+readings (section 2.3).
 
 The main figures of release 1.2 are given in the following table, next to
 those of release 1.1.
@@ -147,7 +284,7 @@ The clock figures come from the Clock Report (sections 3.2, 6 and 7), made
 from top-f17 and lane-f15 with the extraction and power of top-s15 and
 lane-s15.
 
-1.3 Open Items
+2.3 Open Items
 --------------
 
 * ``make timing_report`` fails its link check (pending row
@@ -174,7 +311,7 @@ lane-s15.
   with ``--record``, on the equal development databases ends SIGNOFF PASS
   harq with 31 passed; its DRC, with the extra rules, took 14,216 s.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is commit ``7714f2a``. The RTL is that of release 1.0. The
@@ -182,7 +319,7 @@ lane's port budgets are taken from flat timing of the release 1.0 databases
 (Design Plan, section 13.4), both levels are rebuilt against them, and the
 top's ECO stage gains a sizing pass.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The following changes lead from release 1.0 to release 1.1.
@@ -208,7 +345,7 @@ that commit, which passed (mutants caught: top 28 of 30 and 17 of 20, lane
 27 of 30 and 19 of 20), and not by a whole sign-off run.
 
 
-2.2 Build and Sign-Off Runs
+3.2 Build and Sign-Off Runs
 ---------------------------
 
 ``make -j2 signoff SIGNOFF_FLAGS=--record`` ran once, without a stop, in a
@@ -266,7 +403,7 @@ slow and 0.217 ns fast), flat timing, floorplan and scan targets, and the
 landing on the lane clock pins.
 
 
-2.3 Hand-Off Views
+3.3 Hand-Off Views
 ------------------
 
 ``make handoff`` of the release run wrote the views under
@@ -279,7 +416,7 @@ and the top-level timing report (``doc/timing.rst``) are those of the 1.1
 databases.
 
 
-2.4 Open Items
+3.4 Open Items
 --------------
 
 The following items are open in release 1.1, each with its figure.
@@ -304,13 +441,13 @@ The following items are open in release 1.1, each with its figure.
   serve its size.
 
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit ``0f64afa`` and stays buildable from it.
 
 
-3.1 Release Commit and Build
+4.1 Release Commit and Build
 ----------------------------
 
 The databases were built by ``make -j2 signoff`` in a clean clone of commit
@@ -330,7 +467,7 @@ levels (runs lane-s11 and top-s8). It rebuilt top-f10 exactly (repaired
 setup +0.315 ns and hold +0.070 ns, the same as top-f10).
 
 
-3.2 Sign-Off Runs
+4.2 Sign-Off Runs
 -----------------
 
 The runs that sign the release off are given in the following table. The
@@ -382,7 +519,7 @@ checks at both corners and modes, flat timing, floorplan and scan targets,
 and the landing on the lane clock pins.
 
 
-3.3 Hand-Off Views
+4.3 Hand-Off Views
 ------------------
 
 ``make handoff`` writes the views under ``build/handoff/`` and its manifest,
@@ -396,7 +533,7 @@ report ``doc/clock.rst`` and the top-level timing report
 ``doc/timing.rst``.
 
 
-3.4 Open Items
+4.4 Open Items
 --------------
 
 The following items are open in this release, each with its figure.

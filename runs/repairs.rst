@@ -13,21 +13,29 @@ Three faults of release 1.2 were mended in the RTL, each with a test of the
 testbench that fails on the RTL of release 1.2 and passes on the mended RTL.
 The tests were written from the Interface apart from the RTL changes.
 
-==========================  ==================================  ==========================================
-Fault                       Test and its run                    Failure on the RTL of release 1.2
-==========================  ==================================  ==========================================
-a first beat that waits     ``waiting_first`` in run            ``STATUS reads 0008, expected 0000``
-for its clear is dropped    ``illegal,waiting_first``; the      (the subpacket dropped as a bad
-when its entry is written   start-state wait in                 descriptor, none of its 64 LLRs added)
-                            ``waiting_start`` (section 4)
-an asynchronously asserted  SRAM model input check in every     ``port A pins MEN WEN REN changed at
-core reset changes the      run; ``reset_traffic`` in run       96298.795 ns, 5.910 ns after the rising
-macro enables between       ``resets,reset_traffic``            edge of A_CLK``; ``resets`` failed at its
-edges                                                           first reset on port B
-short subpackets run below  ``short_rates``, run by             ``subpacket 57 (L = 4 behind a long one,
-3 LLRs per cycle            ``tests/rates/run.sh``              full-rate reads) ran at 1.33 LLRs per
-                                                                cycle, below 3.0``; still fails
-==========================  ==================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Fault
+     - Test and its run
+     - Failure on the RTL of release 1.2
+   * - a first beat that waits for its clear is dropped when its entry is
+       written
+     - ``waiting_first`` in run ``illegal,waiting_first``; the start-state
+       wait in ``waiting_start``, same run
+     - ``STATUS reads 0008, expected 0000`` (the subpacket dropped as a bad
+       descriptor, none of its 64 LLRs added)
+   * - an asynchronously asserted core reset changes the macro enables
+       between edges
+     - SRAM model input check in every run; ``reset_traffic`` in run
+       ``resets,reset_traffic``
+     - ``port A pins MEN WEN REN changed at 96298.795 ns, 5.910 ns after the
+       rising edge of A_CLK``; ``resets`` failed at its first reset on port B
+   * - short subpackets run below 3 LLRs per cycle
+     - ``short_rates``, run by ``tests/rates/run.sh``
+     - ``subpacket 57 (L = 4 behind a long one, full-rate reads) ran at 1.33
+       LLRs per cycle, below 3.0``; still fails
 
 A waiting first beat now keeps the lookup of its first beat: the generator's
 lookup registers hold the entry from the first lookup that finds it invalid
@@ -36,7 +44,10 @@ its start state is ready keeps N, B, s and validity from its first lookup
 and takes the start state of the computation that used those N and s, even
 if a field write came after that computation began (commit 5b55490). A field
 write that lands before the computation of its commit has started still
-drops the subpacket, as the Interface, section 8, now gives. The same change
+drops the subpacket, as the Interface, section 8, now gives. ``waiting_start``, which has a first beat wait for its start state, passes on
+the RTL of release 1.2 too, and it is seen to fail on mutant 33 of the top's
+draw (``engine_written`` stuck at 0), which sign-off's mutant run counts as
+caught by that run. The same change
 closed a race that a scratch simulation found on the RTL of release 1.2: a
 first beat that left its wait at the edge that set its tag's clear pending
 was counted in flight only two edges later, and the clear was picked in
@@ -105,9 +116,67 @@ to 6,086 (6,508), both within their limits (run lane-f17 and top-f19,
 3 Rebuild and Sign-Off
 ----------------------
 
-RESULTS
+Both levels were built again in one clone of commit 25e2cdf with an empty
+home folder (``make build/harq/final.odb``), the lane in 28 minutes and the
+top in 115, on a machine shared with sign-off and test runs. The flow, its
+settings and the floorplans are those of release 1.2. The stage figures at
+the slow corner are given in the following table, with release 1.2's final
+figures beside them.
+
+=========================  =============  =============  ==============
+Figure                     lane-f17       top-f19        release 1.2
+=========================  =============  =============  ==============
+setup at the tree stage    n/a            +0.082 ns      n/a
+setup after the repair     +0.322 ns      +0.171 ns      +0.360, +0.369
+hold after the repair      +0.102 ns      +0.091 ns      +0.095, +0.091
+router violations          0              0              0, 0
+=========================  =============  =============  ==============
+
+The top closed 0.198 ns below release 1.2. The flow's own repair runs with
+the test pins free, so that it also repairs shift paths, and there it chased
+paths from ``rst_n`` through the synchronizers' scan bypass into the new
+handshake gates and the clock gates' reset terms (``-1.66`` to ``-2.01`` ns
+in its log at global route); in functional mode those paths start at a
+synchronizer's register. Sign-off's timing, which holds ``scan_mode`` at its
+mode's value, reads +0.171 ns.
+
+The sign-off runs are given in ``doc/release.rst``, section 1.2. The
+lane's run lane-s17 ends SIGNOFF PASS harq_lane; a first attempt on the
+same databases was stopped because its bench list still held the
+short-subpacket test. The top's run top-s18 started before lane-s17 had
+ended, so LVS and the check of the levels failed and its power left the
+lanes out; top-s19 measured the power again and top-r5 repeated every
+check. Run top-r5 ends SIGNOFF PASS harq with 31 passed, its record check
+holding the figures of top-s18 and top-s19; at a release of over 10,000
+cells its DRC runs the kit's main deck without the extra rules.
+
+The clock report and the timing report were made again from top-f19 and
+lane-f17. The lane's registers now spread over 0.157 ns below the block's
+pin (0.342 ns in release 1.2), so the pending row ``lane_sink_spread`` was
+closed, and the lane's insertion from its first buffer is 1.863 ns. The
+timing report finds 14 port readings outside the lane's budgets: ``rst_n``
+of lanes 2 and 3 now meets a D pin inside the lane, a setup check that the
+budget of 1.85 ns, set when it met a clear pin, does not cover, and five
+fast-corner min readings come up to 0.004 ns short of 0.06 ns and 0.041 ns
+short of 0.12 ns. Flat timing
+holds all of them.
 
 4 Not Run or Open
 -----------------
 
-OPEN
+* The short-subpacket rate (section 1; pending row ``short_rates``).
+* The top's DRC with the kit's extra rules was not run on top-f19.
+* The lane budgets were not derived again (pending rows ``port_budgets``
+  and ``port_links``).
+* ``waiting_start`` holds its first beat about 24 cycles past the start of
+  the start-state search, by a delay estimated from the engine's timing.
+  A field write during that wait cannot be sent over the ring, whose writes
+  land about 170 cycles apart, so the exact-values path of commit 5b55490
+  for that case has no test.
+* Mutants 21 (the running term of ``clear_busy``) and 23 (the start engine's
+  common low-bit compare) survive in new logic, and 8, 30, 95, 97 and 103
+  in older logic; the top's draw catches 26 of 30 and 17 of 20.
+* The bench takes about 42 s of simulation, over the 40 s that keeps the
+  gate-level and mutant runs short.
+* The fence-on-last-beat change was not timed, sized or covered by
+  mutants.

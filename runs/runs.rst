@@ -141,6 +141,14 @@ lane-r3  12-26 23:02 harq_lane release  +0.244 0.00   +0.056  0        n/a      
 top-f18  12-26 23:12 harq      repaired +0.369 0.00   +0.091  0        0        n/a    84%  a155dbd
 top-s17  12-26 23:14 harq      signoff  n/a    n/a    n/a     running  n/a      n/a    n/a  a155dbd
 top-r3   12-27 00:08 harq      release  +0.360 0.00   +0.091  0        n/a      34,924 85%  a155dbd
+lane-f17 12-27 13:25 harq_lane repaired +0.322 0.00   +0.102  0        0        n/a    52%  25e2cdf
+top-f19  12-27 15:16 harq      repaired +0.171 0.00   +0.091  0        0        n/a    84%  25e2cdf
+lane-s17 12-27 15:42 harq_lane signoff  +0.230 0.00   +0.048  0        n/a      11,326 54%  deff732
+top-s18  12-27 16:02 harq      signoff  +0.171 0.00   +0.091  n/a      n/a      34,412 85%  deff732
+top-r4   12-27 15:22 harq      release  n/a    n/a    n/a     stopped  n/a      n/a    n/a  deff732
+top-s19  12-27 16:08 harq      power    n/a    n/a    n/a     n/a      n/a      n/a    n/a  deff732
+lane-r4  12-27 16:06 harq_lane release  +0.230 0.00   +0.048  0        n/a      11,326 54%  deff732
+top-r5   12-27 16:22 harq      release  +0.171 0.00   +0.091  0        n/a      34,412 85%  deff732
 ======== =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
@@ -216,6 +224,19 @@ when this table was written. The tree-stage trials
 lane-x4 to lane-x7, top-x4 and top-x5 that chose the new trees read only
 the clock power estimate and the register arrivals; they are given in
 ``runs/clock-power.rst``, section 2, and are not in the table above.
+
+Runs lane-f17 to top-r5 are release 1.3 (``runs/repairs.rst``), built in one
+clone with an empty home folder by ``make build/harq/final.odb`` from commit
+25e2cdf, whose RTL and flow inputs the later commits keep. The lane's whole
+sign-off run lane-s17 was made with ``--record``, after a first attempt on the
+same databases that still listed the short-subpacket test among the bench
+runs was stopped. Run top-s18 took the top through every check but DRC with
+``--record``. It started while lane-s17 was still running, so its LVS and
+its check of the levels found no finished run of the lane, and its power
+left the lanes out; run top-s19 (``--record --only power``) measured the
+block's power again once lane-s17 had ended. The release run top-r4 started
+with top-s18 and was stopped for the same reason, and top-r5 repeated it.
+The top's DRC with the kit's extra rules was not run on top-f19.
 
 2 Run Records
 -------------

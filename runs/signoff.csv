@@ -5,35 +5,35 @@ harq,bench_min_llr_per_cycle,3.23
 harq,bench_peak_llr_per_cycle,4
 harq,bench_read_latency_cycles,5
 harq,bench_subpacket_cycles,6770
-harq,cell_area_um2,635742
+harq,cell_area_um2,633489
 harq,core_area_um2,7.8212e+06
 harq,die_area_um2,7.912e+06
 harq,excepted_endpoints,180
 harq,exceptions,12
-harq,hold_slack_ns,0.090636
+harq,hold_slack_ns,0.091038
 harq,max_delays_ns,8.138
 harq,period_ns,8.138
-harq,power_mw,65.0183
-harq,setup_slack_ns,0.360295
-harq,synth_cells,24575
-harq,timed_endpoints,26812
-harq,wire_length_um,2.19903e+06
+harq,power_mw,64.0547
+harq,setup_slack_ns,0.171045
+harq,synth_cells,24195
+harq,timed_endpoints,26740
+harq,wire_length_um,2.19784e+06
 harq_lane,bench_cycles,39617
 harq_lane,bench_loaded_first_llr_per_cycle,3.23
 harq_lane,bench_min_llr_per_cycle,3.23
 harq_lane,bench_peak_llr_per_cycle,4
 harq_lane,bench_read_latency_cycles,5
 harq_lane,bench_subpacket_cycles,6770
-harq_lane,cell_area_um2,207869
+harq_lane,cell_area_um2,207377
 harq_lane,core_area_um2,1.49419e+06
 harq_lane,die_area_um2,1.50389e+06
 harq_lane,excepted_endpoints,116
 harq_lane,exceptions,12
-harq_lane,hold_slack_ns,0.056444
+harq_lane,hold_slack_ns,0.047906
 harq_lane,max_delays_ns,8.138
 harq_lane,period_ns,8.138
-harq_lane,power_mw,9.83498
-harq_lane,setup_slack_ns,0.244266
-harq_lane,synth_cells,6630
-harq_lane,timed_endpoints,8260
-harq_lane,wire_length_um,919104
+harq_lane,power_mw,9.90629
+harq_lane,setup_slack_ns,0.229777
+harq_lane,synth_cells,6508
+harq_lane,timed_endpoints,8244
+harq_lane,wire_length_um,928791

@@ -23,10 +23,10 @@ testbench, the lane's committed views and the documents only. The lane's whole s
 run lane-r4 end SIGNOFF PASS harq_lane. The top's run top-s18 passed every
 check but DRC, LVS and the check of the levels, and those two failed only
 because the lane's run had not ended when it started; the top's release run
-top-r5 repeats every check with the kit's main DRC deck (its verdict is
-given in `doc/release.rst`, section 1.2). The top's DRC with the kit's
-extra rules, about four hours at this size, was not run on the rebuilt
-layout (open items).** Release 1.3 mends three faults of release 1.2: a
+top-r5 repeats every check, with the kit's main DRC deck, and ends SIGNOFF
+PASS harq (31 passed, its record check holding the committed figures). The
+top's DRC with the kit's extra rules, about four hours at this size, was
+not run on the rebuilt layout (open items).** Release 1.3 mends three faults of release 1.2: a
 first beat that waits for its clear or its start state keeps the entry it
 arrived with, a clear is not picked while its tag's subpacket starts, and
 the core reset enters the lanes and the top logic at a `clk` edge, so the
@@ -34,7 +34,7 @@ SRAM macros' inputs change only at edges. Short subpackets still run below
 3 LLRs per cycle (`tests/rates/run.sh` fails, pending row `short_rates`).
 The top logic counts 22,023 cells at the size check against 22,500. The
 block's clock network takes 21.72 mW on the workload (target 32 mW) and the
-block 64.06 mW. `make timing_report`, and so `make reports`, fails its
+block 64.05 mW. `make timing_report`, and so `make reports`, fails its
 checks of the lane budgets and of the links between lanes, since the
 budgets were not derived again (open items, `signoff/pending`).
 Release 1.2 is commit `a155dbd`, release 1.1 `7714f2a` and release 1.0
@@ -88,7 +88,7 @@ top-s18 and lane-s17.
 | Lane insertion from its first buffer | 1.2 ns, slow (release 1.2 aim) | 1.863 ns (1.1: 1.718 ns), open; band from its tap 1.993 ns | Clock Report, section 3.2 (same runs) |
 | Clock network on the workload, block | at most 32 mW (release 1.2 goal) | 21.72 mW (1.1: 49.35 mW) | top-s18, lane-s17 (clock report) |
 | Clock network, lane / band and H-tree | 4.5 / 14 mW (goals) | 2.78 / 10.60 mW | lane-s17, top-s18 |
-| Power on the workload | not limited | lane 9.91 mW, block 64.06 mW | lane-s17, top-s19 |
+| Power on the workload | not limited | lane 9.91 mW, block 64.05 mW | lane-s17, top-s19 |
 | Spare cells | about 1% | lane 96, band 264, with their tie cells (1.09% and 0.98% of the cells as counted in lane-f12 and top-f12) | hand-off spare lists of lane-f17 and top-f19 |
 
 The runs are listed in `runs/runs.rst`, with records of the runs that
