@@ -20,9 +20,9 @@ lane-f17 is in `runs/images/harq_lane_routed.png`.
 **Status: release 1.3. Its layout, runs lane-f17 and top-f19, was built
 from the RTL and flow of commit `25e2cdf`; the later commits change the
 testbench, the lane's committed views and the documents only. The lane's whole sign-off run lane-s17 and its release
-run lane-r4 end SIGNOFF PASS harq_lane. The top's run top-s18 passed every
-check but DRC, LVS and the check of the levels, and those two failed only
-because the lane's run had not ended when it started; the top's release run
+run lane-r4 end SIGNOFF PASS harq_lane. The top's run top-s18 left out DRC and
+failed only LVS and the check of the levels, because the lane's run had
+not ended when it started; the top's release run
 top-r5 repeats every check, with the kit's main DRC deck, and ends SIGNOFF
 PASS harq (31 passed, its record check holding the committed figures). The
 top's DRC with the kit's extra rules, about four hours at this size, was
@@ -42,8 +42,8 @@ Release 1.2 is commit `a155dbd`, release 1.1 `7714f2a` and release 1.0
 `doc/clock.rst`, the top-level timing report `doc/timing.rst` and the
 hand-off notes `doc/handoff.rst`. RTL freeze is declared at commit
 `6bd243b`: later RTL changes need a reason from a report, a review or a
-failing test, and release 1.3's come from the failing tests of
-`runs/repairs.rst`.
+failing test, and release 1.3's come from the failing tests and the size
+check given in `runs/repairs.rst`.
 
 ## Targets and results
 
