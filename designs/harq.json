@@ -65,7 +65,7 @@
       "+test=rmw_hazards",
       "+test=readout",
       "+test=illegal,waiting_first",
-      "+test=resets,reset_traffic",
+      "+test=resets,reset_traffic,reset_response",
       "+test=ring",
       "+test=stress +seed=1",
       "+test=stress +seed=2",

@@ -306,6 +306,7 @@ module harq #(
   harq_readout u_readout (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (lane_rst_n),
     .scan_en       (scan_en),
     .rd_req_valid  (rd_req_valid),
     .rd_req_ready  (core_rd_req_ready),
@@ -325,6 +326,7 @@ module harq #(
   harq_done u_done (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .port_rst_n      (lane_rst_n),
     .scan_en         (scan_en),
     .sp_start        (sp_start),
     .sp_tag          (sp_tag),

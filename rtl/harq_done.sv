@@ -4,6 +4,7 @@
 module harq_done (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // subpacket starts and fences
@@ -120,7 +121,7 @@ module harq_done (
       done_tag   <= 4'd0;
     end else begin
       done_valid <= retire;
-      if (retire) begin
+      if (retire & port_rst_n) begin
         done_tag <= retire_tag;
       end
     end

@@ -4,6 +4,7 @@
 module harq_readout (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // decoder port
@@ -145,7 +146,9 @@ module harq_readout (
   end
 
   // response pin registers, group g from lane g ^ H(w)
-  // The data registers hold their value between responses.
+  // The data registers hold their value between responses. The port's reset
+  // holds rd_resp_valid low from the fall of rst_n, one edge before the core
+  // enters reset, so it closes the data gates as well.
   assign response_valid = &rs_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,7 +168,7 @@ module harq_readout (
 
     harq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (response_valid),
+      .enable      (response_valid & port_rst_n),
       .test_enable (scan_en),
       .gated_clk   (group_clk)
     );

@@ -2675,6 +2675,73 @@ module harq_tb;
   endtask
 
   // ==========================================================================
+  // Test: first-transmission commit over a queued clear of a waiting tag
+  // ==========================================================================
+
+  // The first beat of tag 12 (N = 512, B = 1,700) waits for its clear behind
+  // the clears of tags 8 to 11, some 400 cycles each. Tag 12 is then
+  // committed again at B = 1,870 before its first clear starts. Both regions
+  // hold old sums, and both must be cleared, words 1,700 to 1,859 before the
+  // waiting subpacket adds to them and words 1,870 to 2,029 before the next
+  // first beat of tag 12.
+  task automatic test_clear_renewed();
+    int          tags [5];
+    int          seq;
+    logic [15:0] control;
+
+    start_clean();
+    watchdog_ns = 1.0e6;
+
+    // old sums, +3 and -2
+    desc_load(5, 512, 0, 1700, 1'b1);
+    desc_load(6, 512, 0, 1870, 1'b1);
+    desc_wait_ready(5);
+    desc_wait_ready(6);
+    push_subpacket(5, 2560, VALUES_CONSTANT, 3, 0);
+    push_subpacket(6, 2560, VALUES_CONSTANT, -2, 0);
+    wait_idle(3000);
+
+    // four clears of 1,600 words ahead of tag 12
+    tags = '{8, 9, 10, 11, 12};
+    foreach (tags[index]) begin
+      desc_write_fields(tags[index], tags[index] == 12 ? 512 : 5120, 0, tags[index] == 12 ? 1700 : 0, 1'b1);
+    end
+    foreach (tags[index]) begin
+      reg_write(0, 4 * tags[index] + 3, 1);
+      apply_commit(tags[index]);
+    end
+
+    // 16 beats of +1, the first taken at once
+    push_subpacket(12, 64, VALUES_CONSTANT, 1, 0);
+    wait_beats(1);
+    seq = open_seq;
+    reg_read(0, 4 * 12 + 3, control);
+    if (control !== 16'h0007) begin
+      fail($sformatf("DESC_CTRL of tag 12 reads %04h while its first beat waits for the clear, expected 0007", control));
+    end
+
+    // Tag 11 was committed once, before tag 12, so while its clear is still
+    // pending or running the first clear of tag 12 cannot have started.
+    reg_write(0, 4 * 12 + 2, (1 << 15) | 1870);
+    desc_b[12]     = 1870;
+    desc_valid[12] = 1'b0;
+    reg_write(0, 4 * 12 + 3, 1);
+    apply_commit(12);
+    reg_read(0, 4 * 11 + 3, control);
+    if (control[2] !== 1'b1) fail("bench: the clear of tag 11 ended before tag 12 was committed again");
+
+    // next first transmission of tag 12, right behind the waiting one
+    push_subpacket(12, 64, VALUES_CONSTANT, 2, 0);
+    wait_idle(6000);
+    for (int tag = 8; tag < 12; tag++) desc_wait_ready(tag);
+    check_status();
+    verify_words(1700, 330);
+    check_desc_valid();
+    $display("harq_tb: tag 12 committed again at B = 1870 while its first beat waited, subpacket %0d done at edge %0d",
+             seq, subpacket_done[seq % MAX_SUBPACKETS]);
+  endtask
+
+  // ==========================================================================
   // Test: core reset between clock edges under full-rate traffic
   // ==========================================================================
 
@@ -2736,6 +2803,123 @@ module harq_tb;
     verify_words(0, 1920);
     check_status();
     check_desc_valid();
+  endtask
+
+  // ==========================================================================
+  // Test: core reset at the edge of a response or a done strobe
+  // ==========================================================================
+
+  // From the fall of rst_n to the edge after the release, rd_resp_data must
+  // keep the last response, and done_tag its last value or 0. Every change
+  // is checked, since a flop that loads at the edge and is then cleared by
+  // the reset shows only as a zero-time pulse. A due_tag of -1 means that no
+  // done strobe is due.
+  bit           hold_watch;
+  int           hold_edge;
+  int           hold_due_tag;
+  real          hold_lead;
+  logic [127:0] hold_data;
+  logic [3:0]   hold_tag;
+  bit           hold_zeroed;
+
+  always @(rd_resp_data or done_tag) begin
+    if (hold_watch && !failed) begin
+      if (rd_resp_data !== hold_data) begin
+        fail($sformatf("rd_resp_data changed from %h to %h without rd_resp_valid, rst_n fell %0.2f ns before edge %0d",
+                       hold_data, rd_resp_data, hold_lead, hold_edge));
+      end
+      if ((hold_due_tag >= 0 && done_tag === 4'(hold_due_tag)) || (done_tag !== hold_tag && done_tag !== 4'h0)
+          || (hold_zeroed && done_tag !== 4'h0)) begin
+        fail($sformatf("done_tag changed from %0d to %0d without done_valid, rst_n fell %0.2f ns before edge %0d",
+                       hold_tag, done_tag, hold_lead, hold_edge));
+      end
+      hold_zeroed = hold_zeroed || done_tag === 4'h0;
+    end
+  end
+
+  // rst_n falls lead_ns before edge due_edge, which the core then enters
+  // reset at.
+  task automatic reset_before(input int due_edge, input int due_tag, input real lead_ns);
+    while (cycle < due_edge - 2) @(negedge clk);
+    @(posedge clk);
+    #(clk_period - lead_ns);
+    if (cycle != due_edge - 1) fail($sformatf("bench: reset meant for edge %0d placed after edge %0d", due_edge, cycle));
+    hold_edge    = due_edge;
+    hold_due_tag = due_tag;
+    hold_lead    = lead_ns;
+    hold_data    = rd_resp_data;
+    hold_tag     = done_tag;
+    hold_zeroed  = done_tag === 4'h0;
+    hold_watch   = 1'b1;
+    core_reset_pulse(RESET_LENGTH_NS);
+    while (core_release_edges < 5) @(negedge clk);
+    hold_watch = 1'b0;
+    repeat (4) @(posedge clk);
+    wait_core_registers();
+  endtask
+
+  task automatic test_reset_response();
+    logic [127:0] data;
+    int           word;
+    int           slot;
+    int           latency [2];
+    int           span [2];
+    real          lead;
+
+    start_clean();
+    watchdog_ns = 1.0e6;
+
+    // random sums in words 0 to 39
+    desc_load(0, 128, 0, 0, 1'b1);
+    desc_wait_ready(0);
+    push_subpacket(0, 640, VALUES_RANDOM, 0, 0);
+    wait_idle(1000);
+
+    // After a response of another word, the next word is requested
+    // uncontended at edge e, and rst_n falls 2.8 to 8.1 ns before edge e + 5,
+    // which would raise its response.
+    for (int round = 0; round < 3; round++) begin
+      push_read(2 * round, 0);
+      wait_idle(100);
+      word = 2 * round + 1;
+      for (int k = 0; k < 16; k++) data[8*k +: 8] = sum_value[16 * word + k];
+      if (rd_resp_data === data) fail($sformatf("bench: words %0d and %0d hold the same sums", word - 1, word));
+
+      push_read(word, 0);
+      while (read_loaded || read_queue.size() != 0) @(negedge clk);
+      slot = (read_accepted - 1) % READ_SLOTS;
+      if (read_word[slot] != word || read_contended[slot]) fail($sformatf("bench: read of word %0d not uncontended", word));
+      lead = 2.8 + 5.3 * (real'(round) + real'(random_range(0, 100)) / 100.0) / 3.0;
+      reset_before(read_accept_edge[slot] + 5, -1, lead);
+    end
+
+    // A subpacket of tag 9 behind one of tag 3 is timed twice to its done
+    // strobe, and the third time rst_n falls before the edge due to raise it.
+    for (int round = 0; round < 2; round++) begin
+      desc_load(3, 128, 0, 0, 1'b0);
+      desc_load(9, 128, 0, 0, 1'b0);
+      desc_wait_ready(3);
+      desc_wait_ready(9);
+      for (int pass = 0; pass < 3; pass++) begin
+        push_subpacket(3, 16, VALUES_RANDOM, 0, 0);
+        wait_idle(200);
+        push_subpacket(9, 16, VALUES_RANDOM, 0, 0);
+        while (beat_loaded || beat_queue.size() != 0) @(negedge clk);
+        slot = started_seq % MAX_SUBPACKETS;
+        if (pass < 2) begin
+          wait_idle(200);
+          latency[pass] = subpacket_done[slot] - subpacket_last[slot];
+          span[pass]    = subpacket_last[slot] - subpacket_offer[slot];
+        end
+      end
+      if (latency[0] != latency[1] || span[0] != span[1] || span[0] != subpacket_last[slot] - subpacket_offer[slot]) begin
+        fail("bench: done strobe of tag 9 not at a fixed edge");
+      end
+      lead = 2.8 + 5.3 * (real'(round) + real'(random_range(0, 100)) / 100.0) / 2.0;
+      reset_before(subpacket_last[slot] + latency[0], 9, lead);
+    end
+    check_status();
+    $display("harq_tb: 5 core resets 2.8 to 8.1 ns before a response or a done strobe, outputs held");
   endtask
 
   // ==========================================================================
@@ -2945,6 +3129,7 @@ module harq_tb;
     file_bytes_skipped = 0;
     ring_busy          = 1'b0;
     ring_spacing       = 0;
+    hold_watch         = 1'b0;
     for (int macro = 0; macro < 4; macro++) last_issue[macro] = -100;
     for (int lane = 0; lane < 4; lane++) begin
       lane_saturations[lane]       = 0;
@@ -2973,19 +3158,21 @@ module harq_tb;
       end
       test_start_ns = $realtime;
       case (test_name)
-        "workload":      test_workload();
-        "vectors":       test_vectors();
-        "rmw_hazards":   test_rmw_hazards();
-        "readout":       test_readout();
-        "illegal":       test_illegal();
-        "resets":        test_resets();
-        "ring":          test_ring();
-        "stress":        test_stress();
-        "corners":       test_corners();
-        "waiting_first": test_waiting_first();
-        "reset_traffic": test_reset_traffic();
-        "short_rates":   test_short_rates();
-        default:         fail($sformatf("unknown test %s", test_name));
+        "workload":       test_workload();
+        "vectors":        test_vectors();
+        "rmw_hazards":    test_rmw_hazards();
+        "readout":        test_readout();
+        "illegal":        test_illegal();
+        "resets":         test_resets();
+        "ring":           test_ring();
+        "stress":         test_stress();
+        "corners":        test_corners();
+        "waiting_first":  test_waiting_first();
+        "clear_renewed":  test_clear_renewed();
+        "reset_traffic":  test_reset_traffic();
+        "reset_response": test_reset_response();
+        "short_rates":    test_short_rates();
+        default:          fail($sformatf("unknown test %s", test_name));
       endcase
 
       // late strobes or responses
