@@ -166,14 +166,14 @@ module harq_addr_gen (
     beat_llr <= head[29:6];
   end
 
-  // The lookup is registered to keep the table multiplexer out of the
-  // sequencing path, so a first beat decides one cycle after it arrives
-  // (look_fresh). Behind a dm_last that cycle is the fence, so
-  // back-to-back subpackets lose nothing.
+  // The lookup reads the entry of the head beat as that beat is taken, so a
+  // first beat can start right behind a last beat. A first beat that waits
+  // for its start state reads its own entry instead (look_self), and it is
+  // never taken in that cycle, which keeps the take out of the table select.
   logic        look_valid;
   logic        look_ready;
   logic        look_busy;
-  logic        look_fresh;
+  logic        look_self;
   logic        look_state_load;
   logic        clk_look;
   logic        clk_look_state;
@@ -185,39 +185,38 @@ module harq_addr_gen (
   logic [14:0] look_pos;
   logic [12:0] look_t;
 
-  assign lu_tag = beat_tag;
+  assign look_self = beat_valid & beat_first & look_valid & ~look_ready;
+  assign lu_tag = look_self ? beat_tag : head[5:2];
   assign lu_held_n = look_n;
   assign lu_held_pos = look_pos;
 
-  // The entry is taken at the first lookup. A start state that is not ready
-  // then is taken when the search of the held N and s ends, whatever the
-  // host writes meanwhile. If a write cancels the commit before its search
+  // The entry is taken with the beat. A start state that is not ready then
+  // is taken when the search of the held N and s ends, whatever the host
+  // writes meanwhile. If a write cancels the commit before its search
   // begins, no result can come, and the beat is released as an invalid
   // entry. The clear is followed in every cycle.
-  assign look_state_load = ~look_fresh | (look_valid & ~look_ready & lu_result);
+  assign look_state_load = take | (look_self & lu_result);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       look_valid <= 1'b0;
       look_ready <= 1'b0;
       look_busy <= 1'b0;
-      look_fresh <= 1'b0;
     end else begin
-      if (!look_fresh) begin
+      if (take) begin
         look_valid <= lu_valid;
         look_ready <= lu_ready;
-      end else if (look_valid & ~look_ready) begin
+      end else if (look_self) begin
         look_valid <= lu_result | lu_computing;
         look_ready <= lu_result;
       end
-      look_busy <= clear_busy[beat_tag];
-      look_fresh <= ~take;
+      look_busy <= take ? clear_busy[head[5:2]] : clear_busy[beat_tag];
     end
   end
 
   harq_clock_gate u_look_gate (
     .clk         (clk),
-    .enable      (~look_fresh),
+    .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (clk_look)
   );
@@ -249,7 +248,6 @@ module harq_addr_gen (
   logic        open;
   logic [3:0]  open_tag;
   logic        open_drop;
-  logic        close_pending;
 
   logic        issue_fence;
   logic        issue_data;
@@ -262,7 +260,7 @@ module harq_addr_gen (
   logic        set_bad_descriptor;
   logic        first_blocked;
 
-  assign first_blocked = ~look_fresh | (look_valid & (~look_ready | look_busy));
+  assign first_blocked = look_valid & (~look_ready | look_busy);
 
   always_comb begin
     consume = 1'b0;
@@ -276,16 +274,17 @@ module harq_addr_gen (
     set_tag_mismatch = 1'b0;
     set_bad_descriptor = 1'b0;
 
+    // A last beat carries the fence of its subpacket. A dropped subpacket
+    // and one cut short by a first beat issue a fence without data.
     if (advance) begin
-      if (close_pending) begin
-        issue_fence = 1'b1;
-      end else if (beat_valid & beat_first & open) begin
+      if (beat_valid & beat_first & open) begin
         issue_fence = 1'b1;
         close = 1'b1;
         set_first_in_packet = 1'b1;
       end else if (beat_valid & beat_first & ~first_blocked) begin
         consume = 1'b1;
         start = 1'b1;
+        issue_fence = beat_last;
         issue_data = look_valid;
         issue_first = look_valid;
         set_bad_descriptor = ~look_valid;
@@ -294,6 +293,7 @@ module harq_addr_gen (
         set_orphan = 1'b1;
       end else if (beat_valid & ~beat_first) begin
         consume = 1'b1;
+        issue_fence = beat_last;
         issue_data = ~open_drop;
         set_tag_mismatch = (beat_tag != open_tag);
       end
@@ -306,7 +306,6 @@ module harq_addr_gen (
       open <= 1'b0;
       open_tag <= '0;
       open_drop <= 1'b0;
-      close_pending <= 1'b0;
     end else begin
       if (start) begin
         open_tag <= beat_tag;
@@ -317,12 +316,6 @@ module harq_addr_gen (
         open <= 1'b0;
       end else if (start | (consume & open)) begin
         open <= ~beat_last;
-      end
-
-      if (issue_fence) begin
-        close_pending <= 1'b0;
-      end else if ((start | (consume & open)) & beat_last) begin
-        close_pending <= 1'b1;
       end
     end
   end
@@ -342,7 +335,7 @@ module harq_addr_gen (
   // ------------------------------------------------------------------------
   // Beat pipeline: latch, setup, walk, snapshot, slots, addresses
   // ------------------------------------------------------------------------
-  logic [STAGES-1:0] stage_valid;
+  logic [STAGES-1:0] stage_data;
   logic [STAGES-1:0] stage_fence;
   logic [1:0]        stage_first;
   logic [3:0]        stage_tag [STAGES];
@@ -351,14 +344,14 @@ module harq_addr_gen (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= '0;
+      stage_data <= '0;
       stage_fence <= '0;
       stage_first <= '0;
       for (int stage = 0; stage < STAGES; stage++) begin
         stage_tag[stage] <= '0;
       end
     end else if (advance) begin
-      stage_valid <= {stage_valid[STAGES-2:0], issue_fence | issue_data};
+      stage_data <= {stage_data[STAGES-2:0], issue_data};
       stage_fence <= {stage_fence[STAGES-2:0], issue_fence};
       stage_first <= {stage_first[0], issue_first};
       stage_tag[0] <= start ? beat_tag : open_tag;
@@ -397,7 +390,7 @@ module harq_addr_gen (
     .load_pos    (look_pos),
     .load_t      (look_t),
     .setup_first (stage_first[1]),
-    .walk_data   (stage_valid[2] & ~stage_fence[2]),
+    .walk_data   (stage_data[2]),
     .address     (address)
   );
 
@@ -405,15 +398,18 @@ module harq_addr_gen (
   // Output register: word, group, byte and lane of each entry
   // ------------------------------------------------------------------------
   logic out_valid;
+  logic out_data;
   logic out_fence;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_data <= 1'b0;
       out_fence <= 1'b0;
       gen_tag <= '0;
     end else if (advance) begin
-      out_valid <= stage_valid[STAGES-1];
+      out_valid <= stage_data[STAGES-1] | stage_fence[STAGES-1];
+      out_data <= stage_data[STAGES-1];
       out_fence <= stage_fence[STAGES-1];
       gen_tag <= stage_tag[STAGES-1];
     end
@@ -438,7 +434,7 @@ module harq_addr_gen (
   // a fence is held back while the fence tracker is full
   assign gen_valid = out_valid & ~(out_fence & fence_full);
   assign gen_fence = out_fence;
-  assign gen_ent_valid = {4{out_valid & ~out_fence}};
+  assign gen_ent_valid = {4{out_data}};
   assign advance = ~out_valid | (gen_valid & gen_ready);
 
 endmodule

@@ -38,15 +38,21 @@ module harq_lane_dispatch #(
   // --------------------------------------------------------------------------
   // Dispatch
   // --------------------------------------------------------------------------
-  // A fence takes no queue entry. Every operation carries the number of
-  // fences dispatched before it (its epoch), so a fence is passed by a macro
-  // once no older operation of that macro is left in its queue or pipeline.
+  // A fence follows the add of its own entry, and a fence entry with LLR 0
+  // adds nothing, so a fence alone takes no queue entry. Every operation
+  // carries the number of fences dispatched before it (its epoch), so a
+  // fence is passed by a macro once no older operation of that macro is
+  // left in its queue or pipeline.
   logic [3:0]             fifo_full;
   logic [3:0]             fifo_push;
+  logic                   link_add;
   logic [EPOCH_WIDTH-1:0] fence_count;
   logic [ENTRY_WIDTH-1:0] push_entry;
 
-  assign link_pop   = link_valid & (link_fence | ~fifo_full[link_macro]);
+  // A fence alone carries macro 0 and waits for its room, which costs less
+  // than a zero test on the pop.
+  assign link_add   = ~link_fence | (link_llr != 6'd0);
+  assign link_pop   = link_valid & ~fifo_full[link_macro];
   assign push_entry = {link_row, link_byte, link_llr, fence_count};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -70,7 +76,7 @@ module harq_lane_dispatch #(
     logic [2:0]             count;
     logic [ENTRY_WIDTH-1:0] head;
 
-    assign fifo_push[macro] = link_pop & ~link_fence & (link_macro == 2'(macro));
+    assign fifo_push[macro] = link_pop & link_add & (link_macro == 2'(macro));
     assign fifo_full[macro] = (count == 3'(DEPTH));
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -47,11 +47,14 @@ module harq_xbar #(
   end
 
   // pack each lane's entries in stream order
-  // The handshake and the fence flag only steer the counts, which keeps them
-  // off the wide entry muxes.
+  // The handshake and the fence flag only steer the counts and the fence
+  // bits, which keeps them off the wide entry muxes. A fence marks the
+  // lane's last entry of the beat, or takes slot 0 alone in a lane that the
+  // beat does not reach.
   for (genvar lane = 0; lane < 4; lane++) begin : g_pack
     logic [3:0]      hit;
     logic [3:0][2:0] rank;
+    logic [3:0]      fence_slot;
 
     for (genvar k = 0; k < 4; k++) begin : g_hit
       assign hit[k] = gen_ent_valid[k] & (gen_lane[2*k +: 2] == 2'(lane));
@@ -75,12 +78,11 @@ module harq_xbar #(
         end
       end
 
-      assign push_entry[lane][20*slot +: 20] = slot_entry;
+      assign fence_slot[slot] = gen_fence & (slot == 0 ? lane_count[lane] <= 3'd1 : lane_count[lane] == 3'(slot + 1));
+      assign push_entry[lane][20*slot +: 20] = {slot_entry[19:1], fence_slot[slot]};
     end
 
-    assign push_count[lane] = !push     ? 3'd0
-                            : gen_fence ? 3'd1
-                            : lane_count[lane];
+    assign push_count[lane] = !push ? 3'd0 : lane_count[lane] | {2'd0, gen_fence & (hit == 4'd0)};
   end
 
   // lane FIFOs
@@ -92,7 +94,6 @@ module harq_xbar #(
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push_count (push_count[lane]),
-      .push_fence (gen_fence),
       .push_entry (push_entry[lane]),
       .room       (room[lane]),
       .xb_valid   (xb_valid[lane]),

@@ -10,7 +10,6 @@ module harq_xbar_fifo #(
 
   // entries of this cycle, entry j in slice j
   input  logic [2:0]  push_count,
-  input  logic        push_fence,
   input  logic [79:0] push_entry,
   output logic        room,
 
@@ -62,11 +61,8 @@ module harq_xbar_fifo #(
     .gated_clk   (stage_clk)
   );
 
-  // A fence takes slot 0 and keeps whatever fields the beat carried. They are
-  // zeroed on the way out, which keeps the fence flag off the wide stage inputs.
   always_ff @(posedge stage_clk) begin
-    staged_entry[79:1] <= push_entry[79:1];
-    staged_entry[0]    <= push_entry[0] | push_fence;
+    staged_entry <= push_entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -165,10 +161,10 @@ module harq_xbar_fifo #(
   end
 
   always_ff @(posedge link_clk) begin
-    xb_row   <= head[0] ? 9'd0 : head[19:11];
-    xb_macro <= head[0] ? 2'd0 : head[10:9];
-    xb_byte  <= head[0] ? 2'd0 : head[8:7];
-    xb_llr   <= head[0] ? 6'd0 : head[6:1];
+    xb_row   <= head[19:11];
+    xb_macro <= head[10:9];
+    xb_byte  <= head[8:7];
+    xb_llr   <= head[6:1];
     xb_fence <= head[0];
   end
 
