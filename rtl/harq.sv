@@ -167,6 +167,8 @@ module harq #(
   logic [15:0] clear_busy;
   logic [15:0] inflight;
   logic        fence_full;
+  logic        hold_valid;
+  logic [3:0]  hold_tag;
   logic        gen_valid;
   logic        gen_ready;
   logic        gen_fence;
@@ -239,6 +241,8 @@ module harq #(
     .lu_computing  (lu_computing),
     .clear_busy    (clear_busy),
     .fence_full    (fence_full),
+    .hold_valid    (hold_valid),
+    .hold_tag      (hold_tag),
     .gen_valid     (gen_valid),
     .gen_ready     (gen_ready),
     .gen_fence     (gen_fence),
@@ -341,6 +345,8 @@ module harq #(
     .clr_base        (clr_base),
     .clr_words       (clr_words),
     .clr_last_groups (clr_last_groups),
+    .hold_valid      (hold_valid),
+    .hold_tag        (hold_tag),
     .cl_valid        (cl_valid),
     .cl_base         (cl_base),
     .cl_words        (cl_words),

@@ -30,6 +30,8 @@ module harq_addr_gen (
 
   input  logic [15:0] clear_busy,
   input  logic        fence_full,
+  output logic        hold_valid,
+  output logic [3:0]  hold_tag,
 
   output logic        gen_valid,
   input  logic        gen_ready,
@@ -196,6 +198,10 @@ module harq_addr_gen (
   // begins, no result can come, and the beat is released as an invalid
   // entry. The clear is followed in every cycle.
   assign look_state_load = take | (look_self & lu_result);
+
+  // a first beat with a valid entry holds that entry's clear region
+  assign hold_valid = beat_valid & beat_first & look_valid;
+  assign hold_tag   = beat_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -26,6 +26,10 @@ module harq_done (
   input  logic [10:0] clr_words,
   input  logic [2:0]  clr_last_groups,
 
+  // first beat that holds its entry's values
+  input  logic        hold_valid,
+  input  logic [3:0]  hold_tag,
+
   // clear links, lane p in slice p
   output logic [3:0]  cl_valid,
   output logic [43:0] cl_base,
@@ -180,6 +184,69 @@ module harq_done (
     assign last_lanes[lane] = {1'b0, 2'(lane) ^ last_hash} < clr_last_groups;
   end
 
+  // A commit that meets the pending clear of a waiting first beat's tag is
+  // parked in the next slot, because the beat holds the earlier commit's
+  // region and that clear must run first. The slot moves into its tag's
+  // store once that clear has been picked or the beat has gone. A park
+  // leaves the store's input free, so a slot of another tag moves then.
+  logic        next_valid;
+  logic        next_behind;
+  logic [3:0]  next_tag;
+  logic [10:0] next_base;
+  logic [10:0] next_words;
+  logic [3:0]  next_lanes;
+  logic        next_clk;
+  logic        next_again;
+  logic        next_held;
+  logic        park;
+  logic        move;
+  logic        pick_parked;
+  logic [10:0] load_base;
+  logic [10:0] load_words;
+  logic [3:0]  load_lanes;
+
+  assign park        = clr_req & hold_valid & (clr_tag == hold_tag) & pending[hold_tag];
+  assign next_again  = next_valid & (next_tag == clr_tag);
+  assign next_held   = hold_valid & (hold_tag == next_tag);
+  assign move        = next_valid & ~(next_behind & next_held) & (~clr_req | (park & ~next_again));
+  assign pick_parked = clear_pick & (eligible_tag == next_tag);
+
+  harq_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (park),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_tag   <= clr_tag;
+    next_base  <= clr_base;
+    next_words <= clr_words;
+    next_lanes <= last_lanes;
+  end
+
+  // A later commit of the parked tag replaces the slot's values, or the
+  // slot itself once no beat holds the earlier region.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid  <= 1'b0;
+      next_behind <= 1'b0;
+    end else if (park) begin
+      next_valid  <= 1'b1;
+      next_behind <= ~(clear_pick & (eligible_tag == clr_tag)) & ~(next_again & ~next_behind);
+    end else if (clr_req & next_again) begin
+      next_valid  <= 1'b0;
+    end else if (move) begin
+      next_valid  <= 1'b0;
+    end else begin
+      next_behind <= next_behind & ~pick_parked;
+    end
+  end
+
+  assign load_base  = move ? next_base  : clr_base;
+  assign load_words = move ? next_words : clr_words;
+  assign load_lanes = move ? next_lanes : last_lanes;
+
   // clear parameters per tag
   for (genvar tag = 0; tag < 16; tag++) begin : g_store
     logic        tag_clk;
@@ -189,15 +256,15 @@ module harq_done (
 
     harq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (clr_req && clr_tag == 4'(tag)),
+      .enable      ((clr_req & ~park & (clr_tag == 4'(tag))) | (move & (next_tag == 4'(tag)))),
       .test_enable (scan_en),
       .gated_clk   (tag_clk)
     );
 
     always_ff @(posedge tag_clk) begin
-      tag_base  <= clr_base;
-      tag_words <= clr_words;
-      tag_lanes <= last_lanes;
+      tag_base  <= load_base;
+      tag_words <= load_words;
+      tag_lanes <= load_lanes;
     end
 
     assign store_base[tag]  = tag_base;
@@ -220,14 +287,15 @@ module harq_done (
   end
 
   // A request that arrives in the cycle its tag is picked stays pending, so a
-  // descriptor committed again during a clear is cleared once more.
+  // descriptor committed again during a clear is cleared once more, and so
+  // does a parked one.
   for (genvar tag = 0; tag < 16; tag++) begin : g_pending
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pending[tag] <= 1'b0;
       end else if (clr_req && clr_tag == 4'(tag)) begin
         pending[tag] <= 1'b1;
-      end else if (clear_pick && eligible_tag == 4'(tag)) begin
+      end else if (clear_pick && eligible_tag == 4'(tag) && !(next_valid && next_tag == 4'(tag) && !move)) begin
         pending[tag] <= 1'b0;
       end
     end
