@@ -216,7 +216,7 @@ module harq_addr_gen (
         look_valid <= lu_result | lu_computing;
         look_ready <= lu_result;
       end
-      look_busy <= take ? clear_busy[head[5:2]] : clear_busy[beat_tag];
+      look_busy <= clear_busy[take ? head[5:2] : beat_tag];
     end
   end
 

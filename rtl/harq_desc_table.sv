@@ -237,10 +237,6 @@ module harq_desc_table (
   logic [3:0]  fetch_tag;
   logic        field_valid;
   logic [3:0]  field_tag;
-  logic [12:0] field_n;
-  logic [14:0] field_s;
-  logic [10:0] field_base;
-  logic        field_first;
   logic        check_valid;
   logic [3:0]  check_tag;
   logic [14:0] check_s;
@@ -280,19 +276,23 @@ module harq_desc_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    field_n <= entry_n[fetch_tag];
-    field_s <= entry_s[fetch_tag];
-    field_base <= entry_base[fetch_tag];
-    field_first <= entry_first[fetch_tag];
-  end
+  // The entry cannot change before the verdict, so the check stage reads it
+  // once and holds it.
+  logic clk_check;
 
-  always_ff @(posedge clk) begin
-    check_s <= field_s;
-    check_base <= field_base;
-    check_first <= field_first;
-    check_five_n <= 16'(field_n) + {1'b0, field_n, 2'b00};
-    check_size_ok <= (field_n >= 13'd128) & (field_n <= 13'd5120) & (field_n[1:0] == 2'b00);
+  harq_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_check)
+  );
+
+  always_ff @(posedge clk_check) begin
+    check_s <= entry_s[fetch_tag];
+    check_base <= entry_base[fetch_tag];
+    check_first <= entry_first[fetch_tag];
+    check_five_n <= 16'(entry_n[fetch_tag]) + {1'b0, entry_n[fetch_tag], 2'b00};
+    check_size_ok <= (entry_n[fetch_tag] >= 13'd128) & (entry_n[fetch_tag] <= 13'd5120) & (entry_n[fetch_tag][1:0] == 2'b00);
   end
 
   assign check_end = {2'b00, check_base, 4'b0000} + 17'(check_five_n);
