@@ -65,7 +65,7 @@
       "+test=vectors",
       "+test=rmw_hazards",
       "+test=readout",
-      "+test=illegal,waiting_first,clear_renewed",
+      "+test=illegal,waiting_first,clear_renewed,clear_running",
       "+test=resets,reset_traffic,reset_response",
       "+test=ring",
       "+test=stress +seed=1",

@@ -2742,6 +2742,71 @@ module harq_tb;
   endtask
 
   // ==========================================================================
+  // Test: first beat behind a running clear
+  // ==========================================================================
+
+  // Tag 7 (N = 5,120, s = 20,480, B = 448) combines +3 into words 1,408 to
+  // 2,047, then is committed again with first = 1 on an idle block. Its
+  // clear is picked at once and runs for some 400 cycles, rising through
+  // the region, so the subpacket at s = 20,480 lands in words the clear has
+  // not reached yet. The first beat must wait for the running clear, and
+  // words 1,408 to 2,047 must then hold only the new subpacket's LLRs.
+  task automatic test_clear_running();
+    int          seq;
+    int          slot;
+    int          busy_edge;
+    int          sent_edge;
+    int          polls;
+    logic [15:0] control;
+
+    start_clean();
+    watchdog_ns = 1.0e6;
+
+    // old sums
+    desc_load(7, 5120, 20480, 448, 1'b1);
+    desc_wait_ready(7);
+    push_subpacket(7, 1024, VALUES_CONSTANT, 3, 0);
+    wait_idle(2000);
+
+    // commit again, first beat offered as soon as the write returns
+    reg_write(0, 4 * 7 + 3, 1);
+    apply_commit(7);
+    seq = started_seq + 1;
+    push_subpacket(7, 1024, VALUES_RANDOM, 0, 0);
+
+    // The port takes the first beat into its queue at once, so the wait
+    // shows only in DESC_CTRL, where the subpacket must not be in flight
+    // while its clear is busy.
+    busy_edge = -1;
+    polls     = 0;
+    do begin
+      sent_edge = cycle;
+      reg_read(0, 4 * 7 + 3, control);
+      if (polls == 0 && control[2] !== 1'b1) begin
+        fail($sformatf("DESC_CTRL of tag 7 reads %04h just after its first beat was offered, expected clear busy",
+                       control));
+      end
+      if (control[2] === 1'b1 && control[4] !== 1'b0) begin
+        fail($sformatf("DESC_CTRL of tag 7 reads %04h, its subpacket in flight while its clear is busy", control));
+      end
+      if (control[2] === 1'b1) busy_edge = sent_edge;
+      polls++;
+    end while (control[2] === 1'b1 && polls < 100);
+    if (control[2] !== 1'b0) fail("the clear of tag 7 never ended");
+
+    wait_idle(2000);
+    slot = seq % MAX_SUBPACKETS;
+    if (done_seq < seq) fail("bench: tag 7 subpacket not finished");
+    check_status();
+    verify_words(1408, 640);
+    check_desc_valid();
+    $display("harq_tb: tag 7 first beat offered at edge %0d, clear busy in %0d reads up to edge %0d,",
+             subpacket_offer[slot], polls - 1, busy_edge);
+    $display("harq_tb: last beat taken at edge %0d, done strobe at edge %0d", subpacket_last[slot],
+             subpacket_done[slot]);
+  endtask
+
+  // ==========================================================================
   // Test: core reset between clock edges under full-rate traffic
   // ==========================================================================
 
@@ -3169,6 +3234,7 @@ module harq_tb;
         "corners":        test_corners();
         "waiting_first":  test_waiting_first();
         "clear_renewed":  test_clear_renewed();
+        "clear_running":  test_clear_running();
         "reset_traffic":  test_reset_traffic();
         "reset_response": test_reset_response();
         "short_rates":    test_short_rates();
