@@ -2757,53 +2757,62 @@ module harq_tb;
     int          busy_edge;
     int          sent_edge;
     int          polls;
+    int          tags [2];
     logic [15:0] control;
 
     start_clean();
     watchdog_ns = 1.0e6;
 
-    // old sums
-    desc_load(7, 5120, 20480, 448, 1'b1);
-    desc_wait_ready(7);
-    push_subpacket(7, 1024, VALUES_CONSTANT, 3, 0);
-    wait_idle(2000);
+    // the clear's busy term is built per tag
+    tags = '{7, 12};
+    foreach (tags[index]) begin
+      int tag;
+      tag = tags[index];
 
-    // commit again, first beat offered as soon as the write returns
-    reg_write(0, 4 * 7 + 3, 1);
-    apply_commit(7);
-    seq = started_seq + 1;
-    push_subpacket(7, 1024, VALUES_RANDOM, 0, 0);
+      // old sums
+      desc_load(tag, 5120, 20480, 448, 1'b1);
+      desc_wait_ready(tag);
+      push_subpacket(tag, 1024, VALUES_CONSTANT, 3, 0);
+      wait_idle(2000);
 
-    // The port takes the first beat into its queue at once, so the wait
-    // shows only in DESC_CTRL, where the subpacket must not be in flight
-    // while its clear is busy.
-    busy_edge = -1;
-    polls     = 0;
-    do begin
-      sent_edge = cycle;
-      reg_read(0, 4 * 7 + 3, control);
-      if (polls == 0 && control[2] !== 1'b1) begin
-        fail($sformatf("DESC_CTRL of tag 7 reads %04h just after its first beat was offered, expected clear busy",
-                       control));
-      end
-      if (control[2] === 1'b1 && control[4] !== 1'b0) begin
-        fail($sformatf("DESC_CTRL of tag 7 reads %04h, its subpacket in flight while its clear is busy", control));
-      end
-      if (control[2] === 1'b1) busy_edge = sent_edge;
-      polls++;
-    end while (control[2] === 1'b1 && polls < 100);
-    if (control[2] !== 1'b0) fail("the clear of tag 7 never ended");
+      // commit again, first beat offered as soon as the write returns
+      reg_write(0, 4 * tag + 3, 1);
+      apply_commit(tag);
+      seq = started_seq + 1;
+      push_subpacket(tag, 1024, VALUES_RANDOM, 0, 0);
 
-    wait_idle(2000);
-    slot = seq % MAX_SUBPACKETS;
-    if (done_seq < seq) fail("bench: tag 7 subpacket not finished");
-    check_status();
-    verify_words(1408, 640);
-    check_desc_valid();
-    $display("harq_tb: tag 7 first beat offered at edge %0d, clear busy in %0d reads up to edge %0d,",
-             subpacket_offer[slot], polls - 1, busy_edge);
-    $display("harq_tb: last beat taken at edge %0d, done strobe at edge %0d", subpacket_last[slot],
-             subpacket_done[slot]);
+      // The port takes the first beat into its queue at once, so the wait
+      // shows only in DESC_CTRL, where the subpacket must not be in flight
+      // while its clear is busy.
+      busy_edge = -1;
+      polls     = 0;
+      do begin
+        sent_edge = cycle;
+        reg_read(0, 4 * tag + 3, control);
+        if (polls == 0 && control[2] !== 1'b1) begin
+          fail($sformatf("DESC_CTRL of tag %0d reads %04h just after its first beat was offered, expected clear busy",
+                         tag, control));
+        end
+        if (control[2] === 1'b1 && control[4] !== 1'b0) begin
+          fail($sformatf("DESC_CTRL of tag %0d reads %04h, its subpacket in flight while its clear is busy", tag,
+                         control));
+        end
+        if (control[2] === 1'b1) busy_edge = sent_edge;
+        polls++;
+      end while (control[2] === 1'b1 && polls < 100);
+      if (control[2] !== 1'b0) fail($sformatf("the clear of tag %0d never ended", tag));
+
+      wait_idle(2000);
+      slot = seq % MAX_SUBPACKETS;
+      if (done_seq < seq) fail($sformatf("bench: tag %0d subpacket not finished", tag));
+      check_status();
+      verify_words(1408, 640);
+      check_desc_valid();
+      $display("harq_tb: tag %0d first beat offered at edge %0d, clear busy in %0d reads up to edge %0d,", tag,
+               subpacket_offer[slot], polls - 1, busy_edge);
+      $display("harq_tb: last beat taken at edge %0d, done strobe at edge %0d", subpacket_last[slot],
+               subpacket_done[slot]);
+    end
   endtask
 
   // ==========================================================================
