@@ -159,10 +159,29 @@ dict for {index mean} $means {
     $index $mean $added $target]
 }
 
+# Setup is repaired in functional mode. With the test pins free, paths from
+# rst_n through the synchronizers' scan bypass into the port gates read
+# -1.2 ns, and the repair stopped on them with real paths still failing
+# (rd_req_addr[0] to u_readout.busy[4], -0.056 ns in run top-f20). Hold is
+# repaired with the pins free, so that shift paths are held too.
+proc functional_mode {on} {
+  foreach port {scan_mode scan_en} {
+    if {$on} {
+      set_case_analysis 0 [get_ports $port]
+    } else {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}
+
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+functional_mode 1
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -verbose
+functional_mode 0
 repair_timing -hold -hold_margin 0.1 -verbose
+functional_mode 1
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_last_gasp -verbose
+functional_mode 0
 
 set locked {}
 foreach inst [$block getInsts] {
