@@ -514,14 +514,15 @@ link input hold cells               Each lane keeps 48 delay cells on its band-t
 lane clock pin width                The router check passes with the 1.2 um pin. On a 2 um
                                     pin it marks both cuts of the landing although they meet
                                     the rule.
-short subpacket rate (pending       Short subpackets run below 3 LLRs per cycle
-row ``short_rates``)                (``tests/rates/run.sh``, seeds 1 to 4, depth 16). Behind
-                                    a long subpacket with full-rate reads the lowest single
-                                    rate is 1.00 at 4 LLRs and 3.12 at 256 LLRs, and without
-                                    reads 2.00 to 2.67 up to 24 LLRs. One- and two-beat
-                                    subpackets back to back in an idle block run at 2.00 and
-                                    2.67. Each last beat is followed by a fence that takes
-                                    an entry in every crossbar FIFO and lane link
+short subpacket rate (pending       Short subpackets behind a long one run below 3 LLRs
+row ``short_rates``)                per cycle (``tests/rates/run.sh``, seeds 1 to 4, depth
+                                    16). With full-rate reads the lowest single rate is
+                                    1.33 at 4 LLRs and 3.05 at 256 LLRs, and without reads
+                                    2.00 at 12 LLRs and 2.67 at 16. Short subpackets back to
+                                    back in an idle block run at 4.00. Each crossbar lane
+                                    link carries one entry per cycle, exactly the peak
+                                    input rate, so a short subpacket behind a long one is
+                                    taken at the rate at which the lanes drain
                                     (Specification, section 14).
 ==================================  ========================================================
 

@@ -18,7 +18,9 @@ high. Edge ``e + n`` is the n-th rising edge after edge ``e``.
 
 The ports of ``harq`` are given in the following table. All are in the
 ``clk`` domain unless noted. Every input is registered at its pin and every
-output comes straight from a flop.
+output comes from a flop. ``dm_ready``, ``rd_req_ready``, ``rd_resp_valid``
+and ``done_valid`` then pass an AND gate with the port reset, which holds
+them low from the fall of ``rst_n`` (section 11.1).
 
 ====================  ====  =====  ===========================================
 Port                  Dir   Width  Meaning
@@ -71,25 +73,23 @@ subpacket always holds a multiple of 4 LLRs. There is no limit on its length.
 ``dm_ready`` is low while the core is in reset and can be low at any other
 time. The input stalls, and beats already accepted are kept, in these cases:
 
-* a first beat after an idle input waits one cycle for its descriptor
-  lookup (behind a last beat this cycle is the fence)
 * the first beat of tag T with a valid descriptor waits while T's start
   state is not ready (``DESC_CTRL[1]`` low) or T's clear is pending or
   running (``DESC_CTRL[2]`` high)
 * the crossbar FIFOs have no room for the next beat
-* the generator pushes a fence after a last beat (one cycle)
-* the generator holds the fence after a last beat while 16 earlier
-  subpackets have passed their fence into the crossbar and wait for their
-  done strobe. More subpackets, closed ones included, can still be accepted
-  at the port behind the held fence, and their number is free.
+* the generator holds a last beat, which carries its subpacket's fence,
+  while 16 earlier subpackets have passed their fence into the crossbar and
+  wait for their done strobe. More subpackets, closed ones included, can
+  still be accepted at the port behind the held beat, and their number is
+  free.
 
 The generator takes up to one beat per cycle, 4 LLRs per cycle at peak. The
 sustained rate is at least 3 LLRs per cycle over any subpacket of a supported
 packet size, when the descriptor was committed at least the lead time of
-section 6 ahead of its first beat, except for short subpackets: one of fewer
-than about 256 LLRs behind a long one can run below 3, down to 1.0 LLRs per
-cycle for a one-beat subpacket with full-rate reads, and one- and two-beat
-subpackets back to back run at 2.0 and 2.67 (Specification, section 14). The supported sizes are those of 1xEV-DO and cdma2000 packet data:
+section 6 ahead of its first beat, except for short subpackets behind a long
+one: one of fewer than about 256 LLRs can run below 3, down to 1.33 LLRs per
+cycle with full-rate reads and 2.0 without them (Specification, section 14).
+Short subpackets back to back in an idle block run at 4. The supported sizes are those of 1xEV-DO and cdma2000 packet data:
 128, 256, 408, 512, 768, 792, 1,024, 1,536, 1,560, 2,048, 2,328, 3,072, 3,096,
 3,864, 4,096 and 5,120. Sizes 408, 792, 1,560, 2,328, 3,096 and 3,864 exercise
 pruning. Any legal N works functionally.
@@ -138,7 +138,8 @@ orphan's bit within 4 cycles of its beat while the input does not stall.
 
 After the last beat of a subpacket, ``done_valid`` pulses for one cycle with
 ``done_tag`` set to its tag once every LLR of the subpacket has been written
-into the soft buffer. Done strobes come in subpacket order, one per subpacket,
+into the soft buffer. ``done_tag`` changes only at an edge that raises
+``done_valid``, or to 0 when the core enters reset. Done strobes come in subpacket order, one per subpacket,
 and may come on consecutive cycles. A read request accepted at an edge after
 the ``done_valid`` cycle returns sums that include every LLR of that
 subpacket and of every earlier one.
@@ -330,7 +331,11 @@ the fact that the order is free, is given in the following table.
    * - a commit with first = 1 while a subpacket of that tag is in flight
      - the clear waits for that subpacket's done strobe, then runs
    * - a commit with first = 1 while the tag's earlier clear is pending or
-       running
+       running, and a first beat of the tag waits holding the earlier
+       commit's values
+     - both clears run in commit order before that beat leaves its wait
+   * - a commit with first = 1 while the tag's earlier clear is pending or
+       running, and no first beat of the tag waits
      - the later region is cleared before the tag's next first beat, and
        whether the earlier region is cleared too is free
    * - a field write or invalidate while a subpacket of that tag is in flight
@@ -490,7 +495,9 @@ R+1, so the first transfer can happen at edge R+2. The ring counts the same on
 
 No port accepts a transfer while the logic behind it is in reset. While
 ``rst_n`` is low and until the core's release, ``dm_ready``,
-``rd_req_ready``, ``rd_resp_valid`` and ``done_valid`` are low. While the ring is in reset, ``ring_in_valid`` is
+``rd_req_ready``, ``rd_resp_valid`` and ``done_valid`` are low, and a
+response or done strobe that the reset cuts off changes neither
+``rd_resp_data`` nor ``done_tag``. While the ring is in reset, ``ring_in_valid`` is
 ignored and ``ring_out_valid`` is low.
 
 11.2 Outcome of Each Reset
@@ -605,10 +612,12 @@ Write link. The lane's link input buffer holds 8 entries, and the top starts
 with 8 credits. The top sends at most one entry per cycle, and only with a
 credit in hand. The lane pulses ``xb_credit`` once for each entry that it
 removes from the buffer. An LLR entry adds ``xb_llr`` into byte ``xb_byte`` of
-row ``xb_row`` of macro ``xb_macro``. A fence entry has ``xb_valid`` and
-``xb_fence`` high and every other field 0. The lane pulses ``xb_fence_done``
-once per fence, in fence order, when every entry that it received before the
-fence has been written to its SRAM. The lane carries fences as epoch tags:
+row ``xb_row`` of macro ``xb_macro``. A fence is carried by ``xb_fence`` on
+the lane's last entry of the subpacket, which the lane adds first, or, in a
+lane that the last beat does not reach, by an entry of its own with
+``xb_valid`` and ``xb_fence`` high and every other field 0. The lane pulses
+``xb_fence_done`` once per fence, in fence order, when every entry that it
+received up to the fence has been written to its SRAM. The lane carries fences as epoch tags:
 each operation carries the count of fences received before it, and the count
 wraps at 32. At most 31 fences may therefore be outstanding in a lane (sent
 and not yet answered by ``xb_fence_done``). The top keeps at most 16, the

@@ -344,9 +344,11 @@ The earlier rule of 5N/64 + 64 cycles (Design Review, item 12) falls short
 by 84 cycles at N = 5,120. The guaranteed lead of 5N/48 + 128 cycles leaves 93 cycles or more over the
 model's formula at every size.
 
-After the last beat of a subpacket the generator spends one cycle pushing a
-fence into all four crossbar FIFOs. A fence takes no macro FIFO entry in the
-lane. The dispatcher counts the fences that it has taken, and every operation
+The last beat of a subpacket carries its fence into all four crossbar FIFOs,
+on the lane's last entry of that beat, or on an entry of its own in a lane
+that the beat does not reach. A subpacket that is dropped or cut short by a
+first beat sends a fence alone. A fence alone takes no macro FIFO entry in
+the lane, and a fence on an entry follows that entry's operation. The dispatcher counts the fences that it has taken, and every operation
 carries that count (its epoch, 5 bits) through its macro FIFO and pipeline. A
 macro has passed a fence once no operation of an older epoch is left in its
 FIFO or pipeline, and the lane pulses ``xb_fence_done`` when all four macros
@@ -820,8 +822,9 @@ With about 0.9% for the lane inputs (section 13.5) the hold buffers stay near
 13.3 Block Ports
 ----------------
 
-Every block input is registered at its pin and every output comes straight
-from a flop. The budgets are given in the following table, with the time
+Every block input is registered at its pin and every output comes from a
+flop. The four handshake outputs pass an AND gate with the port reset
+(Interface, section 11.1), which the output budget below covers. The budgets are given in the following table, with the time
 left inside the block after the 0.25 ns uncertainty. The core outputs are
 ``dm_ready``, ``rd_req_ready``, ``rd_resp_*`` and ``done_*``.
 
@@ -1031,7 +1034,9 @@ at s = 5,116 with sequential reads and L = 12,800. The large sizes are the
 slowest, because ``w[1:0]`` stays constant for 16 to 20 cycles, so a lane
 sends all its entries to one macro, and a sequential read takes that macro's
 port B one cycle in four. The back-to-back subpackets at N = 128 run at 4.00
-each and 3.97 overall, with the fence cycles counted.
+each and 3.97 overall. The model spends a generator cycle on each fence,
+which the design carries on the last beat (section 7), so these figures are
+low by that cycle.
 
 On the RTL, every supported size at offsets 0, 5N - 4 and random, with
 lengths 3N/2 to 5N, the lead met and sequential reads of another region at
@@ -1040,32 +1045,34 @@ s = 17,136, L = 7,680). The loaded first transmission of the workload gives
 3.215 in such a run. That sweep was run outside the repository's tests and
 is not repeated by them.
 
-Short subpackets miss the 3.0 target. Each last beat is followed by a fence
-that takes a generator cycle and an entry in every crossbar FIFO and lane
-link, and a short subpacket behind a long one waits for the room that the
-long one's entries leave in the FIFOs. With full-rate reads the lanes drain
-below 4 LLRs per cycle, so the FIFOs stay full, and a one-beat subpacket
-reaches 3.0 only if it is taken in the cycle it is offered. The following
-table gives the lowest rates of ``tests/rates/run.sh`` (seeds 1 to 4, depth
-16, tags at N = 5,120 committed long before, a long subpacket of 12,000 to
-13,000 LLRs followed by twelve of L LLRs, ``dm_valid`` held high), in LLRs
-per cycle.
+Short subpackets behind a long one miss the 3.0 target. The last beat of a
+subpacket carries its fence, so short subpackets back to back in an idle block
+run at 4.0. Each of the four crossbar lane links carries one entry per cycle,
+exactly the peak input rate, so a long subpacket leaves the crossbar FIFOs
+full and a short one behind it is taken at the rate at which the lanes drain,
+with gaps. With full-rate reads one macro of each lane loses port B one cycle
+in four, and a lane whose entries all go to that macro drains 3 entries in
+4 cycles. A one-beat subpacket reaches 3.0 only if it is taken in the cycle it
+is offered. The following table gives the lowest rates of
+``tests/rates/run.sh`` (seeds 1 to 4, depth 16, tags at N = 5,120 committed
+long before, a long subpacket of 12,000 to 13,000 LLRs followed by twelve of
+L LLRs, ``dm_valid`` held high), in LLRs per cycle.
 
 ===============================  =====  ==============  =============
 Case                             L      Single, lowest  Run of twelve
 ===============================  =====  ==============  =============
-behind a long one, no reads      4      2.00            2.29
-behind a long one, no reads      12     2.40            2.94
-behind a long one, no reads      16     2.29            2.87
-behind a long one, no reads      24     2.67            3.16
-behind a long one, reads         4      1.00            1.60
-behind a long one, reads         12     1.33            2.48
-behind a long one, reads         24     2.00            2.72
-behind a long one, reads         64     2.67            3.25
-behind a long one, reads         128    2.78            3.19
-behind a long one, reads         256    3.12            3.27
-idle block, no reads             4      2.00            2.29
-idle block, no reads             8      2.67            2.74
+behind a long one, no reads      4      4.00            4.00
+behind a long one, no reads      12     2.00            3.35
+behind a long one, no reads      16     2.67            3.56
+behind a long one, no reads      24     3.00            3.47
+behind a long one, reads         4      1.33            2.82
+behind a long one, reads         12     1.50            2.67
+behind a long one, reads         24     2.00            3.00
+behind a long one, reads         64     2.91            3.38
+behind a long one, reads         128    2.78            3.20
+behind a long one, reads         256    3.05            3.31
+idle block, no reads             4      4.00            4.00
+idle block, no reads             8      4.00            4.00
 ===============================  =====  ==============  =============
 
 The 25,600-LLR subpacket (N = 5,120, s = 0) takes the cycles given in the
