@@ -251,14 +251,17 @@ INPUTS.harq.eco   = build/harq/routed.odb flow/harq/eco.tcl flow/harq/eco_sizing
                     flow/lib/rebuffer_chains.tcl flow/lib/clock_balance.tcl flow/lib/clone_gates.tcl \
                     build/harq_lane/views/harq_lane_clock.rpt \
                     constraints/harq.func.sdc
-INPUTS.harq.final = build/harq/eco.odb flow/harq/config.mk flow/harq/htree_wires.tcl flow/lib/extract_corners.tcl \
+INPUTS.harq.fix   = build/harq/eco.odb flow/harq/eco_sizing.tcl flow/harq/eco_fix.sdc flow/harq/htree_loads.tcl \
+                    flow/lib/extract_corners.tcl constraints/harq.func.sdc
+INPUTS.harq.final = build/harq/fix.odb flow/harq/config.mk flow/harq/htree_wires.tcl flow/lib/extract_corners.tcl \
                     build/harq_lane/final.gds
 
 build/harq/cts.sha: build/harq/placed.odb
 build/harq/grt.sha: build/harq/cts.odb
 build/harq/route.sha: build/harq/grt.odb
 build/harq/eco.sha: build/harq/routed.odb
-build/harq/final.sha: build/harq/eco.odb
+build/harq/fix.sha: build/harq/eco.odb
+build/harq/final.sha: build/harq/fix.odb
 
 # Timing and clock taps at the slow and fast corners, one session each. The
 # parasitics are placement, global_routing, or a SPEF file name in which
@@ -318,11 +321,25 @@ build/harq/eco.odb: build/harq/eco.sha
 	$(call top_timing,$@,eco,$(CURDIR)/build/harq/eco_CORNER.spef)
 	@echo "router violations after the repair: $$(grep -c 'violation type' build/harq/eco_drc.rpt || true)"
 
+# The last violations are fixed by sizing alone in functional mode, on the
+# ECO's routed database and its third extraction.
+build/harq/fix.odb: build/harq/fix.sha
+	ECO_IN=$(CURDIR)/build/harq/eco.odb ECO_SLOW_SPEF=$(CURDIR)/build/harq/eco_slow.spef \
+	  ECO_FAST_SPEF=$(CURDIR)/build/harq/eco_fast.spef ECO_OUT=$(CURDIR)/$@ \
+	  ECO_SDC=$(CURDIR)/flow/harq/eco_fix.sdc ECO_SLOW_LIBS="$(SLOW_LIBS.harq)" \
+	  ECO_FAST_LIBS="$(FAST_LIBS.harq)" HARQ_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES.harq) \
+	  LANE_VIEWS=$(CURDIR)/build/harq_lane/views openroad -no_init -exit flow/harq/eco_sizing.tcl > build/harq/fix.log 2>&1 || \
+	  { tail -20 build/harq/fix.log; exit 1; }
+	grep -E "FLW-955[01]" build/harq/fix.log
+	$(call top_extract,$@,build/harq/fix) >> build/harq/extract.log 2>&1
+	$(call top_timing,$@,fix,$(CURDIR)/build/harq/fix_CORNER.spef)
+	@echo "router violations after the fix: $$(grep -c 'violation type' build/harq/fix_drc.rpt || true)"
+
 # The H-tree's special nets become signal wiring, shape for shape, so that
 # extraction gives the tree its resistance and capacitance.
 build/harq/final.odb build/harq/final.gds build/harq/final.spef &: build/harq/final.sha
 	mkdir -p $(TOP_REPORTS)
-	WIRES_IN=$(CURDIR)/build/harq/eco.odb WIRES_OUT=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
+	WIRES_IN=$(CURDIR)/build/harq/fix.odb WIRES_OUT=$(CURDIR)/$(TOP_RESULTS)/5_route.odb \
 	  WIRES_REPORT=$(CURDIR)/$(TOP_REPORTS)/htree_wires.rpt openroad -no_init -exit flow/harq/htree_wires.tcl
 	$(call orfs,harq) do-finish do-gds ADDITIONAL_GDS=$(CURDIR)/build/harq_lane/final.gds
 	cp $(TOP_RESULTS)/6_final.odb build/harq/final.odb
