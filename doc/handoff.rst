@@ -6,18 +6,19 @@ Dessau-HARQ is the turbo symbol dematcher and HARQ soft combiner of the
 modem, a hard block of 3,440 x 2,300 um in IHP SG13G2 that runs at
 122.88 MHz. It sits between the demapper and the turbo decoder, and the chip
 has one instance of it. The top level ``harq`` holds the top logic in a band
-along the south edge (34,412 placed cells, top-s18) and four instances of
+along the south edge (35,041 placed cells, top-s20) and four instances of
 the hardened partition ``harq_lane`` in a row along the north edge, each
 with four two-port SRAMs. Its ports, registers and protocols are specified in the
 Interface, and its structure and budgets in the Specification.
 
-Release 1.3 is built as runs lane-f17 and top-f19 from commit ``25e2cdf``,
-and most figures here name those runs (Release Notes, section 1). The lane's
-sign-off run lane-s17 ends SIGNOFF PASS harq_lane. The top's run top-s18
-took every check but DRC and failed only LVS and the check of the levels,
-because lane-s17 had not ended when top-s18 started. The release run top-r5
-repeats every check on the same databases and ends SIGNOFF PASS harq (section
-11). Release 1.2 is commit ``a155dbd`` (runs lane-f16 and top-f18), and release 1.1 is commit
+Release 1.4 is built as runs lane-f18 and top-f22 from the RTL of commit
+``fcdfcdd``, the top's last stages from the flow of commit ``02f33aa``, and
+most figures here name those runs (Release Notes, section 1). The lane's
+sign-off run lane-s18 and its release run lane-r6 end SIGNOFF PASS
+harq_lane. The top's run top-s20 recorded the figures of the checks that
+give them, and the release run top-r6 repeats every check on the same
+databases (section 11). Release 1.3 is commit ``2f89c37`` (runs lane-f17
+and top-f19). Release 1.2 is commit ``a155dbd`` (runs lane-f16 and top-f18), and release 1.1 is commit
 ``7714f2a`` (runs top-f15 and lane-f14), whose flat timing set the lane's
 port budgets (section 10). Figures in this document name the run they come
 from. The tables of pins, supply pins and IR drop are generated from the
@@ -107,7 +108,7 @@ nets run as follows.
 #. ``htree_leaf_band`` from ``htree_band_depth`` to ``htree_band_tap`` in
    the band, whose net ``clk_band`` roots the band's own tree.
 
-Every tap is 2,648.20 um of wire from the clock pin (run top-f19, Clock
+Every tap is 2,648.20 um of wire from the clock pin (run top-f22, Clock
 Report, section 2.3). Once routing is done the tree nets are written again as signal wiring, shape for
 shape, so that extraction annotates them. Below the band tap a buffered spine of halves and
 quarters reaches eight region roots along x. Each clock gate is split into
@@ -124,41 +125,43 @@ SRAM column has a root of its own (``clk_root_shared``, ``clk_root_south``,
 The arrivals at each level of the tree are given in the following table, in
 functional mode with each level's sign-off extraction (late arrival at the
 clock pins of registers). The figures come from the Clock Report, sections
-3.1 to 3.3 and 7 (runs top-f19 and lane-f17, extraction of top-s18 and
-lane-s17), and the lane's registers below its pin are the flat arrivals
+3.1 to 3.3 and 7 (runs top-f22 and lane-f18, extraction of top-s20 and
+lane-s18), and the lane's registers below its pin are the flat arrivals
 less the pin's.
 
 =====================================  ========================  ========================
 Point                                  Slow, ns                  Fast, ns
 =====================================  ========================  ========================
-lane ``clk`` pins, all four            0.706                     0.286
+lane ``clk`` pins, all four            0.702                     0.284
 band tap buffer input                  0.649                     0.258
-lane registers below the lane pin      1.706 to 1.863            0.724 to 0.796
-lane registers from ``clk``, flat      2.407 to 2.565            1.003 to 1.075
-                                       (mean 2.486)              (mean 1.035)
-band registers from ``clk``, flat      2.223 to 2.642            0.944 to 1.106
-                                       (mean 2.462)              (mean 1.041)
-insertion, latest sink                 2.642                     1.106
+lane registers below the lane pin      1.550 to 1.934            0.663 to 0.813
+lane registers from ``clk``, flat      2.246 to 2.630            0.939 to 1.089
+                                       (mean 2.485)              (mean 1.033)
+band registers from ``clk``, flat      2.340 to 2.609            1.004 to 1.105
+                                       (mean 2.496)              (mean 1.058)
+insertion, latest sink                 2.630                     1.105
 =====================================  ========================  ========================
 
 The insertion limit is 5.1 ns. The four lane taps arrive within 0 ps of
-each other and all five taps within 52 ps (limit 80 ps), and the skew
+each other and all five taps within 53 ps (limit 80 ps), and the skew
 through the hierarchy with 5% OCV and reconvergence pessimism removed is
-0.676 ns at the slow corner and 0.288 ns at the fast one (limit 0.7 ns).
+0.617 ns at the slow corner and 0.252 ns at the fast one (limit 0.7 ns).
+The lane's registers spread 0.385 ns, over the plan's 0.2 ns (pending row
+``lane_sink_spread``).
 
 Port budgets are measured from the mean clock arrival at a level's
-registers, which sign-off reads as 2.345 ns (slow), 1.484 ns (typical) and
-0.991 ns (fast) for the block in run top-s18, and 1.799, 1.125 and 0.754 ns
-for the lane alone in run lane-s17.
+registers, which sign-off reads as 2.377 ns (slow), 1.506 ns (typical) and
+1.007 ns (fast) for the block in run top-s20, and 1.794, 1.122 and 0.752 ns
+for the lane alone in run lane-s18.
 
-In the block the H-tree leaf brings the lane clock pins a slew of 122 ps at
-the slow corner and 61 ps at the fast one, and the lane's first clock
-buffers behind the pin 123 to 127 ps and 58 to 65 ps (the clock report's
-sessions on top-f19 with the top-s18 extraction). The lane is signed off
+In the block the H-tree leaf brings the lane clock pins a slew of about
+120 ps at the slow corner and 60 ps at the fast one (the clock report's
+sessions on top-f19 with the top-s18 extraction; the H-tree is unchanged in
+top-f22). The lane is signed off
 alone with its own ``buf_4`` drive on its clock pin, which gave 148 ps and
 58 ps there in run lane-s12, so at the fast corner the edge in the block
 can be slower than the lane's own run assumes. Flat timing across both levels covers it
-(hold +0.091 ns at the fast corner, flat_timing on top-f19).
+(hold +0.075 ns at the fast corner, flat_timing on top-f22).
 
 2.5 Ring Clock
 --------------
@@ -169,12 +172,12 @@ tree drives each lane's ``ring_clk`` pin (Metal2, x = 36.00 um in lane
 coordinates) through ``clknet_1_0_2_ring_clk`` for lanes 0 and 1 and
 ``clknet_1_1_2_ring_clk`` for lanes 2 and 3. The lane ``ring_clk`` pins are
 reached at 0.955 ns with 93 to 103 ps of slew at the slow corner (run
-top-f10). Flat on top-f19, the band's 81 ring sinks arrive at 1.684 to
-1.710 ns and each lane's 54 at 1.277 to 1.323 ns (0.721 to 0.749 ns and
-0.562 to 0.591 ns at the fast corner). The largest skew through the
-hierarchy on this clock is 0.507 ns at the slow corner, from the top's ring
-reset synchronizer to lane 2's ring reset stage. The largest of all
-(0.676 ns) is on ``clk``, from lane 2's readout response register to a band
+top-f10). Flat on top-f22, the band's 81 ring sinks arrive at 1.682 to
+1.716 ns and each lane's 54 at 1.274 to 1.343 ns (0.721 to 0.753 ns and
+0.558 to 0.612 ns at the fast corner). The largest skew through the
+hierarchy on this clock is 0.510 ns at the slow corner, from the top's ring
+reset synchronizer to lane 1's ring reset stage. The largest of all
+(0.617 ns) is on ``clk``, from lane 3's readout response register to a band
 clock gate clone's enable (Clock Report, section 4).
 
 
@@ -362,7 +365,7 @@ subpacket. A read of a word still being combined returns a partial sum.
 The block has eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, on
 Metal3 at the west edge, each through a ``buf_2`` port buffer beside its pin.
 The chains are given in the following table, with the lengths that the scan
-check traced on top-f19 and lane-f17.
+check traced on top-f22 and lane-f18.
 
 =======  ============  ===================================================  =====
 Chain    Clock         Contents                                             Flops
@@ -457,10 +460,24 @@ README's open items and the sign-off pending list.
 ==================================  ========================================================
 Item                                Figure and state
 ==================================  ========================================================
-top DRC, extra rules                The release run top-r5 ends SIGNOFF PASS harq with the
-                                    kit's main DRC rules; the kit's extra rules (front-end
-                                    table, latch-up LU.c and LU.c1), about four hours at this
-                                    size, were not run on top-f19.
+top DRC, extra rules                The release run top-r6 judges the kit's main DRC rules;
+                                    the kit's extra rules (front-end table, latch-up LU.c
+                                    and LU.c1), about four hours at this size, were not run
+                                    on top-f22.
+flat timing (pending row            Flat timing of both levels reads -0.028 ns in ``func``
+``flat_timing``)                    at the slow corner from ``scan_in[3]`` to the scan data
+                                    pin of lane 3's core reset register, which ignores it
+                                    while ``scan_en`` is low. Two ``buf_1`` wire buffers of
+                                    the top's ECO drive that net at 1.54 and 1.44 ns of
+                                    slew, and the lane's view gives its part of the path
+                                    less delay than that slew brings, so the top's sign-off
+                                    timing holds it (+0.118 ns, top-s20). Hold (+0.075 ns)
+                                    and ``shift`` pass. An ECO that sizes the two buffers
+                                    was not run.
+lane sink spread (pending row       The lane's registers spread 0.385 ns below the block's
+``lane_sink_spread``)               clock pin at the slow corner (2.246 to 2.630 ns, top-f22
+                                    and lane-f18), over the plan's 0.2 ns. Release 1.3's
+                                    lane spread 0.157 ns.
 lane outline (pending row           820.32 x 1,833.30 um, 1:2.23 against about 1:1.2, with
 ``lane_outline``)                   1,503,893 um2 within the 1,505,000 um2 limit. A 1:1.2
                                     lane at 52% is 1,115 x 1,338 um, and four of them make a
@@ -470,47 +487,43 @@ lane outline (pending row           820.32 x 1,833.30 um, 1:2.23 against about 1
 H-tree channel rows                 The four channel buffers stand on rows of their own
                                     width, but the tree script draws those rows' rails, not
                                     the grid script. The block's worst IR point is one of
-                                    them (``htree_trunk_top``, 4.79 mV, 0.44%, top-s18).
-lane insertion (pending row         1.863 ns from the lane's first buffer at the slow corner
-``lane_insertion``)                 (top-f19 and lane-f17 with top-s18 and lane-s17),
+                                    them (``htree_trunk_top``, 4.79 mV, 0.44%, top-r6).
+lane insertion (pending row         1.934 ns from the lane's first buffer at the slow corner
+``lane_insertion``)                 (top-f22 and lane-f18 with top-s20 and lane-s18),
                                     against the 1.2 ns aimed at in release 1.2. The lane is
                                     held to at least 1.88 ns below its pin at the tree stage
                                     so that the band, which can only be delayed, reaches it
                                     (Design Plan, section 10.1). The band's mean register
-                                    lies 0.024 ns before the lanes' (slow) and 0.006 ns
+                                    lies 0.011 ns after the lanes' (slow) and 0.024 ns
                                     after (fast).
-read path margins                   The lanes' own read stages close with at least +0.306 ns
+read path margins                   The lanes' own read stages close with at least +0.405 ns
                                     (request registers to the SRAM's port B enable), the
-                                    band's with +0.177 ns (``rd_req_*`` inputs), and lane
-                                    3's response with +1.917 ns (Top-Level Timing, section
-                                    3, top-f19). In run top-f12 the band's cells filled its
+                                    band's with +0.116 ns (``rd_req_*`` inputs), and lane
+                                    3's response with +2.247 ns (Top-Level Timing, section
+                                    3, top-f22). In run top-f12 the band's cells filled its
                                     western two thirds.
 lane port links (pending row        The budgets are derived from flat timing of release 1.1
-``port_links``)                     with the links between lanes split. On top-f19 (with
-                                    top-s18 and lane-s17) nine sums of lane-to-lane links,
-                                    in both modes, miss the 0.15 ns allowance for the
+``port_links``)                     with the links between lanes split. On top-f22 (with
+                                    top-s20 and lane-s18) two sums of lane-to-lane links,
+                                    one in each mode, miss the 0.15 ns allowance for the
                                     neighbouring lanes' ring-clock offset and OCV. The ring
-                                    budgets sum to 34.100 ns in ``func``, where lane 2's
-                                    link into lane 3 needs 34.201 ns, and the scan chain 1
-                                    min budgets come up to 0.009 ns short.
-                                    ``make timing_report`` fails its link check there. Flat
-                                    timing holds every link (Top-Level Timing, section 5).
-lane port readings (pending row     On top-f19, 14 of 1,920 port readings lie outside the
+                                    budgets sum to 34.100 ns in ``func``, where lane 0's
+                                    link into lane 1 needs 34.135 ns. ``make
+                                    timing_report`` fails its link check there. Flat timing
+                                    holds every link (Top-Level Timing, section 5).
+lane port readings (pending row     On top-f22, 4 of 1,920 port readings lie outside the
 ``port_budgets``)                   lane's budgets. ``rst_n`` of lanes 2 and 3 arrives at
-                                    2.234 and 2.308 ns against the 1.85 ns max budget in
-                                    ``func`` (18.301 and 18.375 ns against 17.75 ns in
+                                    1.980 and 2.046 ns against the 1.85 ns max budget in
+                                    ``func`` (17.852 and 17.917 ns against 17.75 ns in
                                     ``shift``), because the lane samples it at a D pin,
                                     while the release 1.1 timing that set the budget met it
-                                    at clear pins. Five fast-corner min readings of
-                                    ``cl_base``, ``cl_valid`` and ``cl_done`` in each mode
-                                    come at 0.056 to 0.079 ns against 0.06 to 0.12 ns. Flat
-                                    timing holds every such path (setup +0.171 ns, hold
-                                    +0.091 ns, flat_timing on top-f19). The budgets were not
-                                    derived again, since new budgets need a rebuild of both
-                                    levels (Top-Level Timing, section 5).
-link input hold cells               Each lane keeps 48 delay cells on its band-to-lane paths
-                                    (60 in release 1.1). Flat timing would hold those paths
-                                    without them by about 0.026 ns (estimate, top-f19).
+                                    at clear pins. Flat timing holds those paths. The
+                                    budgets were not derived again, since new budgets need a
+                                    rebuild of both levels (Top-Level Timing, section 5).
+link input hold cells               The lanes keep 232 delay cells on their band-to-lane
+                                    paths, 58 a lane (60 in release 1.1). Flat timing would
+                                    hold those paths without them by about 0.118 ns
+                                    (estimate, top-f22).
 lane clock pin width                The router check passes with the 1.2 um pin. On a 2 um
                                     pin it marks both cuts of the landing although they meet
                                     the rule.

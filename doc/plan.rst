@@ -35,7 +35,7 @@ The sizes are given in the following table. The synthesis counts come from
 the flow's first synthesis (runs synth-depth-8, synth-depth-16 and
 synth-depth-32, area script, ABC buffers removed) at
 ``XBAR_FIFO_DEPTH`` = 16. The sign-off counts are the size check's, on the
-netlists of runs lane-f17 and top-f19, with buffers and ties aside, and the
+netlists of runs lane-f18 and top-f22, with buffers and ties aside, and the
 check allows 1.5 times the plan (22,500 for the top logic, 21,000 for the
 lane). The placed counts come from the first placed runs of both levels, and
 they add tie cells, repair buffers and hold cells. The plan column holds the
@@ -44,10 +44,10 @@ estimates made before the RTL existed.
 =================  =========  ==========  ========  ======  =============  =========
 Level              Plan       Synthesis   Sign-off  Placed  Macros         Instances
 =================  =========  ==========  ========  ======  =============  =========
-``harq`` top       15,000     22,418      22,023    29,764  none           1
-``harq_lane``      14,000     6,098       6,086     9,293   4 of 512 x 32  4
-Unique (top+lane)  29,000     28,516      28,109    39,057  4
-Block              71,000     46,810      46,367    66,936  16
+``harq`` top       15,000     22,418      22,439    29,764  none           1
+``harq_lane``      14,000     6,098       6,149     9,293   4 of 512 x 32  4
+Unique (top+lane)  29,000     28,516      28,588    39,057  4
+Block              71,000     46,810      47,035    66,936  16
 =================  =========  ==========  ========  ======  =============  =========
 
 The lane holds 1,709 flops and the top 5,488. The lane came out far below its

@@ -8,21 +8,156 @@ both levels by the project's sign-off command. Each release below names its
 commit, the runs that sign it off, its hand-off views and what is left open.
 
 
-1 Release 1.3
+1 Release 1.4
 =============
 
-Release 1.3 is the commit that adds this section. It repairs three faults of release 1.2
+Release 1.4 is the commit that adds this section. It repairs two faults
+that release 1.3's own repairs brought in, and it takes a first attempt of
+three at the short-subpacket rate into the build, and lays both levels out
+again. A first beat that waits for its clear while its tag is committed
+again with first = 1 now gets both clears, and a core reset changes
+``rd_resp_data`` and ``done_tag`` only with a strobe. The last beat of a
+subpacket carries its fence, so short subpackets back to back in an idle
+block run at 4 LLRs per cycle. Short subpackets behind a long one still run
+below 3 and stay open after three attempts (section 1.3). The testbench
+gains the tests ``clear_renewed``, ``clear_running`` and
+``reset_response``.
+
+1.1 Changes
+-----------
+
+The following changes lead from release 1.3 to release 1.4.
+
+* A clear request that meets the pending clear of a tag whose first beat
+  waits holding the earlier commit's values is parked in a slot of its own
+  and runs after that clear (Interface, section 8).
+* The response data gates and the ``done_tag`` load take the port reset, so
+  neither changes without its strobe (Interface, sections 1, 2.3 and 11.1;
+  Specification, section 13.3).
+* The last beat carries its subpacket's fence through the crossbar and the
+  lane links, and the generator reads a beat's descriptor as the beat is
+  taken (Interface, sections 2.1 and 13.2; Specification, sections 7 and
+  14).
+* The commit check reads the entry once, and the generator selects one
+  clear-busy flag, which keeps the top logic at 22,439 cells at the size
+  check, against 22,500.
+* The top's ECO repairs setup in functional mode, and a new stage sizes the
+  last violations in functional mode on the ECO's database.
+* The lane's timing views under ``views/harq_lane/`` follow the rebuilt
+  lane; its abstract is unchanged.
+
+1.2 Build and Sign-Off Runs
+---------------------------
+
+``make build/harq/final.odb`` built both levels in one clone with an empty
+home folder from the RTL of commit fcdfcdd: the lane (lane-f18) and the top
+(top-f20). The top's ECO ended at -0.056 ns, and two flow changes followed,
+each run on the routed database with the stages before it unchanged: the
+ECO's setup repair in functional mode (top-f21, commit 9e951af, -0.129 ns)
+and a fix stage that sizes the ECO's database in functional mode (top-f22,
+commit 02f33aa, +0.118 ns). The lane's timing views were committed from
+lane-f18 and equal those that ``make handoff`` writes from it. The runs that
+judge the databases were made in the same clone and are given in the
+following table.
+
+=========  =========  =========================================  ===============================
+Run        Level      Command                                    Verdict
+=========  =========  =========================================  ===============================
+lane-s18   harq_lane  ``signoff run --record``, commit fcdfcdd   SIGNOFF PASS, 28 passed, record
+                                                                 written
+lane-r5    harq_lane  ``signoff run --release``, commit          SIGNOFF PASS, 29 passed; the
+                      06f1a68                                    testbench changed while it ran
+lane-r6    harq_lane  ``signoff run --release``                  SIGNOFF PASS, 29 passed, record
+                                                                 check passed
+top-s20    harq       ``signoff run --record --only`` the        SIGNOFF PARTIAL, 14 passed,
+                      checks that give recorded figures          record written
+top-r6     harq       ``signoff run --release``                  SIGNOFF PASS, 31 passed, record
+                                                                 check passed
+=========  =========  =========================================  ===============================
+
+Run top-r6 judges the kit's main DRC deck, since at a release of over 10,000
+cells its DRC leaves out the kit's extra rules, and it reads the lanes as
+black boxes whose own run passed DRC. The top's DRC with the extra rules was
+not run on top-f22.
+
+The own checks on top-f22 and lane-f18 with the extraction of top-s20 and
+lane-s18 (``make own_checks``) pass but flat timing: the four-state reset
+check, scan shift of the 2 lane chains (1,719 bits) and the 8 block chains
+(1,783 bits), hold cells (2.32% of the lane's cell area, 0.28% of the top's),
+TM2.bR, the clock checks in both modes at both corners (tap spread 0 ps,
+skew through the hierarchy 0.617 ns slow and 0.252 ns fast, insertion
+2.630 ns), the floorplan and scan targets, and the landing on the lane clock
+pins. Flat timing reads -0.028 ns in ``func`` at the slow corner on one
+scan input path (section 1.3). ``make timing_report`` fails its checks of
+the lane budgets and of the links between lanes, and ``tests/rates/run.sh``
+fails (section 1.3).
+
+The main figures of release 1.4 are given in the following table, next to
+those of release 1.3.
+
+====================================  ======================  ======================
+Figure                                Release 1.3             Release 1.4
+====================================  ======================  ======================
+top setup, slow corner                +0.171 ns (top-s18)     +0.118 ns (top-s20)
+top hold, fast corner                 +0.091 ns (top-s18)     +0.078 ns (top-s20)
+lane setup and hold                   +0.230, +0.048 ns       +0.342, +0.057 ns
+                                      (lane-s17)              (lane-s18)
+flat setup and hold, both modes       +0.171, +0.091 ns       -0.028, +0.075 ns
+skew through the hierarchy, slow      0.676 ns                0.617 ns
+insertion delay, flat, slow           2.642 ns                2.630 ns
+lane insertion from its first buffer  1.863 ns                1.934 ns
+lane registers' spread, slow          0.157 ns                0.385 ns
+hold cells, lane and top              2.32%, 0.28%            2.32%, 0.28%
+clock network, block                  21.72 mW                22.43 mW
+clock network, lane and top           2.78, 10.60 mW          2.91, 10.78 mW
+power on the workload, block          64.05 mW (top-s19)      64.93 mW (top-s20)
+top logic cells at the size check     22,023                  22,439
+top cell area                         633,489 um2             633,621 um2
+static IR drop, top and lane          0.44%, 0.044%           0.44%, 0.034%
+clock-pin slew, typical, top and      116.5, 81.9 ps          110.6, 100.3 ps
+lane
+====================================  ======================  ======================
+
+The clock figures come from the Clock Report, made from top-f22 and lane-f18
+with the extraction and power of top-s20 and lane-s18.
+
+1.3 Open Items
+--------------
+
+* Short subpackets behind a long one run below 3 LLRs per cycle: 1.33 for a
+  one-beat subpacket with full-rate reads and 2.00 for a three-beat one
+  without reads (pending row ``short_rates``; Specification, section 14;
+  ``runs/repairs-1.3.rst``). Three attempts missed, and
+  ``tests/rates/run.sh`` fails on them.
+* ``make timing_report`` fails its checks of the lane budgets and of the
+  links between lanes (pending rows ``port_budgets`` and ``port_links``);
+  the budgets were not derived again.
+* The top's DRC with the kit's extra rules was not run on top-f22; the
+  kit's main deck is judged by top-r6.
+* Flat timing of both levels reads -0.028 ns in ``func`` at the slow
+  corner from ``scan_in[3]`` to the scan data pin of lane 3's core reset
+  register (pending row ``flat_timing``). An ECO that sizes the two wire
+  buffers on that net was not run.
+* The lane's registers spread 0.385 ns below the block's clock pin, over
+  the plan's 0.2 ns (pending row ``lane_sink_spread``), and its insertion
+  from its first buffer is 1.934 ns (pending row ``lane_insertion``).
+
+
+2 Release 1.3
+=============
+
+Release 1.3 is commit ``2f89c37``. It repairs three faults of release 1.2
 in the RTL and lays both levels out again: a first beat that waits for its
 clear or its start state keeps the entry it arrived with, and a clear is
 not picked while its tag's subpacket starts; the core reset enters the
 lanes and the top logic at a ``clk`` edge, so the SRAM macros' inputs change
 only at edges; and the top logic is smaller by about 420 cells. Short
-subpackets still run below 3 LLRs per cycle and stay open (section 1.3).
+subpackets still run below 3 LLRs per cycle and stay open (section 2.3).
 The testbench gains a check of the macros' input timing in the SRAM model
 and the tests ``waiting_first``, ``waiting_start`` and ``reset_traffic``;
 ``short_rates`` runs on its own through ``tests/rates/run.sh`` and fails.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The following changes lead from release 1.2 to release 1.3.
@@ -48,7 +183,7 @@ The following changes lead from release 1.2 to release 1.3.
 * The lane's timing views under ``views/harq_lane/`` follow the rebuilt
   lane; its abstract is unchanged.
 
-1.2 Build and Sign-Off Runs
+2.2 Build and Sign-Off Runs
 ---------------------------
 
 ``make build/harq/final.odb`` built both levels in one clone of commit
@@ -90,8 +225,8 @@ clock checks in both modes at both corners (tap spread 0 ps, skew through
 the hierarchy 0.676 ns slow and 0.288 ns fast, insertion 2.642 ns), flat
 timing (setup +0.171 ns, hold +0.091 ns), the floorplan and scan targets,
 and the landing on the lane clock pins. ``make timing_report`` fails its
-checks of the lane budgets and of the links between lanes (section 1.3).
-``tests/rates/run.sh`` fails (section 1.3).
+checks of the lane budgets and of the links between lanes (section 2.3).
+``tests/rates/run.sh`` fails (section 2.3).
 
 The main figures of release 1.3 are given in the following table, next to
 those of release 1.2.
@@ -122,7 +257,7 @@ lane
 The clock figures come from the Clock Report, made from top-f19 and lane-f17
 with the extraction of top-s18 and lane-s17 and the block's power of top-s19.
 
-1.3 Open Items
+2.3 Open Items
 --------------
 
 * Short subpackets run below 3 LLRs per cycle: 1.00 for a one-beat
@@ -145,7 +280,7 @@ with the extraction of top-s18 and lane-s17 and the block's power of top-s19.
   1.1 below stand.
 
 
-2 Release 1.2
+3 Release 1.2
 =============
 
 Release 1.2 is commit ``a155dbd``. It recovers power in the block's clock
@@ -160,7 +295,7 @@ lane-s16 ends SIGNOFF PASS harq_lane. That make's top run top-s17 passed
 every check but DRC and was still in the kit's extra rules when this was
 written, so the make had not ended (sections 2.2 and 2.3).
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The following changes lead from release 1.1 to release 1.2.
@@ -185,9 +320,9 @@ The following changes lead from release 1.1 to release 1.2.
   lane; its abstract is unchanged.
 * ``signoff/pending`` gains three rows of the project's own for what the
   release misses: ``port_links``, ``lane_insertion`` and
-  ``lane_sink_spread`` (section 2.3).
+  ``lane_sink_spread`` (section 3.3).
 
-2.2 Build and Sign-Off Runs
+3.2 Build and Sign-Off Runs
 ---------------------------
 
 ``make build/harq/final.odb`` built both levels in one development clone
@@ -252,7 +387,7 @@ modes at both corners (tap spread 0 ps, skew through the hierarchy 0.630 ns
 slow and 0.256 ns fast, insertion 2.608 ns), flat timing (setup +0.253 ns,
 hold +0.091 ns), the floorplan and scan targets, and the landing on the
 lane clock pins. ``make timing_report`` fails its link check on eight
-readings (section 2.3).
+readings (section 3.3).
 
 The main figures of release 1.2 are given in the following table, next to
 those of release 1.1.
@@ -284,7 +419,7 @@ The clock figures come from the Clock Report (sections 3.2, 6 and 7), made
 from top-f17 and lane-f15 with the extraction and power of top-s15 and
 lane-s15.
 
-2.3 Open Items
+3.3 Open Items
 --------------
 
 * ``make timing_report`` fails its link check (pending row
@@ -311,7 +446,7 @@ lane-s15.
   with ``--record``, on the equal development databases ends SIGNOFF PASS
   harq with 31 passed; its DRC, with the extra rules, took 14,216 s.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 is commit ``7714f2a``. The RTL is that of release 1.0. The
@@ -319,7 +454,7 @@ lane's port budgets are taken from flat timing of the release 1.0 databases
 (Design Plan, section 13.4), both levels are rebuilt against them, and the
 top's ECO stage gains a sizing pass.
 
-3.1 Changes
+4.1 Changes
 -----------
 
 The following changes lead from release 1.0 to release 1.1.
@@ -345,7 +480,7 @@ that commit, which passed (mutants caught: top 28 of 30 and 17 of 20, lane
 27 of 30 and 19 of 20), and not by a whole sign-off run.
 
 
-3.2 Build and Sign-Off Runs
+4.2 Build and Sign-Off Runs
 ---------------------------
 
 ``make -j2 signoff SIGNOFF_FLAGS=--record`` ran once, without a stop, in a
@@ -403,7 +538,7 @@ slow and 0.217 ns fast), flat timing, floorplan and scan targets, and the
 landing on the lane clock pins.
 
 
-3.3 Hand-Off Views
+4.3 Hand-Off Views
 ------------------
 
 ``make handoff`` of the release run wrote the views under
@@ -416,7 +551,7 @@ and the top-level timing report (``doc/timing.rst``) are those of the 1.1
 databases.
 
 
-3.4 Open Items
+4.4 Open Items
 --------------
 
 The following items are open in release 1.1, each with its figure.
@@ -441,13 +576,13 @@ The following items are open in release 1.1, each with its figure.
   serve its size.
 
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 is commit ``0f64afa`` and stays buildable from it.
 
 
-4.1 Release Commit and Build
+5.1 Release Commit and Build
 ----------------------------
 
 The databases were built by ``make -j2 signoff`` in a clean clone of commit
@@ -467,7 +602,7 @@ levels (runs lane-s11 and top-s8). It rebuilt top-f10 exactly (repaired
 setup +0.315 ns and hold +0.070 ns, the same as top-f10).
 
 
-4.2 Sign-Off Runs
+5.2 Sign-Off Runs
 -----------------
 
 The runs that sign the release off are given in the following table. The
@@ -519,7 +654,7 @@ checks at both corners and modes, flat timing, floorplan and scan targets,
 and the landing on the lane clock pins.
 
 
-4.3 Hand-Off Views
+5.3 Hand-Off Views
 ------------------
 
 ``make handoff`` writes the views under ``build/handoff/`` and its manifest,
@@ -533,7 +668,7 @@ report ``doc/clock.rst`` and the top-level timing report
 ``doc/timing.rst``.
 
 
-4.4 Open Items
+5.4 Open Items
 --------------
 
 The following items are open in this release, each with its figure.

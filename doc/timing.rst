@@ -56,22 +56,22 @@ names are make variables, given in the following table with their values for
 the signed-off databases, so that the report can be made for another build.
 
 =========================  ====================================================
-Variable                   Value for run top-f19
+Variable                   Value for run top-f22
 =========================  ====================================================
 ``TIMING_TOP_ODB``         ``build/harq/final.odb``
 ``TIMING_LANE_ODB``        ``build/harq_lane/final.odb``
-``TIMING_TOP_SIGNOFF``     ``build/signoff/harq_nodrc`` (netlist and
+``TIMING_TOP_SIGNOFF``     ``build/signoff/top-s20`` (netlist and
                            extraction of the sign-off run)
-``TIMING_LANE_SIGNOFF``    ``build/signoff/harq_lane``
+``TIMING_LANE_SIGNOFF``    ``build/signoff/lane-s18``
 ``TIMING_CONSTRAINTS``     ``constraints`` (both levels' SDC of each mode)
 ``TIMING_LIBS.slow``       ``SLOW_LIBS.harq_lane`` of the Makefile
 ``TIMING_LIBS.fast``       ``FAST_LIBS.harq_lane`` of the Makefile
 ``TIMING_REPORT_DIR``      ``build/reports/timing`` (session logs, data, CSV)
 ``TIMING_TABLES``          ``doc/timing_tables.rst``
-``TOP_RUN_NAME``           ``top-f19``
-``LANE_RUN_NAME``          ``lane-f17``
-``TOP_SIGNOFF_RUN_NAME``   ``top-s18``
-``LANE_SIGNOFF_RUN_NAME``  ``lane-s17``
+``TOP_RUN_NAME``           ``top-f22``
+``LANE_RUN_NAME``          ``lane-f18``
+``TOP_SIGNOFF_RUN_NAME``   ``top-s20``
+``LANE_SIGNOFF_RUN_NAME``  ``lane-s18``
 =========================  ====================================================
 
 
@@ -108,41 +108,29 @@ recovery and removal               every recovery and removal check
    :start-after: .. begin classes
    :end-before: .. end classes
 
-On run top-f19 the least setup margin of these classes is on the
-``rd_req_*`` inputs, which close with 0.177 ns after their 3.3 ns budget,
-into a clone of the readout's issue gate. The block's least setup margin,
-+0.171 ns, lies outside the classes, in the band's crossbar FIFO of lane 0
-from its read pointer to its output row register (flat_timing on top-f19).
-The least hold margin is a scan chain step (+0.091 ns at the fast corner),
-the figure that flat timing reports for the whole block. The ``scan_in*``
-pins have 0.523 ns of setup in ``func`` mode, where the test pins take the
-3.3 ns budget of the core inputs, and the chains that start in a lane carry
-the pin's arrival across the band to the lane's first flop.
-
-
-3 Read Path
-===========
-
-A read request is accepted at edge e, issued to all four lanes at once, read
-from one SRAM in each lane and steered back to the pin registers, and its
-response is on the pins in the cycle after edge e+5, against a limit of
-7 cycles. The stages are those of the readout pipeline (Specification,
-section 6). A request that waits in the request buffer issues from it
-at a later edge, and its stage is timed from the buffer's registers.
+On run top-f22 the least setup margin of these classes is on the
+``scan_in*`` pins, -0.028 ns in ``func`` mode, where the test pins take the
+3.3 ns budget of the core inputs: ``scan_in[3]`` reaches the scan data pin
+of lane 3's core reset register through two ``buf_1`` wire buffers that the
+top's ECO added, at 1.54 and 1.44 ns of slew (pending row ``flat_timing``).
+That pin is not taken while ``scan_en`` is low. Next come the ``rd_req_*``
+inputs, which close with 0.116 ns after their 3.3 ns budget into the
+readout's ``busy`` registers, and they also hold the least hold margin,
++0.075 ns at the fast corner, the figure that flat timing reports for the
+whole block.
 
 .. include:: timing_tables.rst
    :start-after: .. begin read path
    :end-before: .. end read path
 
-On run top-f19 the stages in the band and on the link keep at least
-0.177 ns (the ``rd_req_*`` inputs), and lane 3's response, which leaves the
-lane at the east end of the row, keeps 1.917 ns. The lanes' own stages keep
-+0.306 ns (request registers to the SRAM's port B enable), +0.582 ns (SRAM
-read to the DOUT registers) and +0.355 ns (DOUT select into the output
+On run top-f22 the stages in the band and on the link keep at least
+0.116 ns (the ``rd_req_*`` inputs), and lane 3's response, which leaves the
+lane at the east end of the row, keeps 2.247 ns. The lanes' own stages keep
++0.405 ns (request registers to the SRAM's port B enable), +0.630 ns (SRAM
+read to the DOUT registers) and +1.075 ns (DOUT select into the output
 registers). These are paths inside the lane, the same in all four
 instances. Every stage closes within its cycle, so the latency is 5 cycles
 and 2 of the 7 allowed are spare.
-
 
 4 Hold Across the H-tree Branches
 =================================
@@ -159,91 +147,41 @@ timing views.
    :start-after: .. begin hold
    :end-before: .. end hold
 
-On run top-f19 every link path holds with at least 0.116 ns at the fast
-corner (band to lane) and 0.223 ns from the lanes to the band. The clock
-derate takes a median of 0.082 to 0.086 ns of a path's margin at the fast
-corner (at most 0.089 ns) and 0.190 to 0.198 ns at the slow one (at most
+On run top-f22 every link path holds with at least 0.181 ns at the fast
+corner (band to lane) and 0.251 ns from the lanes to the band. The clock
+derate takes a median of 0.085 to 0.086 ns of a path's margin at the fast
+corner (at most 0.088 ns) and 0.197 to 0.198 ns at the slow one (at most
 0.203 ns), which is 5% of the launch and capture clock latencies below the
-trunk. Repair names its hold cells ``hold<n>``, and every one in both
-netlists is an ``sg13g2_dlygate4sd3_1``. The lanes' repair placed 192 hold
-cells on the band-to-lane paths, 48 in each lane, against 240 in release
-1.1, because it keeps 0.03 ns at the ports above minimum input delays that
-carry their own margin, where release 1.1 kept 0.1 ns. Flat timing would keep the same paths positive without them, by an
-estimated 0.026 ns at the fast corner, against 0.12 ns in release 1.1.
-
-
-5 Lane Port Budgets
-===================
-
-The lane's constraints take each port group's budget from flat timing of
-the release 1.1 databases (Design Plan, section 13.4). Each port group
-outside the lane-to-lane links keeps the release 1.1 rule, its worst figure
-over the four lanes plus 0.30 ns on the max delay and less 0.07 ns on the
-min delay. A link whose two ends are lane ports (``ring_out_*`` into the
-next lane's ``ring_in_*``, ``scan_out[1]`` into ``scan_in[1]``) is split
-once at the output pin: the output keeps the rule above, and the input
-takes the period plus the link's greatest wire delay plus 0.15 ns on the
-max delay and the least wire delay less 0.15 ns on the min delay, so that
-the two max delays cover the period and the wire and the two min delays
-stay below the wire. Lane 0's ``ring_in_*`` and ``scan_in[1]`` and lane 3's
-``ring_out_*`` and ``scan_out[1]`` meet the band, so those groups take the
-stricter of the two rules. ``scripts/port_budgets.py`` writes the budgets
-from the committed flat figures into ``constraints/harq_lane.budgets.sdc``
-and the lane's sign-off configuration. The release 1.1 budgets, the flat
-figures and the new budgets are given in the following tables.
-
-.. include:: budget_tables.rst
-   :start-after: .. begin func
-   :end-before: .. end func
-
-.. include:: budget_tables.rst
-   :start-after: .. begin shift
-   :end-before: .. end shift
-
-The rebuilt block reads its lane ports against the new budgets as follows,
-with every figure measured from the mean clock arrival at the lane's
 registers.
 
 .. include:: timing_tables.rst
    :start-after: .. begin budgets
    :end-before: .. end budgets
 
-On run top-f19, 14 of the 1,920 readings lie outside their budgets, seven
+On run top-f22, 4 of the 1,920 readings lie outside their budgets, two
 ports in each mode, as given in the following table. The lane's core reset
 samples ``rst_n`` at the D pin of its reset stage, a setup check, while the
 release 1.1 timing from which the budget was derived met ``rst_n`` at clear
-pins. Flat timing holds every one of these paths.
+pins. Flat timing holds these paths.
 
 ======================  ======  =====  =========  ========  ==========
 Port                    Corner  Check  Mode       Seen, ns  Budget, ns
 ======================  ======  =====  =========  ========  ==========
-``u_lane2/rst_n``       slow    max    ``func``   2.234     1.85
-``u_lane3/rst_n``       slow    max    ``func``   2.308     1.85
-``u_lane2/rst_n``       slow    max    ``shift``  18.301    17.75
-``u_lane3/rst_n``       slow    max    ``shift``  18.375    17.75
-``u_lane0/cl_base[7]``  fast    min    both       0.056     0.06
-``u_lane0/cl_base[5]``  fast    min    both       0.059     0.06
-``u_lane0/cl_base[1]``  fast    min    both       0.059     0.06
-``u_lane1/cl_valid``    fast    min    both       0.057     0.06
-``u_lane2/cl_done``     fast    min    both       0.079     0.12
+``u_lane2/rst_n``       slow    max    ``func``   1.980     1.85
+``u_lane3/rst_n``       slow    max    ``func``   2.046     1.85
+``u_lane2/rst_n``       slow    max    ``shift``  17.852    17.75
+``u_lane3/rst_n``       slow    max    ``shift``  17.917    17.75
 ======================  ======  =====  =========  ========  ==========
 
-The check of the link rule finds nine sums outside the rule, five in
-``func`` and four in ``shift`` mode. The max delays of ``ring_out_data``
-and ``ring_in_data`` sum to 34.100 ns in ``func`` mode, against the
-34.102 ns, 34.127 ns and 34.201 ns that the links of lanes 0, 1 and 2 into
-the next lane need (41.550 ns against 41.575 ns and 41.649 ns in ``shift``
-for lanes 1 and 2). The min delays of ``scan_out[1]`` and ``scan_in[1]``
-sum to -0.110 ns, against -0.119 ns and -0.112 ns for the links of lanes 1
-and 2 in both modes. The two ends therefore use up to 0.101 ns of the
-0.15 ns allowance, and each sum still covers the period and the wire with
-at least 0.049 ns to spare. The links differ from those of release 1.1,
-from which the split was taken. The greatest ring wire, lane 2's
-``ring_out_data[5]`` into lane 3, reads 1.499 ns against 1.376 ns, and the
-least scan chain 1 wire, lane 1's into lane 2, 0.031 ns against 0.041 ns
-(each the link's need less the period and the allowance). Flat timing holds
-these links (ring, stop to stop, +28.843 ns setup and +0.454 ns hold, scan
-chains +0.091 ns hold).
+The check of the link rule finds two sums outside the rule, one in each
+mode. The max delays of ``ring_out_data`` and ``ring_in_data`` sum to
+34.100 ns in ``func`` mode, against the 34.135 ns that lane 0's link into
+lane 1 needs (41.550 ns against 41.583 ns in ``shift``). The two ends
+therefore use up to 0.035 ns of the 0.15 ns allowance, and each sum still
+covers the period and the wire with at least 0.115 ns to spare. The links
+differ from those of release 1.1, from which the split was taken. Flat
+timing holds these links (ring, stop to stop, +28.898 ns setup and
++0.462 ns hold, scan chains +0.090 ns hold).
 
 ``make timing_report`` fails its budget check and its link check on this
 run. The budgets were not derived again, since new budgets need a rebuild

@@ -149,6 +149,16 @@ top-r4   12-27 15:22 harq      release  n/a    n/a    n/a     stopped  n/a      
 top-s19  12-27 16:08 harq      power    n/a    n/a    n/a     n/a      n/a      n/a    n/a  deff732
 lane-r4  12-27 16:06 harq_lane release  +0.230 0.00   +0.048  0        n/a      11,326 54%  deff732
 top-r5   12-27 16:22 harq      release  +0.171 0.00   +0.091  0        n/a      34,412 85%  deff732
+lane-f18 12-27 17:58 harq_lane repaired +0.353 0.00   +0.096  0        0        n/a    52%  fcdfcdd
+top-x6   12-27 18:27 harq      grt      +0.120 0.00   +0.100  n/a      0        34,319 n/a  working tree
+top-f20  12-27 18:50 harq      repaired -0.056 -0.16  +0.090  0        0        n/a    84%  fcdfcdd
+lane-s18 12-27 19:04 harq_lane signoff  +0.342 0.00   +0.057  0        n/a      11,422 54%  fcdfcdd
+lane-r5  12-27 20:12 harq_lane release  +0.342 0.00   +0.057  0        n/a      11,422 54%  06f1a68
+top-f21  12-27 20:33 harq      repaired -0.129 -0.59  +0.090  0        0        n/a    84%  9e951af
+lane-r6  12-27 21:27 harq_lane release  +0.342 0.00   +0.057  0        n/a      11,422 54%  02f33aa
+top-f22  12-27 21:27 harq      fixed    +0.118 0.00   +0.090  0        0        n/a    84%  02f33aa
+top-s20  12-27 21:45 harq      signoff  +0.118 0.00   +0.078  n/a      n/a      35,041 85%  02f33aa
+top-r6   12-27 22:01 harq      release  +0.118 0.00   +0.078  0        n/a      35,041 85%  02f33aa
 ======== =========== ========= ======== ====== ====== ======= ======== ======== ====== ==== ============
 
 The top's utilization counts the four lanes as macros. The band of top logic
@@ -237,6 +247,20 @@ left the lanes out; run top-s19 (``--record --only power``) measured the
 block's power again once lane-s17 had ended. The release run top-r4 started
 with top-s18 and was stopped for the same reason, and top-r5 repeated it.
 The top's DRC with the kit's extra rules was not run on top-f19.
+
+Runs lane-f18 to top-r6 are release 1.4 (``runs/repairs-1.3.rst``), built
+by ``make build/harq/final.odb`` with an empty home folder in one clone.
+The lane (lane-f18) and the top (top-f20) were built from the content of
+commit fcdfcdd. A first top build from the repairs before the size change
+(top-x6) was stopped in detailed routing once the size check was seen to
+fail, so its last figures are those of global routing. Top-f20 ended its
+ECO at -0.056 ns, top-f21 repeated the ECO with its setup repair in
+functional mode (commit 9e951af) and ended at -0.129 ns, and top-f22 adds
+the fix stage, a sizing pass in functional mode on the ECO's database
+(commit 02f33aa, stage ``fixed``). The lane's release run lane-r5 started
+at commit 06f1a68, and the testbench changed to commit 95e3d3b while it
+ran, so lane-r6 repeated it. The top's DRC with the kit's extra rules was
+not run.
 
 2 Run Records
 -------------
