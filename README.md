@@ -94,7 +94,7 @@ top-s20 and lane-s18.
 | Clock network on the workload, block | at most 32 mW (release 1.2 goal) | 22.43 mW (1.1: 49.35 mW) | top-s20, lane-s18 (clock report) |
 | Clock network, lane / band and H-tree | 4.5 / 14 mW (goals) | 2.91 / 10.78 mW | lane-s18, top-s20 |
 | Power on the workload | not limited | lane 10.01 mW, block 64.93 mW | lane-s18, top-s20 |
-| Spare cells | about 1% | lane 96, band 264, with their tie cells (1.09% and 0.98% of the cells as counted in lane-f12 and top-f12) | hand-off spare lists of lane-f17 and top-f19 |
+| Spare cells | about 1% | lane 96, band 264, with their tie cells (1.09% and 0.98% of the cells as counted in lane-f12 and top-f12) | hand-off spare lists of lane-f18 and top-f22 |
 
 The runs are listed in `runs/runs.rst`, with records of the runs that
 decided something. The bench figures are printed by the workload run of
@@ -118,7 +118,10 @@ main ones are these.
   limit does not leave (`runs/patches/input-reserve.patch`); and taking a
   beat when each lane FIFO has room for its own entries, which changed no
   lowest figure (`runs/patches/exact-room.patch`). Both patches apply to
-  commit `fcdfcdd` and later, outside the build and CI.
+  commit `fcdfcdd` and later, outside the build and CI. The first attempt
+  is also kept as it was tried on release 1.3,
+  `runs/patches/fence-on-last-beat.patch`, which applies to commit
+  `8bb743c`; its change is in the RTL from commit `546d1ea`.
   `tests/rates/run.sh` fails on the miss and stays outside CI.
 - Flat timing of both levels fails by 0.028 ns in functional mode at the
   slow corner (pending row `flat_timing`), from `scan_in[3]` to the scan
