@@ -56,9 +56,10 @@ each run on the routed database with the stages before it unchanged: the
 ECO's setup repair in functional mode (top-f21, commit 9e951af, -0.129 ns)
 and a fix stage that sizes the ECO's database in functional mode (top-f22,
 commit 02f33aa, +0.118 ns). The lane's timing views were committed from
-lane-f18 and equal those that ``make handoff`` writes from it. The runs that
-judge the databases were made in the same clone and are given in the
-following table.
+lane-f18 and equal those that ``make handoff`` writes from it, and
+``views/manifest.txt`` lists the hand-off views that ``make handoff`` wrote
+from a clean checkout of commit 1b41b07. The runs that judge the databases
+were made in the same clone and are given in the following table.
 
 =========  =========  =========================================  ===============================
 Run        Level      Command                                    Verdict
