@@ -234,10 +234,12 @@ for k = 0 to 15.
 
 Every LLR is added, in a first transmission as in a retransmission:
 new = clamp(old + sext(llr), -127, +127), in 8-bit two's complement. A cleared
-sum is 0. The value -128 never appears. Each lane counts the adds whose result
+sum is 0, and an add never gives -128. Each lane counts the adds whose result
 was clamped (``LANE_SAT``). Adds to one sum happen in stream order, so the
 order of clamping is exactly the order of the LLRs. The soft buffer is not
-cleared by a reset and has no defined contents at power-up.
+cleared by a reset and has no defined contents at power-up. Whether an add of
+0 to a sum that still holds -128 from power-up gives -127 and counts in
+``LANE_SAT`` is not specified.
 
 
 6 Clear
@@ -613,15 +615,15 @@ with 8 credits. The top sends at most one entry per cycle, and only with a
 credit in hand. The lane pulses ``xb_credit`` once for each entry that it
 removes from the buffer. An LLR entry adds ``xb_llr`` into byte ``xb_byte`` of
 row ``xb_row`` of macro ``xb_macro``. A fence is carried by ``xb_fence`` on
-the lane's last entry of the subpacket, which the lane adds first, or, in a
-lane that the last beat does not reach, by an entry of its own with
-``xb_valid`` and ``xb_fence`` high and every other field 0. The lane pulses
-``xb_fence_done`` once per fence, in fence order, when every entry that it
-received up to the fence has been written to its SRAM. The lane carries fences as epoch tags:
-each operation carries the count of fences received before it, and the count
-wraps at 32. At most 31 fences may therefore be outstanding in a lane (sent
-and not yet answered by ``xb_fence_done``). The top keeps at most 16, the
-depth of its fence tag FIFO.
+the lane's last entry of the subpacket, which the lane adds first, unless its
+LLR is 0. In a lane that the last beat does not reach, the fence is carried by
+an entry of its own with ``xb_valid`` and ``xb_fence`` high and every other
+field 0. The lane pulses ``xb_fence_done`` once per fence, in fence order,
+when every entry that it received up to the fence has been written to its
+SRAM. The lane carries fences as epoch tags: each operation carries the count
+of fences received before it, and the count wraps at 32. At most 31 fences may
+therefore be outstanding in a lane (sent and not yet answered by
+``xb_fence_done``). The top keeps at most 16, the depth of its fence tag FIFO.
 
 Read link. The lane samples ``rq_valid`` at edge e and drives ``rs_valid``
 with ``rs_data`` from edge e+3, one cycle, without back-pressure. Responses

@@ -114,13 +114,14 @@ fence done one marker late              quiescence not reachable
 The model has no cycles, so it shows ordering and not latency or throughput.
 It holds one lane, so the merge of the four lanes' fence dones and clear dones
 in the top is not checked. The readout link, resets, the byte mask of the last
-clear word and the crossbar FIFOs are not modelled. The design carries a
-fence on the last entry of a subpacket in a lane, and the dispatcher takes
-that entry before the fence, so it sends the same order as an operation
-followed at once by a fence, which is one of the model's orders. The model
-was not changed for this and was not run again. The sizes in 1.1 are far
-below the design's. The protocol does not depend on them, but a counter that
-overflows at a larger size would not be seen.
+clear word and the crossbar FIFOs are not modelled. The design carries a fence
+on the last entry of a subpacket in a lane, and the dispatcher takes that
+entry before the fence, so it sends the same order as an operation followed at
+once by a fence, which is one of the model's orders. An entry of LLR 0 that
+carries a fence is not added, which gives a fence alone, another of the
+model's orders. The model was not changed for this and was not run again. The
+sizes in 1.1 are far below the design's. The protocol does not depend on them,
+but a counter that overflows at a larger size would not be seen.
 
 
 2 RMW Pipeline Model

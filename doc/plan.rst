@@ -347,16 +347,19 @@ model's formula at every size.
 The last beat of a subpacket carries its fence into all four crossbar FIFOs,
 on the lane's last entry of that beat, or on an entry of its own in a lane
 that the beat does not reach. A subpacket that is dropped or cut short by a
-first beat sends a fence alone. A fence alone takes no macro FIFO entry in
-the lane, and a fence on an entry follows that entry's operation. The dispatcher counts the fences that it has taken, and every operation
-carries that count (its epoch, 5 bits) through its macro FIFO and pipeline. A
-macro has passed a fence once no operation of an older epoch is left in its
-FIFO or pipeline, and the lane pulses ``xb_fence_done`` when all four macros
-have passed it. The epoch counters wrap, so at most 31 fences may be
-outstanding in a lane. The fence tag FIFO of ``harq_done`` holds 16 entries
-and the generator holds a fence while it is full, which keeps the lanes within
-that limit. ``harq_done`` raises ``done_valid`` when all four lanes have
-reported. Fences keep stream order, so done strobes come in subpacket order.
+first beat sends a fence alone. A fence alone takes no macro FIFO entry in the
+lane, and a fence on an entry follows that entry's operation. An entry of LLR
+0 that carries a fence is not added and takes no macro FIFO entry either,
+since an add of 0 changes no sum that an add or a clear has written. The
+dispatcher counts the fences that it has taken, and every operation carries
+that count (its epoch, 5 bits) through its macro FIFO and pipeline. A macro
+has passed a fence once no operation of an older epoch is left in its FIFO or
+pipeline, and the lane pulses ``xb_fence_done`` when all four macros have
+passed it. The epoch counters wrap, so at most 31 fences may be outstanding in
+a lane. The fence tag FIFO of ``harq_done`` holds 16 entries and the generator
+holds a fence while it is full, which keeps the lanes within that limit.
+``harq_done`` raises ``done_valid`` when all four lanes have reported. Fences
+keep stream order, so done strobes come in subpacket order.
 
 
 8 Clocks, Resets and Modes
