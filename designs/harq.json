@@ -65,7 +65,7 @@
       "+test=rmw_hazards",
       "+test=readout",
       "+test=illegal,waiting_first,clear_renewed,clear_running",
-      "+test=resets,reset_traffic,reset_response",
+      "+test=resets,reset_traffic,reset_response,reset_saturation",
       "+test=ring",
       "+test=stress +seed=1",
       "+test=stress +seed=2",

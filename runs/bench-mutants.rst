@@ -177,3 +177,51 @@ is rare, and a directed case of 200 one-beat subpackets that all map to
 lane 0 and macro 1 with reads of one of their words took 1,030 and 1,607
 cycles with and without the mutant alike. The throughput check does not
 model the write-through relief and cannot see a loss that small.
+
+Lost Reset of the Saturation Flag
+=================================
+
+9 Cause
+-------
+
+With the reset of ``write_saturated`` taken out of ``rtl/harq_rmw.sv``,
+every CI run passed. In that fault the flag keeps its value while the core
+is in reset, and the saturation counter, which clears in reset, counts it
+at the first edge after the release, so a lane reports a clamped add that
+no LLR made. No run read ``LANE_SAT`` after a core reset that fell while a
+clamped add was in flight: ``reset_traffic`` resets during random LLRs,
+whose sums never reach the rails, and does not read the counts.
+
+10 Fix
+------
+
+The run ``resets,reset_traffic,reset_response`` gains the test
+``reset_saturation``. It clears an N = 128 codeword with first = 1 and
+sends one subpacket of eight passes of +31, so that every add from the
+fifth pass on clamps, in all four lanes. Between 816 and 1,200 beats in, it
+resets the core between two edges, reads ``LANE_SAT`` of every lane, which
+must read 0, and reads back the 40 words. It does this three times. The RTL
+was not changed.
+
+11 Runs
+-------
+
+The runs were ``signoff run --only design,bench`` at both levels on the
+working tree of the change to commit ``a6480ba``, and on a copy of it with
+the fault.
+
+============ ========= ================ ==================================
+Run          Level     RTL              Result
+============ ========= ================ ==================================
+bench-34     harq      as committed     bench 16 of 16 passed
+lbench-34    harq_lane as committed     bench 16 of 16 passed
+mut-34       harq      reset taken out  bench fails: ``reset_saturation:
+                                        LANE_SAT of lane 0 reads 1,
+                                        expected 0``, in the first round
+lmut-34      harq_lane reset taken out  the same failure
+============ ========= ================ ==================================
+
+The new test adds 75 us of simulated time to its run (829 us in the run
+before the change, 904 us in bench-34), whose wall time, 2.95 s before and
+2.80 s after, moved within the spread between runs. The twelve runs of
+bench-34 took 23.1 s of Verilator wall time together.

@@ -276,7 +276,8 @@ Record                       Decision
                              placement against placed-lane views
 ``fifo-depth.rst``           crossbar FIFO depth 16 from the counted cells
 ``bench-mutants.rst``        first mutation run, survivors and their tests;
-                             the lane 3 lag case and the throughput check
+                             the lane 3 lag case and the throughput check;
+                             the lost reset of the saturation flag
 ``lane-backend.rst``         strip buffers for routes past the macro column,
                              repair on extracted parasitics, the lane's
                              whole sign-off run (lane-s2)

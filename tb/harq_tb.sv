@@ -2997,6 +2997,33 @@ module harq_tb;
   endtask
 
   // ==========================================================================
+  // Test: core reset during saturating adds
+  // ==========================================================================
+
+  // Every sum of an N = 128 codeword is at 127 after five passes of +31, so
+  // each later add clamps and raises the saturation flag of its write. The
+  // core is reset between edges while such adds run at full rate in every
+  // macro of every lane, and the flag of the write in flight must be cleared
+  // with the count: each LANE_SAT reads 0 after the reset, with no add since
+  // (Dessau-HARQ Interface, section 11.2: rst_n alone clears LANE_SAT).
+  task automatic test_reset_saturation();
+    start_clean();
+    watchdog_ns = 1.0e6;
+    for (int round = 0; round < 3; round++) begin
+      desc_load(0, 128, 0, 0, 1'b1);
+      desc_wait_ready(0);
+      push_subpacket(0, 8 * 640, VALUES_CONSTANT, 31, 0);
+      wait_beats(5 * 160 + random_range(16, 400));
+      if (!open_active) fail("bench: the saturating subpacket ended before the reset");
+      reset_between_edges();
+      check_lane_saturations();
+      verify_words(0, 40);
+    end
+    check_status();
+    $display("harq_tb: 3 core resets during saturating adds, every LANE_SAT reads 0");
+  endtask
+
+  // ==========================================================================
   // Test: short subpackets behind a long one
   // ==========================================================================
 
@@ -3246,6 +3273,7 @@ module harq_tb;
         "clear_running":  test_clear_running();
         "reset_traffic":  test_reset_traffic();
         "reset_response": test_reset_response();
+        "reset_saturation": test_reset_saturation();
         "short_rates":    test_short_rates();
         default:          fail($sformatf("unknown test %s", test_name));
       endcase

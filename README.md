@@ -20,7 +20,7 @@ lane-f18 is in `runs/images/harq_lane_routed.png`.
 **Status: release 1.4. Its layout was built from the RTL of commit
 `fcdfcdd`: the lane in run lane-f18 and the top in run top-f22, whose last
 stages come from the flow of commit `02f33aa`; the later commits change the
-documents and records only. The lane's sign-off run lane-s18 and its release
+documents, the records and the testbench only. The lane's sign-off run lane-s18 and its release
 run lane-r6 end SIGNOFF PASS harq_lane. The top's run top-s20 recorded the
 figures of every check that gives one, and the top's release run top-r6
 repeats every check, with the kit's main DRC deck, and ends SIGNOFF PASS harq
@@ -166,8 +166,8 @@ main ones are these.
   (`rtl/harq_done.sv`), which the ring's commit spacing does not let a test
   reach, and the start engine's common low-bit compare
   (`rtl/harq_start_engine.sv`); the bars are met (26 of 30, 17 of 20).
-- The bench's twelve runs took about 42 s of simulation in release 1.3, and
-  the three new tests add about 6 s of wall time alone, over the 40 s that
+- The bench's twelve runs took 23.1 s of Verilator wall time together in
+  run bench-34 (`runs/bench-mutants.rst`, section 11), under the 40 s that
   keeps gate-level and mutant runs short.
 - `clear_renewed` and `reset_response` run at crossbar depth 16 only, and
   the long-subpacket rate sweep (3.193 LLRs per cycle lowest) was not
